@@ -1,0 +1,405 @@
+.. ===========================================================================
+.. specification.rst: Sugarbird-AXE functional and physical specification
+.. ===========================================================================
+
+==============================
+Sugarbird-AXE Specification
+==============================
+
+1. Overview
+===========
+
+Sugarbird-AXE is the OpenFlow instruction executor of one switch pipeline.
+The 1.6 Tb/s switch carries eight executors. Each accepts one match hit per
+cycle at 1.0 GHz from the match engines, fetches the entry's instruction word
+and its two action lists, applies the Apply-Actions to the 512-bit header
+vector, merges the Write-Actions and Clear-Actions into the packet's action
+set and writes the metadata under a mask. The packet then either returns to
+the match engines for a later table (Goto-Table) or leaves for the deparser
+after the action set has run in the OpenFlow order.
+
+The block is flat, in ASAP7, with about 50,000 standard cells and 13 SRAM
+macros. A three-table packet runs at 333 Mpps, above 200 Gb/s at minimum
+packet size.
+
+The port list, the register map and the ordering rules are in the Interface
+Specification. Integration rules for the match side, the deparser and the
+tester are in the Integration Notes.
+
+2. Parameters
+=============
+
+The table below gives the design parameters. ``SET_FIELD_SLOTS`` is set in
+the package ``axe_pkg`` and is the only sizing parameter.
+
+=======================  ========  ==========================================
+Parameter                Value     Notes
+=======================  ========  ==========================================
+``SET_FIELD_SLOTS``      6         accepted range 4 to 8
+Context width            416 bits  176 fixed + 40 per slot
+Context banks            7         context width / 64, rounded up
+Packet handles           128       7-bit handle
+Tables                   4         one instruction bank each
+Entries per table        256       8-bit entry index
+Actions per list         4         one 256-bit action-list word
+Field-offset entries     64        field id 0 means no field
+Header vector            512 bits  64 bytes
+=======================  ========  ==========================================
+
+3. Data formats
+===============
+
+3.1 Header vector
+-----------------
+
+Byte ``i`` of the header vector (``i`` from 0 to 63) is ``hdr[511-8i -: 8]``,
+so byte 0 is the first byte on the wire and stands in the most significant
+bits. A field at byte offset ``o`` with length ``L`` (1 to 4 bytes) covers
+bytes ``o`` to ``o+L-1``. A 32-bit action value ``v`` is written to such a
+field as its low ``8L`` bits, most significant byte first: byte ``o`` gets
+``v[8L-1 -: 8]``.
+
+3.2 Action
+----------
+
+An action is 64 bits wide, as follows.
+
+=========  ========  =============================================
+Bits       Field     Use
+=========  ========  =============================================
+[63:56]    opcode    see the opcode table
+[55:48]    field     field id for SET_FIELD (0 to 63)
+[47:32]    flags     reserved, written as 0 and ignored
+[31:0]     value     port, group, queue, field value or tag
+=========  ========  =============================================
+
+The opcodes are listed below. Any other opcode is executed as NOP.
+
+======  ==============  ===================================================
+Code    Name            Meaning
+======  ==============  ===================================================
+0x00    NOP             empty action
+0x01    OUTPUT          output port ``value``
+0x02    GROUP           group ``value``
+0x03    SET_QUEUE       queue ``value``
+0x04    SET_FIELD       write ``value`` into field ``field``
+0x05    PUSH_TAG        insert the 4-byte tag ``value`` at the tag offset
+0x06    POP_TAG         remove 4 bytes at the tag offset
+0x07    COPY_TTL_OUT    outer TTL gets the inner TTL
+0x08    COPY_TTL_IN     inner TTL gets the outer TTL
+0x09    DEC_TTL         inner TTL decremented, held at 0
+======  ==============  ===================================================
+
+An action-list word is 256 bits and holds actions 0 to 3, action ``k`` in
+bits ``[64k+63 : 64k]``. Actions run in list order, action 0 first. NOP
+entries are skipped, so a list of fewer than four actions is padded with
+NOP.
+
+3.3 Instruction word
+--------------------
+
+Each table has a 256 x 128 instruction bank, indexed by the hit's entry
+index. The action-list addresses stand in the lowest bits.
+
+=========  ==============  ================================================
+Bits       Field           Use
+=========  ==============  ================================================
+[7:0]      apply_addr      word of action bank 0 (Apply-Actions)
+[15:8]     write_addr      word of action bank 1 (Write-Actions)
+[16]       apply_en        the entry has Apply-Actions
+[17]       write_en        the entry has Write-Actions
+[18]       clear           the entry has Clear-Actions
+[19]       meta_en         the entry has Write-Metadata
+[20]       goto_en         the entry has Goto-Table
+[22:21]    goto_table      target table
+[31:23]    reserved        written as 0
+[63:32]    meta_value      metadata value
+[95:64]    meta_mask       metadata mask
+[127:96]   reserved        written as 0
+=========  ==============  ================================================
+
+A list whose enable is 0 is treated as four NOPs; its bank is still read.
+
+3.4 Field-offset table
+----------------------
+
+The field-offset table holds 64 entries, each a byte offset (6 bits) and a
+length code (2 bits, length minus one). Field id 0 is the empty field: a
+SET_FIELD with field id 0 is a NOP and takes no set-field slot. Offsets
+are those of the header as it enters table 0.
+
+3.5 Tags and TTL
+----------------
+
+Tags are 4 bytes long and are pushed and popped at the tag offset
+(``CONFIG.TAG_OFFSET``, 12 after reset, right behind the two MAC
+addresses). The outer TTL is the last byte of the outermost tag, byte
+``TAG_OFFSET + 3``. The inner TTL is the byte at ``CONFIG.TTL_OFFSET``
+(22 after reset, the IPv4 TTL of an untagged frame), corrected for the net
+shift as any field.
+
+A push inserts its 4 bytes at the tag offset, moves every later byte 4
+places toward the end and drops the last 4 bytes. A pop removes the 4 bytes
+at the tag offset, moves every later byte 4 places toward the start and
+fills the last 4 bytes with zeros. The executor does not parse the header:
+a pop on a frame without a tag removes 4 bytes all the same.
+
+3.6 Net shift
+-------------
+
+Every push adds 4 to the packet's net shift and every pop subtracts 4. The
+net shift is a signed byte count kept in the context. A table-0 hit starts
+it at 0, and each apply list and the exit rewrite change it as they run.
+Because the field-offset table gives offsets of the header at table 0, a
+field whose table offset ``o`` is at or behind the tag offset
+(``o >= TAG_OFFSET``) is accessed at ``o + S``, where ``S`` is the net
+shift accumulated by every earlier push and pop of the packet, in earlier
+tables and earlier in the same list. A field before the tag offset is not
+moved. A byte whose corrected place lies outside 0 to 63 is not written.
+
+4. Function
+===========
+
+4.1 Hit processing
+------------------
+
+A hit carries the table ``t`` (0 to 3), the entry index, the packet handle
+and the header vector. The executor:
+
+1. reads instruction word ``IB[t][index]``, then action word
+   ``AB0[apply_addr]`` and ``AB1[write_addr]``;
+2. loads the packet's context: the empty context for a table-0 hit,
+   otherwise the context written by the packet's previous hit;
+3. runs the Apply-Actions on the header vector, in list order;
+4. clears the action set if ``clear`` is set, then merges the
+   Write-Actions into it in list order;
+5. writes the metadata, ``meta = (meta & ~mask) | (value & mask)``, if
+   ``meta_en`` is set;
+6. if ``goto_en`` is set and ``goto_table > t``, sends the packet on
+   ``nxt`` with the new header, table ``goto_table`` and the metadata, and
+   stores the context for the next hit;
+7. if ``goto_en`` is set and ``goto_table <= t``, sends the packet on
+   ``dp`` with ``dp_drop`` set, frees the handle and counts it in
+   ``ERR_GOTO``;
+8. otherwise runs the action set (4.4), sends the packet on ``dp`` and
+   frees the handle.
+
+4.2 Apply-Actions
+-----------------
+
+SET_FIELD, PUSH_TAG and POP_TAG change the header. Every other opcode in
+an apply list is a NOP. Actions run in list order, and each SET_FIELD
+offset is corrected by the net shift of the packet so far, including the
+pushes and pops earlier in the same list.
+
+4.3 Action set
+--------------
+
+The action set is part of the context and holds the following.
+
+=================  =====  ================================================
+Item               Bits   Contents
+=================  =====  ================================================
+metadata           32     written only by Write-Metadata
+net shift          8      signed byte count (3.6)
+output             33     valid and port
+group              33     valid and group
+queue              33     valid and queue
+push               33     valid and tag
+pop                1      POP_TAG present
+TTL operations     3      COPY_TTL_OUT, COPY_TTL_IN, DEC_TTL present
+set-field slot     40     field id (0 = empty) and value, per slot
+=================  =====  ================================================
+
+Clear-Actions clears every item except the metadata and the net shift.
+A Write-Action then sets its item, replacing an earlier value of the same
+type. A SET_FIELD for a field that is in a slot replaces that slot's value.
+A new field takes the lowest empty slot. A field that finds no slot is
+dropped and counted in ``SLOT_DROP``. Within one list, later actions win.
+NOP and field id 0 change nothing.
+
+4.4 Exit rewrite
+----------------
+
+An exiting packet's action set runs in this order, which is the OpenFlow
+action-set order:
+
+1. COPY_TTL_IN;
+2. POP_TAG (net shift minus 4);
+3. PUSH_TAG (net shift plus 4);
+4. COPY_TTL_OUT;
+5. DEC_TTL;
+6. the set-field slots, lowest slot first, with offsets corrected by the
+   net shift after steps 2 and 3;
+7. queue, group and output, which are reported on ``dp_queue``,
+   ``dp_group`` and ``dp_port``.
+
+A packet with a group is sent to the group, so ``dp_port`` shows no valid
+output when the group is valid. ``dp_drop`` is set for an illegal goto and
+for a set with neither output nor group.
+
+4.5 Handles
+-----------
+
+The executor keeps a map of the 128 handles. A handle is allocated when
+the match side takes it from ``hnd`` and is freed when its packet leaves
+on ``dp``. A hit whose handle already has a hit in the pipeline, or whose
+handle is not allocated, is dropped: it produces no output, changes no
+state and is counted in ``ERR_DUP`` or ``ERR_FREE``. A hit is in the
+pipeline from its acceptance to its commit (7 cycles).
+
+A packet that misses in a later table never comes back. The match side
+reuses its handle by sending a new table-0 hit on it, which starts a new
+packet with an empty context. A core reset frees every handle.
+
+4.6 Context bypass
+------------------
+
+A packet's next hit can be accepted in the cycle after its ``nxt``
+transfer, and reads its context in the same cycle as the earlier hit's
+commit writes it. The context banks return the old word in that case, so
+the commit's handle and data are also captured in a bypass register, which
+travels with the reading hit. At the merge stage the hit's handle is
+compared with the bypass and the newer data are taken on a match. At most
+one write can be in flight at a read, so one bypass register suffices.
+
+5. Pipeline
+===========
+
+The pipeline issues one hit per cycle and never stalls once a hit is
+accepted. The stages are as follows, with c0 the cycle of the handshake.
+
+=====  =============================  ========================  ==================
+Cycle  Fetch and goto                 Context                   Header
+=====  =============================  ========================  ==================
+c1     input registers, IB address    read address, bypass      register
+c2     IB word, AB addresses          banks out, registered     register
+c3     AB words, decode, offsets      held                      register
+c4     goto check                     merge, metadata           apply actions 0-1
+c5                                    carried                   apply actions 2-3
+c6     ``nxt`` output register        carried                   exit TTL, pop, push
+c7                                    carried                   exit set-field slots
+c8     commit, handle freed           context write             ``dp`` output register
+=====  =============================  ========================  ==================
+
+The latency from the hit handshake to ``nxt_valid`` is 6 cycles, and to
+``dp_valid`` 8 cycles, against the limit of 10.
+
+``hit_ready`` is a register. It is low for one cycle for each bank access
+from the configuration port (a bubble), for 10 cycles before a memory BIST
+run and for its whole length, while ``dp_stop`` is seen high, and during a
+core reset (6.3). With hits always offered and none of these, it stays high,
+so the executor accepts one hit per cycle.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the table below. Uncertainty is 30 ps for setup
+and 8 ps for hold on every clock.
+
+================  ==========  ===========  ============================
+Clock             Period      Source       Registers
+================  ==========  ===========  ============================
+``core_clk``      1.0 ns      port         pipeline, BIST engine
+``ahb_hclk``      4.0 ns      port         AHB-Lite slave
+``test_clk``      2.5 ns      port         divider (not scanned)
+``shift_clk0-3``  10.0 ns     ``u_test``   shift and capture; test port
+================  ==========  ===========  ============================
+
+``ahb_hclk`` is asynchronous to ``core_clk``. The divider is a 2-bit
+Johnson counter on ``test_clk``, and the four shift clocks are its two
+outputs and their inverses, each behind a gate. ``shift_clkN`` rises
+``2.5 N`` ns after ``shift_clk0``. In the functional modes four clock
+multiplexers pass ``core_clk`` to the four register groups, and a fifth
+passes ``ahb_hclk`` to the AHB registers. With ``test_mode`` high, group
+``N`` takes ``shift_clkN`` and the AHB registers join group 3. The test
+register port runs on ``shift_clk0`` in every mode.
+
+6.2 Modes
+---------
+
+The four modes are set by straps.
+
+===========  =============  =================  ============================
+Mode         ``test_mode``  ``test_scan_en``   Clocks
+===========  =============  =================  ============================
+func         0              0                  ``core_clk``, ``ahb_hclk``
+shift        1              1                  ``test_clk``, shift clocks
+capture      1              0                  ``test_clk``, shift clocks
+mbist        0              0                  all
+===========  =============  =================  ============================
+
+6.3 Resets
+----------
+
+Each raw reset is active low and asynchronous at its port, and passes a
+two-stage synchronizer in its own domain. Every register has a synchronous
+reset or none, and only control state is reset.
+
+From the third ``core_clk`` edge after ``core_rst_n`` falls until the core
+reset tree releases, ``hit_ready`` and ``hnd_valid`` are low, ``nxt_valid``
+and ``dp_valid`` are low, hits in the pipeline are lost, every handle is
+freed, AHB accesses to core resources end with an ERROR response and a BIST
+run stops. The core opens again within 8 ``core_clk`` edges after
+``core_rst_n`` rises.
+
+An AHB reset alone resets the AHB slave. ``ahb_hreadyout`` is high with
+OKAY in reset. A transfer whose address phase is seen while the reset is
+still releasing is held (``ahb_hreadyout`` low) and performed after the
+release.
+
+A test reset alone resets the divider first and releases the test register
+port two ``shift_clk0`` edges after the divider, so that the port sees its
+reset with a running clock. ``test_clk`` must run while ``test_rst_n`` is
+low. A BIST start from the test port is accepted only while both the raw
+``test_rst_n`` and the port's own reset are released.
+
+7. Memories
+===========
+
+Every macro sits behind a wrapper that holds its BIST multiplexer. The
+platform's abstract SRAMs have a single typical timing view, so sign-off
+derates them by 10%, and every figure that rests on them is an estimate.
+
+===================  ======================  =====  =========  ==========
+Group                Macro                   Count  Size (um)  Ports
+===================  ======================  =====  =========  ==========
+instruction banks    ``fakeram_256x128``     4      16.72x84   1RW
+action-list banks    ``fakeram7_256x256``    2      33.25x84   1RW
+context banks        ``fakeregfile_128x64``  7      8.36x33.6  1R1W
+===================  ======================  =====  =========  ==========
+
+The simulation models are the project's own, written from the Liberty pins:
+plain overwrite, the register file's write mask and two clocks, and the old
+word on a read and a write of one address in the same cycle.
+
+8. Memory BIST
+==============
+
+A BIST run executes March C- on all 13 macros at once at 1.0 GHz:
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, over
+addresses 0 to 255 (the context banks take part for 0 to 127 only). Each
+read word is compared with the expected background, and a mismatch sets
+the sticky FAIL bit. Each read word is also folded to 32 bits by XOR of
+its 32-bit lanes, the folds of all macros read in a cycle are XORed
+together, and the result enters a 32-bit MISR with the polynomial
+``x^32 + x^22 + x^2 + x + 1``, cleared at the start of a run.
+
+A run is started by writing START to the test register, from AHB or from
+the test pins. The engine holds ``hit_ready`` low for 10 cycles to drain
+the pipeline, raises the BIST select, waits 4 cycles and then runs the
+march. At the end it sets DONE, drops the select and lets ``hit_ready``
+rise. A run destroys the contents of every bank, so the tables are loaded
+again after it.
+
+9. Design for test
+==================
+
+Full scan uses 16 chains, four per shift clock, balanced within 5%.
+``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` belong to
+``shift_clkN``. The scan outputs are gated by ``test_mode``, so they are
+constant in the functional modes. Clock gates (ICG cells with SE tied to
+``test_scan_en``) sit in front of every register bank that has an enable.
