@@ -1,0 +1,24 @@
+// ============================================================================
+// fakeram7_256x256.sv: 256x256 single-port SRAM simulation model
+// ============================================================================
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [256];
+
+  // A write cycle also reads, so rd_out shows the word before the write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
