@@ -1,0 +1,198 @@
+// ============================================================================
+// axe_test.sv: shift clock divider, clock muxes and test register port
+// ============================================================================
+
+module axe_test (
+  input  logic        test_clk,
+  input  logic        test_rst_n_raw,
+  input  logic        test_mode,
+  input  logic        test_scan_en,
+  input  logic        core_clk,
+  input  logic        ahb_hclk,
+  output logic [3:0]  core_gclk,
+  output logic        ahb_gclk,
+  input  logic        test_tdr_sel,
+  input  logic        test_tdr_in,
+  output logic        test_tdr_out,
+  output logic        test_phase,
+  input  logic        core_rst,
+  output logic        start_port,
+  input  logic        busy,
+  input  logic        done,
+  input  logic        fail,
+  input  logic [31:0] sig
+);
+
+  // ==========================================================================
+  // Divider
+  // ==========================================================================
+
+  logic       divider_rst;
+  logic [1:0] johnson;
+  logic [3:0] shift_clk;
+
+  axe_reset_sync u_divider_rst_sync (
+    .clk       (test_clk),
+    .rst_n_raw (test_rst_n_raw),
+    .rst       (divider_rst)
+  );
+
+  // 00, 01, 11, 10: johnson[1] trails johnson[0] by one test_clk period
+  always_ff @(posedge test_clk) begin
+    if (divider_rst)
+      johnson <= 2'b00;
+    else
+      johnson <= {johnson[0], !johnson[1]};
+  end
+
+  // Shift clocks, 2.5 ns apart. shift_clk0 also runs the test register port,
+  // so its gate stays open in every mode.
+  axe_clock_gate u_shift0_gate (
+    .clk     (johnson[0]),
+    .enable  (1'b1),
+    .test_en (test_scan_en),
+    .gclk    (shift_clk[0])
+  );
+
+  axe_clock_gate u_shift1_gate (
+    .clk     (johnson[1]),
+    .enable  (test_mode),
+    .test_en (test_scan_en),
+    .gclk    (shift_clk[1])
+  );
+
+  axe_clock_gate u_shift2_gate (
+    .clk     (!johnson[0]),
+    .enable  (test_mode),
+    .test_en (test_scan_en),
+    .gclk    (shift_clk[2])
+  );
+
+  axe_clock_gate u_shift3_gate (
+    .clk     (!johnson[1]),
+    .enable  (test_mode),
+    .test_en (test_scan_en),
+    .gclk    (shift_clk[3])
+  );
+
+  assign test_phase = shift_clk[0];
+
+  // ==========================================================================
+  // Clock multiplexers
+  // ==========================================================================
+
+  for (genvar group = 0; group < 4; group++) begin : g_core_mux
+    axe_clock_mux u_mux (
+      .clk0    (core_clk),
+      .clk1    (shift_clk[group]),
+      .sel     (test_mode),
+      .clk_out (core_gclk[group])
+    );
+  end
+
+  axe_clock_mux u_ahb_mux (
+    .clk0    (ahb_hclk),
+    .clk1    (shift_clk[3]),
+    .sel     (test_mode),
+    .clk_out (ahb_gclk)
+  );
+
+  // ==========================================================================
+  // Test register port reset
+  // ==========================================================================
+  // The port is held in reset until the second falling edge of shift_clk0
+  // after the divider starts, so it takes its reset on two rising edges.
+  // The release is launched on test_clk half a shift period before the next
+  // shift_clk0 rise.
+
+  logic port_rst;
+  logic first_fall;
+
+  always_ff @(posedge test_clk) begin
+    if (divider_rst) begin
+      port_rst   <= 1'b1;
+      first_fall <= 1'b0;
+    end else if (johnson == 2'b11) begin
+      first_fall <= 1'b1;
+      if (first_fall) port_rst <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Test register port
+  // ==========================================================================
+
+  logic        busy_sync;
+  logic        done_sync;
+  logic        fail_sync;
+  logic        sel_q;
+  logic        shifted;
+  logic        start_q;
+  logic [35:0] shift_reg;
+  logic        shift_gclk;
+
+  axe_sync u_busy_sync (.clk (shift_clk[0]), .d (busy), .q (busy_sync));
+  axe_sync u_done_sync (.clk (shift_clk[0]), .d (done), .q (done_sync));
+  axe_sync u_fail_sync (.clk (shift_clk[0]), .d (fail), .q (fail_sync));
+
+  always_ff @(posedge shift_clk[0]) begin
+    if (port_rst) begin
+      sel_q   <= 1'b0;
+      shifted <= 1'b0;
+      start_q <= 1'b0;
+    end else begin
+      sel_q   <= test_tdr_sel;
+      shifted <= test_tdr_sel && sel_q;
+      start_q <= !test_tdr_sel && sel_q && shifted && shift_reg[0];
+    end
+  end
+
+  axe_clock_gate u_shift_reg_gate (
+    .clk     (shift_clk[0]),
+    .enable  (port_rst || test_tdr_sel),
+    .test_en (test_scan_en),
+    .gclk    (shift_gclk)
+  );
+
+  // The signature only changes while DONE is low, so the synchronized DONE
+  // qualifies it
+  always_ff @(posedge shift_gclk) begin
+    if (port_rst)
+      shift_reg <= '0;
+    else if (!sel_q)
+      shift_reg <= {sig & {32{done_sync}}, fail_sync, done_sync, busy_sync, 1'b0};
+    else
+      shift_reg <= {test_tdr_in, shift_reg[35:1]};
+  end
+
+  assign test_tdr_out = shift_reg[0];
+
+  // ==========================================================================
+  // START into the core domain
+  // ==========================================================================
+  // The raw reset and the port reset gate the request ahead of the
+  // synchronizer, so a port that has never been clocked cannot start BIST.
+
+  logic start_request;
+  logic start_sync;
+  logic start_seen;
+
+  assign start_request = start_q && test_rst_n_raw && !port_rst;
+
+  axe_sync u_start_sync (
+    .clk (core_gclk[3]),
+    .d   (start_request),
+    .q   (start_sync)
+  );
+
+  always_ff @(posedge core_gclk[3]) begin
+    if (core_rst) begin
+      start_seen <= 1'b0;
+      start_port <= 1'b0;
+    end else begin
+      start_seen <= start_sync;
+      start_port <= start_sync && !start_seen;
+    end
+  end
+
+endmodule
