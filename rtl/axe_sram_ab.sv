@@ -46,7 +46,7 @@ module axe_sram_ab (
 
   // Registered compare
   always_ff @(posedge clk) begin
-    bist_fail <= bist.check && (rdata != {WIDTH{bist.expected}});
+    bist_fail <= bist.check && (bist.expected ? !(&rdata) : |rdata);
     bist_fold <= bist.check ? fold : '0;
   end
 

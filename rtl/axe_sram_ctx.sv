@@ -53,7 +53,7 @@ module axe_sram_ctx (
 
   // Registered compare
   always_ff @(posedge clk) begin
-    bist_fail <= check && (rdata != {64{bist.expected}});
+    bist_fail <= check && (bist.expected ? !(&rdata) : |rdata);
     bist_fold <= check ? rdata[63:32] ^ rdata[31:0] : '0;
   end
 
