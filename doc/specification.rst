@@ -403,3 +403,62 @@ Full scan uses 16 chains, four per shift clock, balanced within 5%.
 ``shift_clkN``. The scan outputs are gated by ``test_mode``, so they are
 constant in the functional modes. Clock gates (ICG cells with SE tied to
 ``test_scan_en``) sit in front of every register bank that has an enable.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The core is sized from the cell and macro area at a starting utilization
+of 48%. The macro area is 13,170 um2, from the sizes in section 7
+(4 x 1,405 + 2 x 2,793 + 7 x 281). With the estimate of 7,500 um2 of
+standard cells, the core is (7,500 + 13,170) / 0.48 = 43,060 um2, which
+at 1.6:1 gives about 164 um west to east by 262 um south to north. The
+long sides face west and east, because they carry 1,715 of the 1,856 pins.
+The first synthesis sets the final figure (see the run records).
+
+10.2 Macro placement
+--------------------
+
+The four instruction banks stand in a row flush with the north edge, from
+x = 35 um to about 130 um, paired so that each pair's pins face a shared
+12 um channel. The row ends short of the 30 x 30 um keep-out in the
+northeast corner, which holds the chip's thermal sensor and process
+monitor and carries no cells and no signal wiring (M1 to M7). The two
+action-list banks stand flush with the south edge, facing a 30 um channel
+that also holds the action decode. The seven context banks stand in the
+central header band next to the merge logic. Macros keep R0 or MY, so
+every pin edge faces a channel.
+
+The instruction word's action-list addresses use its lowest bits, whose
+pins are nearest the band. The path from the lowest read-data pins of the
+north row to the action banks' address pins is 100 to 145 um. With 240 ps
+of derated clock-to-output, 50 ps of setup and 30 ps of uncertainty, about
+680 ps remain for the bank select, the BIST multiplexer and the wire,
+before on-chip variation.
+
+10.3 Pins
+---------
+
+The 1,094 west pins (``hit``, ``nxt``, ``hnd``) spread over the full
+height of the west edge on M4 and M6, with ``hit_hdr[i]`` beside
+``nxt_hdr[i]``, about 0.48 um per pin on each layer. The 621 ``dp`` pins
+spread over the 232 um of the east edge below the keep-out. The AHB, test,
+clock and reset pins use the south edge on either side of the action-bank
+row.
+
+11. Power
+=========
+
+Supply comes from bumps at a 50 um pitch over the whole block, with VDD and
+VSS alternating. The grid has M1 and M2 rails, M5 to M7 straps and wide M8
+and M9 straps aligned to the bump array. The requirement is 3% static drop
+per rail at 1.25 times the workload power. Static drop scales with
+current, so the limit at the simulated power is 3% / 1.25 = 2.4%.
+
+The two workloads are sustained four-table traffic at one hit per cycle
+(testbench run ``workload``) and scan shift with random fill on the final
+netlist. The SRAM power figures for analysis are estimates: 2.0 mW for a
+256 x 128 bank, 3.5 mW for a 256 x 256 bank and 1.2 mW for a 128 x 64 bank
+at 1.0 GHz (23.4 mW for all 13), and 0.1 mW each in shift.

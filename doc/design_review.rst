@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. design_review.rst: review findings of the Sugarbird-AXE plan
+.. ===========================================================================
+
+===============================
+Sugarbird-AXE Design Review
+===============================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it: ordinary traffic, errors, resets and mode changes, and
+the area, pin and timing budgets. Each finding below was shown by a
+failing case, and the plan was changed as stated. A second reading of the
+plan added the findings S1 to S6. The last column names the testbench run
+(``+test=NAME``), script or sign-off check that covers the finding.
+
+2. Findings of the first review
+===============================
+
+The table below lists the findings of the first review.
+
+====  ==========================================  ========  ==========================================  ==============================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+R1    A new packet on a reused handle merged      serious   A table-0 hit starts from the empty         ``core_reset`` (reused handles
+      into the stale set left by a packet lost              context, ignoring the bank and the          after a reset in mid-traffic),
+      in a core reset, or by power-up contents.             bypass. The exit writes nothing. A core     gate simulation from random and
+                                                            reset frees every handle.                   all-ones starts
+R2    Four 32-bit AHB writes to a 128-bit word    serious   Full-width staging register, committed      ``ahb_rewrite``
+      let a hit see half old and half new                   by the last lane in one bubble.
+      entry.
+R3    A registered ``hnd_take`` let the match     serious   The raw ``hnd_take`` selects the next       ``backpressure`` (take every
+      side take the same handle twice.                      prefetched handle into the output           cycle, no live handle issued),
+                                                            register.                                   ``workload`` hit rate
+R4    Stopping hits on a full return buffer       serious   No stop on ``nxt``. The match side takes    ``backpressure`` (handles
+      deadlocked the goto loop.                             every transfer and limits packets by        withheld, ``dp_stop`` bursts,
+                                                            taking handles. Only ``dp_stop`` holds      watchdog, recovery)
+                                                            ``hit_ready``.
+R5    Pop and push ran before every set-field,    serious   Apply-Actions run in list order, two per    ``directed``, ``random``,
+      so [set_field, pop] changed the wrong                 cycle, with later offsets corrected by      ``vectors``
+      bytes.                                                earlier shifts.
+R6    Copy TTL in ran after the pop, so the       minor     Exit order copy TTL in, pop, push, copy     ``directed``
+      inner TTL was never copied.                           TTL out, decrement TTL, set-field, queue,
+                                                            group, output.
+R7    The next hit of a packet merged without     serious   Bypass register captured at c1 and carried  ``workload`` and ``random``
+      the previous hit's Write-Actions.                     with the hit, compared and picked at the    (shortest turnaround),
+                                                            c4 merge. Duplicate hits are dropped.       ``directed`` (duplicate)
+R8    The platform's SRAM models OR writes into   serious   Own models from the Liberty pins: plain     ``mbist`` on RTL, MBIST on the
+      the old word, so march tests failed, and              overwrite, write mask, two clocks, old      final netlist, a stuck-bit
+      the register file's model had the wrong               data on a same-address read and write.      fault that must fail it
+      ports.
+R9    The test reset stopped the shift clock      serious   The divider is released first and the       four-state reset simulation,
+      that the test port needed to leave reset.             port two ``shift_clk0`` edges later.        ``test_reset``
+R10   The BIST select was held by case analysis   serious   The select is a register, timed at          ``mbist`` (start from AHB
+      in both modes, so its paths were never                1.0 GHz. A start drains the pipeline for    during traffic), sign-off
+      timed, and hits around the switch could               10 cycles first.                            timing in ``func`` and
+      read BIST data.                                                                                   ``mbist``
+R11   Ports accepted transfers as a reset         minor     Ports quiet from the third edge after the   ``core_reset``, ``ahb_reset``,
+      began and before the reset tree released.             reset falls, open only after the tree.      ``test_reset``
+R12   The instruction-to-action address path      minor     Action-list addresses in the word's lowest  placed timing report at the
+      was 100 to 145 um, not 110.                           bits, bank select at the band's north       slow corner
+                                                            edge.
+R13   The AHB port count was 96, not 97.          minor     Port table corrected.                       CI floorplan check of pin
+                                                                                                        sides against the port list
+====  ==========================================  ========  ==========================================  ==============================
+
+3. Findings of the second reading
+=================================
+
+The second reading found the cases below.
+
+====  ==========================================  ========  ==========================================  ==============================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+S1    After a push in table 0, a set-field in     serious   The context keeps the packet's net shift,   ``directed`` (push in table 0,
+      table 1 or at the exit wrote 4 bytes too              cleared by a table-0 hit and used by every  set-field in table 1 and at
+      early, because the shift of an earlier                later list and by the exit rewrite.         the exit)
+      list was not kept.
+S2    An illegal goto dropped the packet          serious   An illegal goto leaves on ``dp`` with       ``directed`` (handle returns),
+      without freeing its handle, and 128 such              ``dp_drop`` and frees its handle. A         ``random``
+      packets stopped new traffic.                          duplicate never frees one. A missed
+                                                            packet's handle is reused by a new
+                                                            table-0 hit.
+S3    With the test clock stopped in ``func``,    serious   The port's request is gated by the raw      ``test_reset`` (stopped test
+      the test port never left reset and a                  ``test_rst_n`` and the port's own reset     clock), four-state reset
+      random power-up value could start BIST.               ahead of the core synchronizer.             simulation
+S4    ``test_scan_en`` changed between the        serious   ``test_clk`` stops after a ``shift_clk3``   scan shift simulation of the
+      staggered shift edges, so group 3                     rise while ``test_scan_en`` changes, with   16 chains with that sequence
+      captured while group 0 shifted.                       a settling time (Integration Notes).
+S5    The tester could not know the phase of      minor     ``test_phase`` forwards ``shift_clk0`` on   timing of ``test_phase`` in
+      the divided shift clocks.                             the south edge.                             every mode
+S6    The first AHB write after an AHB reset      serious   Address-phase registers have no reset. A    ``ahb_reset`` (write in the
+      could be lost with an OKAY response.                  transfer seen while the reset releases is   first cycle after release
+                                                            held and performed after release.           with ``ahb_hready`` high)
+====  ==========================================  ========  ==========================================  ==============================
