@@ -1,0 +1,234 @@
+// ============================================================================
+// axe_exit.sv: action set rewrite and deparser port
+// ============================================================================
+
+module axe_exit
+  import axe_pkg::*;
+  import axe_core_pkg::*;
+(
+  input  logic [3:0]          clk,
+  input  logic                rst_port,
+  input  logic                test_en,
+
+  // Hit state
+  input  logic [7:5]          live,
+  input  logic [7:5]          forward,
+  input  logic [7:5]          illegal,
+  input  logic [6:0]          handle7,
+
+  // Context and header
+  input  context_t            context5,
+  input  context_t            context6,
+  input  context_t            context7,
+  input  logic [511:0]        header6,
+
+  // Configuration
+  input  logic [5:0]          tag_offset,
+  input  logic [5:0]          ttl_offset,
+  input  logic [63:0][7:0]    field_table,
+
+  // Deparser port
+  output logic                dp_valid,
+  output logic [6:0]          dp_handle,
+  output logic [511:0]        dp_hdr,
+  output logic                dp_drop,
+  output logic [32:0]         dp_port,
+  output logic [32:0]         dp_group,
+  output logic [32:0]         dp_queue
+);
+
+  localparam int PLAN_GROUP   = 2;
+  localparam int HEADER_GROUP = 2;
+  localparam int SLOT_GROUP   = 2;
+  localparam int PORT_GROUP   = 3;
+
+  logic [7:5] leave;
+
+  assign leave = live & ~forward;
+
+  // --------------------------------------------------------------------------
+  // TTL and tag plan (c5)
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic              copy_in;
+    logic              copy_out;
+    logic              dec;
+    logic              push;
+    logic              pop;
+    logic [5:0]        inner_in;
+    logic [5:0]        inner_out;
+    logic              source_tag;
+    logic [1:0]        source_lane;
+    logic              source_zero;
+    logic              source_outer;
+    logic [5:0]        source;
+    logic signed [8:0] shift;
+  } plan_t;
+
+  plan_t plan5;
+  plan_t plan6;
+
+  always_comb begin
+    logic              run;
+    logic              moved;
+    logic signed [8:0] shift_in;
+    logic signed [8:0] shift_out;
+    logic signed [8:0] place_in;
+    logic signed [8:0] place_out;
+    logic signed [8:0] source;
+    logic              ok_in;
+    logic              ok_out;
+    logic [6:0]        outer;
+
+    run       = !illegal[5];
+    moved     = ttl_offset >= tag_offset;
+    outer     = 7'(tag_offset) + 7'd3;
+    shift_in  = 9'(context5.shift);
+    shift_out = shift_in + (context5.push.valid ? 9'sd4 : 9'sd0) - (context5.pop ? 9'sd4 : 9'sd0);
+    place_in  = moved ? 9'(ttl_offset) + shift_in  : 9'(ttl_offset);
+    place_out = moved ? 9'(ttl_offset) + shift_out : 9'(ttl_offset);
+    ok_in     = (place_in  >= 0) && (place_in  <= 63);
+    ok_out    = (place_out >= 0) && (place_out <= 63);
+
+    plan5.copy_in   = run && context5.copy_ttl_in && ok_in && (outer <= 7'd63);
+    plan5.copy_out  = run && context5.copy_ttl_out && ok_out && (outer <= 7'd63);
+    plan5.dec       = run && context5.dec_ttl && ok_out;
+    plan5.push      = run && context5.push.valid;
+    plan5.pop       = run && context5.pop;
+    plan5.inner_in  = place_in[5:0];
+    plan5.inner_out = place_out[5:0];
+    plan5.shift     = shift_out;
+
+    // Where the inner TTL after the pop and push stood before them
+    source = place_out;
+    if (context5.push.valid && !context5.pop && (place_out >= 9'(tag_offset) + 9'sd4))
+      source = place_out - 9'sd4;
+    if (context5.pop && !context5.push.valid && (place_out >= 9'(tag_offset)))
+      source = place_out + 9'sd4;
+    plan5.source       = source[5:0];
+    plan5.source_tag   = context5.push.valid && (place_out >= 9'(tag_offset))
+                                             && (place_out <= 9'(tag_offset) + 9'sd3);
+    plan5.source_lane  = 2'(place_out - 9'(tag_offset));
+    plan5.source_zero  = source > 63;
+    plan5.source_outer = plan5.copy_in && (source == place_in);
+  end
+
+  axe_bank #(.WIDTH($bits(plan_t))) u_plan6 (
+    .clk (clk[PLAN_GROUP]), .enable (leave[5]), .test_en (test_en),
+    .d (plan5), .q (plan6)
+  );
+
+  // --------------------------------------------------------------------------
+  // TTL, pop and push (c6)
+  // --------------------------------------------------------------------------
+
+  logic [511:0] header7;
+  logic [511:0] rewritten6;
+
+  always_comb begin
+    logic [63:0][7:0] in;
+    logic [63:0][7:0] out;
+    logic [7:0]       outer;
+    logic [7:0]       ttl;
+    logic [7:0]       ttl_less;
+    byte_op_t         tag_op;
+    logic [6:0]       outer_place;
+
+    in          = header6;
+    outer_place = 7'(tag_offset) + 7'd3;
+    outer       = in[~outer_place[5:0]];
+
+    // Copy TTL in
+    out = in;
+    if (plan6.copy_in) out[~plan6.inner_in] = outer;
+
+    // Pop then push: both together only replace the tag
+    tag_op.push  = plan6.push && !plan6.pop;
+    tag_op.pop   = plan6.pop && !plan6.push;
+    tag_op.lanes = plan6.push ? 4'b1111 : 4'b0000;
+    tag_op.place = 9'(tag_offset);
+    tag_op.value = context6.push.value;
+    out = byte_op(out, tag_op, tag_offset);
+
+    // Copy TTL out, then decrement
+    if (plan6.source_tag)
+      ttl = context6.push.value[31 - 8*plan6.source_lane -: 8];
+    else if (plan6.source_zero)
+      ttl = 8'd0;
+    else if (plan6.source_outer)
+      ttl = outer;
+    else
+      ttl = in[~plan6.source];
+    ttl_less = (ttl == 8'd0) ? 8'd0 : ttl - 8'd1;
+
+    if (plan6.copy_out) out[~outer_place[5:0]] = ttl;
+    if (plan6.dec)      out[~plan6.inner_out] = ttl_less;
+
+    rewritten6 = out;
+  end
+
+  axe_bank #(.WIDTH(512)) u_header7 (
+    .clk (clk[HEADER_GROUP]), .enable (leave[6]), .test_en (test_en),
+    .d (rewritten6), .q (header7)
+  );
+
+  // --------------------------------------------------------------------------
+  // Set-field slot offsets (c6)
+  // --------------------------------------------------------------------------
+
+  byte_op_t [SLOTS-1:0] slot6;
+  byte_op_t [SLOTS-1:0] slot7;
+
+  always_comb begin
+    logic [5:0] offset;
+    logic [1:0] length;
+    for (int s = 0; s < SLOTS; s++) begin
+      offset         = field_table[context6.slot[s].field[5:0]][5:0];
+      length         = field_table[context6.slot[s].field[5:0]][7:6];
+      slot6[s].push  = 1'b0;
+      slot6[s].pop   = 1'b0;
+      slot6[s].lanes = (!illegal[6] && (context6.slot[s].field != 8'd0))
+                     ? (4'b1111 >> (2'd3 - length)) : 4'b0000;
+      slot6[s].place = (offset >= tag_offset) ? 9'(offset) + plan6.shift : 9'(offset);
+      slot6[s].value = context6.slot[s].value << {2'd3 - length, 3'b000};
+    end
+  end
+
+  axe_bank #(.WIDTH(SLOTS * $bits(byte_op_t))) u_slot7 (
+    .clk (clk[SLOT_GROUP]), .enable (leave[6]), .test_en (test_en),
+    .d (slot6), .q (slot7)
+  );
+
+  // --------------------------------------------------------------------------
+  // Set-field slots and deparser port (c7)
+  // --------------------------------------------------------------------------
+
+  logic [511:0] rewritten7;
+  logic         drop7;
+  logic         run7;
+
+  always_comb begin
+    rewritten7 = header7;
+    for (int s = 0; s < SLOTS; s++)
+      rewritten7 = byte_op(rewritten7, slot7[s], tag_offset);
+  end
+
+  assign run7  = !illegal[7];
+  assign drop7 = illegal[7] || (!context7.port.valid && !context7.group.valid);
+
+  always_ff @(posedge clk[PORT_GROUP]) begin
+    if (rst_port) dp_valid <= 1'b0;
+    else          dp_valid <= leave[7];
+  end
+
+  axe_bank #(.WIDTH(7 + 512 + 1 + 3 * 33)) u_port (
+    .clk (clk[PORT_GROUP]), .enable (leave[7]), .test_en (test_en),
+    .d ({handle7, rewritten7, drop7,
+         run7 && context7.port.valid && !context7.group.valid, context7.port.value,
+         run7 && context7.group.valid, context7.group.value,
+         run7 && context7.queue.valid, context7.queue.value}),
+    .q ({dp_handle, dp_hdr, dp_drop, dp_port, dp_group, dp_queue})
+  );
+
+endmodule
