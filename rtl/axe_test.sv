@@ -155,11 +155,10 @@ module axe_test (
   );
 
   // The signature only changes while DONE is low, so the synchronized DONE
-  // qualifies it
+  // qualifies it. The port reset leaves sel_q low, so the register captures
+  // on its reset edges and test_tdr_out starts at 0.
   always_ff @(posedge shift_gclk) begin
-    if (port_rst)
-      shift_reg <= '0;
-    else if (!sel_q)
+    if (!sel_q)
       shift_reg <= {sig & {32{done_sync}}, fail_sync, done_sync, busy_sync, 1'b0};
     else
       shift_reg <= {test_tdr_in, shift_reg[35:1]};
