@@ -1,8 +1,8 @@
 // ============================================================================
-// axe_core_pkg.sv: pipeline types of Sugarbird-AXE
+// axe_action_pkg.sv: action, context and header operation types
 // ============================================================================
 
-package axe_core_pkg;
+package axe_action_pkg;
 
   localparam int SLOTS = axe_pkg::SET_FIELD_SLOTS;
 
@@ -51,7 +51,7 @@ package axe_core_pkg;
     logic        copy_ttl_out;
     logic        copy_ttl_in;
     logic        dec_ttl;
-    logic [5:0]  field;
+    logic [7:0]  field;
     logic [31:0] value;
   } action_t;
 
@@ -109,7 +109,7 @@ package axe_core_pkg;
     logic              copy_ttl_in;
     logic              dec_ttl;
     logic [3:0]        field_valid;
-    logic [3:0][5:0]   field;
+    logic [3:0][7:0]   field;
     logic [3:0][31:0]  value;
     logic [3:0][2:0]   count;
   } write_set_t;

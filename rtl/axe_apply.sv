@@ -4,7 +4,7 @@
 
 module axe_apply
   import axe_pkg::*;
-  import axe_core_pkg::*;
+  import axe_action_pkg::*;
 (
   input  logic [3:0]            clk,
   input  logic                  test_en,
@@ -90,8 +90,8 @@ module axe_apply
 
     shift = first_table3 ? 9'sd0 : 9'(context_shift3);
     for (int k = 0; k < 4; k++) begin
-      offset = field_table[apply3[k].field][5:0];
-      length = field_table[apply3[k].field][7:6];
+      offset = field_table[apply3[k].field[5:0]][5:0];
+      length = field_table[apply3[k].field[5:0]][7:6];
 
       op3[k].push  = apply3[k].push;
       op3[k].pop   = apply3[k].pop;

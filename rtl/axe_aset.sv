@@ -4,7 +4,7 @@
 
 module axe_aset
   import axe_pkg::*;
-  import axe_core_pkg::*;
+  import axe_action_pkg::*;
 (
   input  logic [3:0]      clk,
   input  logic            rst,
@@ -133,7 +133,7 @@ module axe_aset
     // Fields already in a slot
     for (int k = 0; k < 4; k++) begin
       for (int s = 0; s < SLOTS; s++)
-        match[k][s] = writes4.field_valid[k] && (base4.slot[s].field == {2'b00, writes4.field[k]});
+        match[k][s] = writes4.field_valid[k] && (base4.slot[s].field == writes4.field[k]);
       fresh[k] = writes4.field_valid[k] && !(|match[k]);
     end
 
@@ -152,7 +152,7 @@ module axe_aset
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < 4; k++) begin
         if (match[k][s]) merged4.slot[s].value = writes4.value[k];
-        if (place[k][s]) merged4.slot[s] = '{field: {2'b00, writes4.field[k]}, value: writes4.value[k]};
+        if (place[k][s]) merged4.slot[s] = '{field: writes4.field[k], value: writes4.value[k]};
       end
     end
 

@@ -4,7 +4,7 @@
 
 module axe_context
   import axe_pkg::*;
-  import axe_core_pkg::*;
+  import axe_action_pkg::*;
 (
   input  logic [3:0]                    clk,
   input  logic                          rst,

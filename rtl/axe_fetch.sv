@@ -4,7 +4,7 @@
 
 module axe_fetch
   import axe_pkg::*;
-  import axe_core_pkg::*;
+  import axe_action_pkg::*;
 (
   input  logic                clk,
   input  logic                rst,
@@ -155,9 +155,9 @@ module axe_fetch
     action_t a;
     logic [7:0] opcode;
     opcode         = word[63:56];
-    a.field        = word[53:48];
+    a.field        = word[55:48];
     a.value        = word[31:0];
-    a.set_field    = enable && (opcode == OP_SET_FIELD) && (word[53:48] != 6'd0);
+    a.set_field    = enable && (opcode == OP_SET_FIELD) && (word[55:48] != 8'd0);
     a.push         = enable && (opcode == OP_PUSH_TAG);
     a.pop          = enable && (opcode == OP_POP_TAG);
     a.port         = enable && (opcode == OP_OUTPUT);

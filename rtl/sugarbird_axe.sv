@@ -4,7 +4,7 @@
 
 module sugarbird_axe
   import axe_pkg::*;
-  import axe_core_pkg::*;
+  import axe_action_pkg::*;
 (
   // Match side
   input  logic         hit_valid,
