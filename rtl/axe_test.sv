@@ -45,34 +45,26 @@ module axe_test (
       johnson <= {johnson[0], !johnson[1]};
   end
 
-  // Shift clocks, 2.5 ns apart. shift_clk0 also runs the test register port,
-  // so its gate stays open in every mode.
-  axe_clock_gate u_shift0_gate (
-    .clk     (johnson[0]),
-    .enable  (1'b1),
-    .test_en (test_scan_en),
-    .gclk    (shift_clk[0])
+  // Shift clocks, 2.5 ns apart, each taken from a kit cell so that the
+  // generated clocks have a fixed source pin
+  BUFx4_ASAP7_75t_R u_phase0 (
+    .A (johnson[0]),
+    .Y (shift_clk[0])
   );
 
-  axe_clock_gate u_shift1_gate (
-    .clk     (johnson[1]),
-    .enable  (test_mode),
-    .test_en (test_scan_en),
-    .gclk    (shift_clk[1])
+  BUFx4_ASAP7_75t_R u_phase1 (
+    .A (johnson[1]),
+    .Y (shift_clk[1])
   );
 
-  axe_clock_gate u_shift2_gate (
-    .clk     (!johnson[0]),
-    .enable  (test_mode),
-    .test_en (test_scan_en),
-    .gclk    (shift_clk[2])
+  INVx4_ASAP7_75t_R u_phase2 (
+    .A (johnson[0]),
+    .Y (shift_clk[2])
   );
 
-  axe_clock_gate u_shift3_gate (
-    .clk     (!johnson[1]),
-    .enable  (test_mode),
-    .test_en (test_scan_en),
-    .gclk    (shift_clk[3])
+  INVx4_ASAP7_75t_R u_phase3 (
+    .A (johnson[1]),
+    .Y (shift_clk[3])
   );
 
   assign test_phase = shift_clk[0];
