@@ -59,38 +59,109 @@ package axe_action_pkg;
   // Header byte operation
   // --------------------------------------------------------------------------
 
-  // Bytes place..place+3 take value[31:24]..value[7:0] where lanes is set.
-  // A push also moves the bytes from tag offset + 4 on, a pop the bytes from
-  // the tag offset on.
+  // Bytes place..place+3 take value[31:24]..value[7:0] where lanes is set
   typedef struct packed {
-    logic              push;
-    logic              pop;
     logic [3:0]        lanes;
     logic signed [8:0] place;
     logic [31:0]       value;
+  } overlay_t;
+
+  // The same with place split into one-hot eighths (high, from -8) and
+  // byte within the eighth (low), for a decode of one gate per byte
+  typedef struct packed {
+    logic [3:0]        lanes;
+    logic [8:0]        high;
+    logic [7:0]        low;
+    logic [31:0]       value;
+  } hot_overlay_t;
+
+  // A push also moves the bytes from tag offset + 4 on, a pop the bytes
+  // from the tag offset on.
+  typedef struct packed {
+    logic              push;
+    logic              pop;
+    overlay_t          overlay;
   } byte_op_t;
 
+  typedef struct packed {
+    logic              push;
+    logic              pop;
+    hot_overlay_t      overlay;
+  } hot_byte_op_t;
+
   // --------------------------------------------------------------------------
-  // Byte operation on the header vector
+  // Byte operations on the header vector
   // --------------------------------------------------------------------------
 
   // Byte i of the header is bits [511-8i -: 8], so it sits at index 63-i.
-  function automatic logic [511:0] byte_op(input logic [511:0] header, input byte_op_t op,
-                                           input logic [5:0] tag);
+  // Masks from_tag and past_tag hold bit i for i >= TAG_OFFSET and
+  // i >= TAG_OFFSET + 4.
+
+  function automatic hot_overlay_t make_hot(input overlay_t op);
+    hot_overlay_t h;
+    logic signed [8:0] eighth;
+    eighth  = (op.place >>> 3) + 9'sd1;
+    h.lanes = op.lanes;
+    h.value = op.value;
+    h.low   = 8'b1 << op.place[2:0];
+    h.high  = ((op.place >= -9'sd8) && (op.place <= 9'sd63)) ? 9'b1 << eighth[3:0] : 9'b0;
+    return h;
+  endfunction
+
+  function automatic logic [511:0] overlay(input logic [511:0] header, input overlay_t op);
+    logic [63:0][7:0] out;
+    out = header;
+    for (int i = 0; i < 64; i++)
+      for (int j = 0; j < 4; j++)
+        if (op.lanes[j] && (op.place == 9'(i - j)))
+          out[63-i] = op.value[31 - 8*j -: 8];
+    return out;
+  endfunction
+
+  function automatic logic [511:0] overlay_hot(input logic [511:0] header, input hot_overlay_t op);
+    logic [63:0][7:0] out;
+    out = header;
+    for (int i = 0; i < 64; i++)
+      for (int j = 0; j < 4; j++)
+        if (op.lanes[j] && op.high[(i - j + 8) / 8] && op.low[(i - j + 8) % 8])
+          out[63-i] = op.value[31 - 8*j -: 8];
+    return out;
+  endfunction
+
+  function automatic logic [511:0] tag_shift(input logic [511:0] header, input logic push,
+                                             input logic pop, input logic [63:0] from_tag,
+                                             input logic [63:0] past_tag);
     logic [63:0][7:0] in;
     logic [63:0][7:0] out;
     in = header;
     for (int i = 0; i < 64; i++) begin
       out[63-i] = in[63-i];
-      if (op.pop && (i >= int'(tag)))
+      if (pop && from_tag[i])
         out[63-i] = (i < 60) ? in[(123 - i) % 64] : 8'd0;
-      if (op.push && (i >= int'(tag) + 4))
+      if (push && past_tag[i])
         out[63-i] = in[(67 - i) % 64];
-      for (int j = 0; j < 4; j++)
-        if (op.lanes[j] && (op.place == 9'(i - j)))
-          out[63-i] = op.value[31 - 8*j -: 8];
     end
     return out;
+  endfunction
+
+  function automatic logic [511:0] byte_op(input logic [511:0] header, input byte_op_t op,
+                                           input logic [63:0] from_tag, input logic [63:0] past_tag);
+    return overlay(tag_shift(header, op.push, op.pop, from_tag, past_tag), op.overlay);
+  endfunction
+
+  function automatic logic [511:0] hot_byte_op(input logic [511:0] header, input hot_byte_op_t op,
+                                               input logic [63:0] from_tag, input logic [63:0] past_tag);
+    return overlay_hot(tag_shift(header, op.push, op.pop, from_tag, past_tag), op.overlay);
+  endfunction
+
+  function automatic logic [127:0] tag_masks(input logic [5:0] tag);
+    logic [63:0] from_tag;
+    logic [63:0] past_tag;
+    for (int i = 0; i < 64; i++) begin
+      from_tag[i] = i >= int'(tag);
+      past_tag[i] = i >= int'(tag) + 4;
+    end
+    return {from_tag, past_tag};
   endfunction
 
   // --------------------------------------------------------------------------

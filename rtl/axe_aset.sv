@@ -21,6 +21,9 @@ module axe_aset
   // c4
   input  logic            live4,
   output context_t        context5,
+  output logic signed [7:0] shift4,
+  output logic            push4,
+  output logic            pop4,
 
   output logic [15:0]     slot_drop
 );
@@ -160,6 +163,10 @@ module axe_aset
     for (int k = 0; k < 4; k++)
       if (dropped[k]) drop_count4 = drop_count4 + writes4.count[k];
   end
+
+  assign shift4 = base4.shift;
+  assign push4  = merged4.push.valid;
+  assign pop4   = merged4.pop;
 
   axe_bank #(.WIDTH(CONTEXT_WIDTH)) u_context5 (
     .clk (clk[MERGE_GROUP]), .enable (live4), .test_en (test_en),

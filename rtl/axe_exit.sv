@@ -11,12 +11,15 @@ module axe_exit
   input  logic                test_en,
 
   // Hit state
-  input  logic [7:5]          live,
-  input  logic [7:5]          forward,
+  input  logic [7:4]          live,
+  input  logic [7:4]          forward,
   input  logic [7:5]          illegal,
   input  logic [6:0]          handle7,
 
   // Context and header
+  input  logic signed [7:0]   shift4,
+  input  logic                push4,
+  input  logic                pop4,
   input  context_t            context5,
   input  context_t            context6,
   input  context_t            context7,
@@ -37,14 +40,68 @@ module axe_exit
   output logic [32:0]         dp_queue
 );
 
+  localparam int PLACE_GROUP  = 2;
   localparam int PLAN_GROUP   = 2;
   localparam int HEADER_GROUP = 2;
   localparam int SLOT_GROUP   = 2;
   localparam int PORT_GROUP   = 3;
 
-  logic [7:5] leave;
+  logic [7:4] leave;
 
   assign leave = live & ~forward;
+
+  // --------------------------------------------------------------------------
+  // Tag offset masks
+  // --------------------------------------------------------------------------
+
+  logic [63:0] from_tag;
+  logic [63:0] past_tag;
+  logic [63:0] outer_hot;
+  logic        outer_ok;
+  logic [16:0] tag_hot;
+
+  always_ff @(posedge clk[HEADER_GROUP]) begin
+    {from_tag, past_tag} <= tag_masks(tag_offset);
+    outer_hot            <= 64'b1 << (7'(tag_offset) + 7'd3);
+    outer_ok             <= tag_offset <= 6'd60;
+    tag_hot              <= {9'b1 << (tag_offset[5:3] + 3'd1), 8'b1 << tag_offset[2:0]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Inner TTL places (c4)
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic              push;
+    logic              pop;
+    logic signed [8:0] inner_in;
+    logic signed [8:0] inner_out;
+    logic signed [8:0] shift;
+  } place_t;
+
+  place_t place4;
+  place_t place5;
+
+  always_comb begin
+    logic              moved;
+    logic signed [8:0] shift_in;
+    logic signed [8:0] shift_out;
+
+    moved     = ttl_offset >= tag_offset;
+    shift_in  = 9'(shift4);
+    shift_out = shift_in + (push4 ? 9'sd4 : 9'sd0) - (pop4 ? 9'sd4 : 9'sd0);
+
+    place4.push      = push4;
+    place4.pop       = pop4;
+    place4.inner_in  = moved ? 9'(ttl_offset) + shift_in  : 9'(ttl_offset);
+    place4.inner_out = moved ? 9'(ttl_offset) + shift_out : 9'(ttl_offset);
+    place4.shift     = shift_out;
+  end
+
+  axe_bank #(.WIDTH($bits(place_t))) u_place5 (
+    .clk (clk[PLACE_GROUP]), .enable (leave[4]), .test_en (test_en),
+    .d (place4), .q (place5)
+  );
 
   // --------------------------------------------------------------------------
   // TTL and tag plan (c5)
@@ -71,47 +128,36 @@ module axe_exit
 
   always_comb begin
     logic              run;
-    logic              moved;
-    logic signed [8:0] shift_in;
-    logic signed [8:0] shift_out;
-    logic signed [8:0] place_in;
-    logic signed [8:0] place_out;
-    logic signed [8:0] source;
     logic              ok_in;
     logic              ok_out;
-    logic [6:0]        outer;
+    logic signed [8:0] tag;
+    logic signed [8:0] source;
 
-    run       = !illegal[5];
-    moved     = ttl_offset >= tag_offset;
-    outer     = 7'(tag_offset) + 7'd3;
-    shift_in  = 9'(context5.shift);
-    shift_out = shift_in + (context5.push.valid ? 9'sd4 : 9'sd0) - (context5.pop ? 9'sd4 : 9'sd0);
-    place_in  = moved ? 9'(ttl_offset) + shift_in  : 9'(ttl_offset);
-    place_out = moved ? 9'(ttl_offset) + shift_out : 9'(ttl_offset);
-    ok_in     = (place_in  >= 0) && (place_in  <= 63);
-    ok_out    = (place_out >= 0) && (place_out <= 63);
+    run    = !illegal[5];
+    tag    = 9'(tag_offset);
+    ok_in  = (place5.inner_in  >= 0) && (place5.inner_in  <= 63);
+    ok_out = (place5.inner_out >= 0) && (place5.inner_out <= 63);
 
-    plan5.copy_in   = run && context5.copy_ttl_in && ok_in && (outer <= 7'd63);
-    plan5.copy_out  = run && context5.copy_ttl_out && ok_out && (outer <= 7'd63);
+    plan5.copy_in   = run && context5.copy_ttl_in && ok_in && outer_ok;
+    plan5.copy_out  = run && context5.copy_ttl_out && ok_out && outer_ok;
     plan5.dec       = run && context5.dec_ttl && ok_out;
-    plan5.push      = run && context5.push.valid;
-    plan5.pop       = run && context5.pop;
-    plan5.inner_in  = place_in[5:0];
-    plan5.inner_out = place_out[5:0];
-    plan5.shift     = shift_out;
+    plan5.push      = run && place5.push;
+    plan5.pop       = run && place5.pop;
+    plan5.inner_in  = place5.inner_in[5:0];
+    plan5.inner_out = place5.inner_out[5:0];
+    plan5.shift     = place5.shift;
 
     // Where the inner TTL after the pop and push stood before them
-    source = place_out;
-    if (context5.push.valid && !context5.pop && (place_out >= 9'(tag_offset) + 9'sd4))
-      source = place_out - 9'sd4;
-    if (context5.pop && !context5.push.valid && (place_out >= 9'(tag_offset)))
-      source = place_out + 9'sd4;
+    source = place5.inner_out;
+    if (place5.push && !place5.pop && (place5.inner_out >= tag + 9'sd4))
+      source = place5.inner_out - 9'sd4;
+    if (place5.pop && !place5.push && (place5.inner_out >= tag))
+      source = place5.inner_out + 9'sd4;
     plan5.source       = source[5:0];
-    plan5.source_tag   = context5.push.valid && (place_out >= 9'(tag_offset))
-                                             && (place_out <= 9'(tag_offset) + 9'sd3);
-    plan5.source_lane  = 2'(place_out - 9'(tag_offset));
+    plan5.source_tag   = place5.push && (place5.inner_out >= tag) && (place5.inner_out <= tag + 9'sd3);
+    plan5.source_lane  = 2'(place5.inner_out - tag);
     plan5.source_zero  = source > 63;
-    plan5.source_outer = plan5.copy_in && (source == place_in);
+    plan5.source_outer = plan5.copy_in && (source == place5.inner_in);
   end
 
   axe_bank #(.WIDTH($bits(plan_t))) u_plan6 (
@@ -132,24 +178,25 @@ module axe_exit
     logic [7:0]       outer;
     logic [7:0]       ttl;
     logic [7:0]       ttl_less;
-    byte_op_t         tag_op;
-    logic [6:0]       outer_place;
+    hot_byte_op_t     tag_op;
 
-    in          = header6;
-    outer_place = 7'(tag_offset) + 7'd3;
-    outer       = in[~outer_place[5:0]];
+    in    = header6;
+    outer = '0;
+    for (int i = 0; i < 64; i++)
+      if (outer_hot[i]) outer = in[63-i];
 
     // Copy TTL in
     out = in;
     if (plan6.copy_in) out[~plan6.inner_in] = outer;
 
     // Pop then push: both together only replace the tag
-    tag_op.push  = plan6.push && !plan6.pop;
-    tag_op.pop   = plan6.pop && !plan6.push;
-    tag_op.lanes = plan6.push ? 4'b1111 : 4'b0000;
-    tag_op.place = 9'(tag_offset);
-    tag_op.value = context6.push.value;
-    out = byte_op(out, tag_op, tag_offset);
+    tag_op.push          = plan6.push && !plan6.pop;
+    tag_op.pop           = plan6.pop && !plan6.push;
+    tag_op.overlay.lanes = plan6.push ? 4'b1111 : 4'b0000;
+    tag_op.overlay.high  = tag_hot[16:8];
+    tag_op.overlay.low   = tag_hot[7:0];
+    tag_op.overlay.value = context6.push.value;
+    out = hot_byte_op(out, tag_op, from_tag, past_tag);
 
     // Copy TTL out, then decrement
     if (plan6.source_tag)
@@ -162,8 +209,9 @@ module axe_exit
       ttl = in[~plan6.source];
     ttl_less = (ttl == 8'd0) ? 8'd0 : ttl - 8'd1;
 
-    if (plan6.copy_out) out[~outer_place[5:0]] = ttl;
-    if (plan6.dec)      out[~plan6.inner_out] = ttl_less;
+    for (int i = 0; i < 64; i++)
+      if (plan6.copy_out && outer_hot[i]) out[63-i] = ttl;
+    if (plan6.dec) out[~plan6.inner_out] = ttl_less;
 
     rewritten6 = out;
   end
@@ -177,25 +225,25 @@ module axe_exit
   // Set-field slot offsets (c6)
   // --------------------------------------------------------------------------
 
-  byte_op_t [SLOTS-1:0] slot6;
-  byte_op_t [SLOTS-1:0] slot7;
+  hot_overlay_t [SLOTS-1:0] slot6;
+  hot_overlay_t [SLOTS-1:0] slot7;
 
   always_comb begin
     logic [5:0] offset;
     logic [1:0] length;
+    overlay_t   op;
     for (int s = 0; s < SLOTS; s++) begin
-      offset         = field_table[context6.slot[s].field[5:0]][5:0];
-      length         = field_table[context6.slot[s].field[5:0]][7:6];
-      slot6[s].push  = 1'b0;
-      slot6[s].pop   = 1'b0;
-      slot6[s].lanes = (!illegal[6] && (context6.slot[s].field != 8'd0))
-                     ? (4'b1111 >> (2'd3 - length)) : 4'b0000;
-      slot6[s].place = (offset >= tag_offset) ? 9'(offset) + plan6.shift : 9'(offset);
-      slot6[s].value = context6.slot[s].value << {2'd3 - length, 3'b000};
+      offset   = field_table[context6.slot[s].field[5:0]][5:0];
+      length   = field_table[context6.slot[s].field[5:0]][7:6];
+      op.lanes = (!illegal[6] && (context6.slot[s].field != 8'd0))
+               ? (4'b1111 >> (2'd3 - length)) : 4'b0000;
+      op.place = from_tag[offset] ? 9'(offset) + plan6.shift : 9'(offset);
+      op.value = context6.slot[s].value << {2'd3 - length, 3'b000};
+      slot6[s] = make_hot(op);
     end
   end
 
-  axe_bank #(.WIDTH(SLOTS * $bits(byte_op_t))) u_slot7 (
+  axe_bank #(.WIDTH(SLOTS * $bits(hot_overlay_t))) u_slot7 (
     .clk (clk[SLOT_GROUP]), .enable (leave[6]), .test_en (test_en),
     .d (slot6), .q (slot7)
   );
@@ -211,7 +259,7 @@ module axe_exit
   always_comb begin
     rewritten7 = header7;
     for (int s = 0; s < SLOTS; s++)
-      rewritten7 = byte_op(rewritten7, slot7[s], tag_offset);
+      rewritten7 = overlay_hot(rewritten7, slot7[s]);
   end
 
   assign run7  = !illegal[7];

@@ -270,6 +270,9 @@ module sugarbird_axe
   context_t         context6;
   context_t         context7;
   logic signed [7:0] apply_shift3;
+  logic signed [7:0] shift4;
+  logic             push4;
+  logic             pop4;
   logic [63:0][7:0] field_table;
   logic             first_table3;
 
@@ -362,6 +365,9 @@ module sugarbird_axe
     .apply_shift3 (apply_shift3),
     .live4        (live[4]),
     .context5     (context5),
+    .shift4       (shift4),
+    .push4        (push4),
+    .pop4         (pop4),
     .slot_drop    (slot_drop)
   );
 
@@ -388,10 +394,13 @@ module sugarbird_axe
     .clk         (clk),
     .rst_port    (rst_port[3]),
     .test_en     (test_scan_en),
-    .live        (live[7:5]),
-    .forward     (forward[7:5]),
+    .live        (live[7:4]),
+    .forward     (forward[7:4]),
     .illegal     (illegal[7:5]),
     .handle7     (handle[7]),
+    .shift4      (shift4),
+    .push4       (push4),
+    .pop4        (pop4),
     .context5    (context5),
     .context6    (context6),
     .context7    (context7),
