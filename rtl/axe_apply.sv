@@ -33,9 +33,10 @@ module axe_apply
 );
 
   localparam int HEADER2_GROUP = 0;
-  localparam int HEADER3_GROUP = 0;
+  localparam int HEADER3_GROUP = 1;
   localparam int HEADER4_GROUP = 1;
-  localparam int HEADER5_GROUP = 1;
+  localparam int MASK_GROUP    = 2;
+  localparam int HEADER5_GROUP = 2;
   localparam int HEADER6_GROUP = 2;
   localparam int FIELD_GROUP   = 3;
 
@@ -132,7 +133,7 @@ module axe_apply
   logic [63:0] from_tag;
   logic [63:0] past_tag;
 
-  always_ff @(posedge clk[HEADER4_GROUP]) {from_tag, past_tag} <= tag_masks(tag_offset);
+  always_ff @(posedge clk[MASK_GROUP]) {from_tag, past_tag} <= tag_masks(tag_offset);
 
   // --------------------------------------------------------------------------
   // Actions 0 and 1 (c4)

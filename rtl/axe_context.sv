@@ -34,7 +34,8 @@ module axe_context
   output logic [CONTEXT_BANKS-1:0]      bist_fail
 );
 
-  localparam int READ_GROUP   = 1;
+  localparam int BANK_GROUP   = 1;
+  localparam int READ_GROUP   = 0;
   localparam int CARRY6_GROUP = 2;
   localparam int CARRY7_GROUP = 2;
   localparam int CARRY8_GROUP = 3;
@@ -52,7 +53,7 @@ module axe_context
 
   for (genvar b = 0; b < CONTEXT_BANKS; b++) begin : g_bank
     axe_sram_ctx u_bank (
-      .clk       (clk[READ_GROUP]),
+      .clk       (clk[BANK_GROUP]),
       .re        (valid1),
       .raddr     (handle1),
       .rdata     (read_word[64*b +: 64]),

@@ -40,9 +40,10 @@ module axe_exit
   output logic [32:0]         dp_queue
 );
 
-  localparam int PLACE_GROUP  = 2;
+  localparam int PLACE_GROUP  = 1;
   localparam int PLAN_GROUP   = 2;
-  localparam int HEADER_GROUP = 2;
+  localparam int MASK_GROUP   = 2;
+  localparam int HEADER_GROUP = 3;
   localparam int SLOT_GROUP   = 2;
   localparam int PORT_GROUP   = 3;
 
@@ -60,7 +61,7 @@ module axe_exit
   logic        outer_ok;
   logic [16:0] tag_hot;
 
-  always_ff @(posedge clk[HEADER_GROUP]) begin
+  always_ff @(posedge clk[MASK_GROUP]) begin
     {from_tag, past_tag} <= tag_masks(tag_offset);
     outer_hot            <= 64'b1 << (7'(tag_offset) + 7'd3);
     outer_ok             <= tag_offset <= 6'd60;
