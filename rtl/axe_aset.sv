@@ -177,20 +177,15 @@ module axe_aset
   // SLOT_DROP counter
   // --------------------------------------------------------------------------
 
-  logic [2:0]  drop_count5;
-  logic [16:0] drop_sum;
+  logic [2:0] drop_count5;
 
   always_ff @(posedge clk[MERGE_GROUP]) begin
     if (rst) drop_count5 <= '0;
     else     drop_count5 <= live4 ? drop_count4 : 3'd0;
   end
 
-  assign drop_sum = {1'b0, slot_drop} + {14'd0, drop_count5};
-
-  always_ff @(posedge clk[MERGE_GROUP]) begin
-    if (rst)            slot_drop <= '0;
-    else if (drop_sum[16]) slot_drop <= 16'hFFFF;
-    else                slot_drop <= drop_sum[15:0];
-  end
+  axe_counter #(.STEP_WIDTH(3)) u_slot_drop (
+    .clk (clk[MERGE_GROUP]), .rst (rst), .test_en (test_en), .amount (drop_count5), .count (slot_drop)
+  );
 
 endmodule

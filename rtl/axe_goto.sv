@@ -186,7 +186,16 @@ module axe_goto (
 
   assign advance = take || !hnd_valid;
 
-  always_ff @(posedge clk) begin
+  logic hnd_clk;
+
+  axe_clock_gate u_hnd_gate (
+    .clk     (clk),
+    .enable  (rst_port || advance || !next_valid),
+    .test_en (test_en),
+    .gclk    (hnd_clk)
+  );
+
+  always_ff @(posedge hnd_clk) begin
     if (rst_port) begin
       hnd_valid  <= 1'b0;
       hnd_id     <= '0;
@@ -210,18 +219,21 @@ module axe_goto (
   // Counters
   // --------------------------------------------------------------------------
 
+  axe_counter u_err_dup (
+    .clk (clk), .rst (rst), .test_en (test_en), .amount (drop_dup), .count (err_dup)
+  );
+
+  axe_counter u_err_free (
+    .clk (clk), .rst (rst), .test_en (test_en), .amount (drop_free), .count (err_free)
+  );
+
+  axe_counter u_err_goto (
+    .clk (clk), .rst (rst), .test_en (test_en), .amount (live[8] && illegal[8]), .count (err_goto)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      err_dup      <= '0;
-      err_free     <= '0;
-      err_goto     <= '0;
-      handles_live <= '0;
-    end else begin
-      if (drop_dup  && (err_dup  != 16'hFFFF)) err_dup  <= err_dup  + 16'd1;
-      if (drop_free && (err_free != 16'hFFFF)) err_free <= err_free + 16'd1;
-      if (live[8] && illegal[8] && (err_goto != 16'hFFFF)) err_goto <= err_goto + 16'd1;
-      handles_live <= handles_live + {7'd0, take} - {7'd0, release_handle};
-    end
+    if (rst) handles_live <= '0;
+    else     handles_live <= handles_live + {7'd0, take} - {7'd0, release_handle};
   end
 
 endmodule

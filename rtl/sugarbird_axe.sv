@@ -236,6 +236,20 @@ module sugarbird_axe
 
   logic [MACROS-1:0]    macro_fail;
   logic [MACROS*32-1:0] macro_fold;
+  logic [12:0]          engine_fail;
+  logic [13*32-1:0]     engine_fold;
+
+  // The engine takes 13 macros. Context banks past the seventh, with more
+  // than six slots, share the last input: fails are ORed and folds XORed,
+  // as the engine itself combines them.
+  always_comb begin
+    engine_fail = '0;
+    engine_fold = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      engine_fail[(m < 13) ? m : 12]            |= macro_fail[m];
+      engine_fold[32*((m < 13) ? m : 12) +: 32] ^= macro_fold[32*m +: 32];
+    end
+  end
 
   axe_mbist u_mbist (
     .clk        (clk[3]),
@@ -245,8 +259,8 @@ module sugarbird_axe
     .start_port (start_port),
     .hold       (bist_hold),
     .bist       (bist),
-    .fail_in    (macro_fail),
-    .fold_in    (macro_fold),
+    .fail_in    (engine_fail),
+    .fold_in    (engine_fold),
     .busy       (bist_busy),
     .done       (bist_done),
     .fail       (bist_fail),
