@@ -171,6 +171,15 @@ module axe_mbist (
     bist.expected <= bist.wbit;
   end
 
+  // Read address, aligned with the folds it belongs to
+  logic [7:0] check_addr;
+  logic [7:0] fold_addr;
+
+  always_ff @(posedge clk) begin
+    check_addr <= bist.addr;
+    fold_addr  <= check_addr;
+  end
+
   // ==========================================================================
   // Result: sticky fail, MISR and signature
   // ==========================================================================
@@ -178,6 +187,7 @@ module axe_mbist (
   always_comb begin
     fold = '0;
     for (int bank = 0; bank < 13; bank++) fold ^= fold_in[32*bank +: 32];
+    fold[7:0] ^= fold_addr;
   end
 
   always_ff @(posedge clk) begin

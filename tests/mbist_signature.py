@@ -6,7 +6,8 @@
 
 Every macro runs March C- over addresses 0 to 255 (the context banks over 0
 to 127 only). Each read word is folded to 32 bits by XOR of its lanes, the
-folds of one cycle are XORed together and enter the MISR, which shifts toward
+folds of one cycle are XORed together with the read address in the low
+bits and enter the MISR, which shifts toward
 bit 31 and feeds bit 31 back into the taps of x^32 + x^22 + x^2 + x + 1.
 
 A stuck cell can be given as MACRO:ADDRESS:BIT:VALUE to get the signature
@@ -94,7 +95,7 @@ def run(faults):
                     fail |= word != expected
                     folds ^= macro.fold(word)
                 if read:
-                    misr = misr_step(misr, folds)
+                    misr = misr_step(misr, folds ^ address)
     return operations, misr, fail
 
 
