@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile: synthesis, floorplan and placement of sugarbird_axe
+# ============================================================================
+
+TOP    := sugarbird_axe
+MACROS := fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
+BUILD  := build
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources and kit views
+# ----------------------------------------------------------------------------
+RTL ?= rtl/axe_pkg.sv $(filter-out rtl/axe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC := constraints/synthesis.sdc
+
+KIT        := $(FLOW_HOME)/platforms/asap7
+KIT_LIB    := $(KIT)/lib/NLDM
+CELL_LIBS  := $(foreach vt,LVT RVT SLVT, \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+TECH_LEF   := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/lef/$(m).lef)
+
+export TOP KIT CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's stamp is rewritten only when the content of its inputs or of its
+# section in flow/settings.tcl changes, so stages redo on content, not dates.
+settings_section = sed -n '/^\# $(1)$$/,/^\# ---/p' flow/settings.tcl
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(call settings_section,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+FORCE:
+
+.PHONY: synth floorplan grid place ci-flow eqcheck clean FORCE
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,Synthesis)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synth_run,$(SYNTH_DIR))
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+STAGE_FILES := flow/load.tcl flow/settings.tcl $(SDC_FILES)
+
+# stage_run NAME SCRIPT INPUT_DB [VARIABLES]
+define stage_run
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST=$(NETLIST) $(if $(3),STAGE_DB=$(3)) $(4) \
+	$(call pnr_run,$(2),$(@D)/$(1).log) || { tail -20 $(@D)/$(1).log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAULTS)' $(@D)/$(1).log
+endef
+
+FP_DIR := $(BUILD)/floorplan
+$(FP_DIR)/inputs.sha: $(NETLIST) flow/floorplan.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Floorplan)
+$(FP_DIR)/floorplan.def: $(FP_DIR)/inputs.sha
+	$(call stage_run,floorplan,flow/floorplan.tcl)
+
+GRID_DIR := $(BUILD)/grid
+$(GRID_DIR)/inputs.sha: $(FP_DIR)/floorplan.def flow/grid.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Power grid)
+$(GRID_DIR)/grid.def: $(GRID_DIR)/inputs.sha
+	$(call stage_run,grid,flow/grid.tcl,$(FP_DIR)/floorplan.odb)
+
+SCAN_DIR := $(BUILD)/scan
+$(SCAN_DIR)/inputs.sha: $(GRID_DIR)/grid.def flow/scan_swap.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Scan)
+$(SCAN_DIR)/scan_swap.def: $(SCAN_DIR)/inputs.sha
+	$(call stage_run,scan_swap,flow/scan_swap.tcl,$(GRID_DIR)/grid.odb)
+
+PLACE_DIR := $(BUILD)/place
+$(PLACE_DIR)/global.sha: $(SCAN_DIR)/scan_swap.def flow/global_place.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Placement)
+$(PLACE_DIR)/global.def: $(PLACE_DIR)/global.sha
+	$(call stage_run,global,flow/global_place.tcl,$(SCAN_DIR)/scan_swap.odb)
+
+$(PLACE_DIR)/stitch.sha: $(PLACE_DIR)/global.def flow/scan_stitch.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Scan)
+$(PLACE_DIR)/stitched.def: $(PLACE_DIR)/stitch.sha
+	$(call stage_run,stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/global.odb)
+
+$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/stitched.def flow/detail_place.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Placement)
+$(PLACE_DIR)/placed.def: $(PLACE_DIR)/detail.sha
+	$(call stage_run,detail,flow/detail_place.tcl,$(PLACE_DIR)/stitched.odb)
+
+$(PLACE_DIR)/timing.sha: $(PLACE_DIR)/placed.def flow/report_timing.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Timing)
+$(PLACE_DIR)/timing_func.rpt: $(PLACE_DIR)/timing.sha
+	$(call stage_run,timing_func,flow/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=func)
+	$(call stage_run,timing_mbist,flow/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=mbist)
+	@cat $(PLACE_DIR)/summary_func.txt $(PLACE_DIR)/summary_mbist.txt
+
+floorplan: $(FP_DIR)/floorplan.def
+grid: $(GRID_DIR)/grid.def
+place: $(PLACE_DIR)/timing_func.rpt
+
+# ----------------------------------------------------------------------------
+# CI flow
+# ----------------------------------------------------------------------------
+ci-flow: place
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings flow/settings.tcl \
+	    --floorplan $(FP_DIR)/floorplan.txt --scan $(PLACE_DIR)/scan_chains.json \
+	    --limits signoff/$(TOP).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQ_DIR := $(BUILD)/eqcheck
+eqcheck: $(PLACE_DIR)/placed.def
+	$(call eqcheck_run,$(EQ_DIR),$(PLACE_DIR)/$(TOP).v)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FP_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQ_DIR)

@@ -1,0 +1,218 @@
+# ============================================================================
+# floorplan.tcl: die, macro rows, keep-out, pins and taps
+# ============================================================================
+
+source flow/load.tcl
+open_stage
+read_mode func
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Core size from the synthesized area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } \
+    else                   { set cell_area  [expr {$cell_area + $area}] }
+}
+
+set ib_lib  [[ord::get_db] findMaster $fp_ib_master]
+set ab_lib  [[ord::get_db] findMaster $fp_ab_master]
+set ctx_lib [[ord::get_db] findMaster $fp_ctx_master]
+foreach {kind master} [list ib $ib_lib ab $ab_lib ctx $ctx_lib] {
+    set ${kind}_w [expr {[$master getWidth]  / double($dbu)}]
+    set ${kind}_h [expr {[$master getHeight] / double($dbu)}]
+}
+
+# The north row sets the least width, the two rows and the band the least height.
+set min_width  [expr {$fp_north_row_end + $fp_keepout_gap + $fp_keepout}]
+set min_height [expr {$ib_h + $ab_h + $ctx_h + 2 * $fp_band_margin}]
+
+set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
+set width  [expr {max(sqrt($core_area / $fp_aspect), $min_width)}]
+set height [expr {max($core_area / $width, $min_height)}]
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $fp_site]
+    if {$found ne "NULL"} { set site $found }
+}
+set site_w     [expr {[$site getWidth]  / double($dbu)}]
+set row_h      [expr {[$site getHeight] / double($dbu)}]
+set width  [expr {ceil($width / $site_w) * $site_w}]
+set height [expr {ceil($height / $row_h) * $row_h}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+          $cell_area $macro_area $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site $fp_site
+source $::env(KIT)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Instruction banks: two pairs, each facing a shared pin channel, flush north
+set ib_names [instances_of $fp_ib_master]
+set pair_gap [expr {$fp_north_row_end - $fp_west_field - 4 * $ib_w - 2 * $fp_ib_channel}]
+set x $fp_west_field
+foreach name $ib_names orient {MY R0 MY R0} step [list $fp_ib_channel $pair_gap $fp_ib_channel 0] {
+    place_macro -macro_name $name -location [list $x [expr {$height - $ib_h}]] -orientation $orient -exact
+    set x [expr {$x + $ib_w + $step}]
+}
+
+# Action banks: one pair facing the decode channel, flush south
+set ab_names [instances_of $fp_ab_master]
+set x $fp_west_field
+foreach name $ab_names orient {MY R0} {
+    place_macro -macro_name $name -location [list $x 0] -orientation $orient -exact
+    set x [expr {$x + $ab_w + $fp_ab_channel}]
+}
+
+# Context banks: a row across the middle of the band, pins west
+set ctx_names [instances_of $fp_ctx_master]
+set ctx_pitch [expr {$ctx_w + $fp_ctx_gap}]
+set ctx_span  [expr {[llength $ctx_names] * $ctx_pitch - $fp_ctx_gap}]
+set x [expr {$fp_west_field + ($fp_north_row_end - $fp_west_field - $ctx_span) / 2}]
+set y [expr {($ab_h + $height - $ib_h - $ctx_h) / 2}]
+set y [expr {round($y / $row_h) * $row_h}]
+foreach name $ctx_names {
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    set x [expr {$x + $ctx_pitch}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out and channel mouths
+# ----------------------------------------------------------------------------
+set keepout [list [expr {$width - $fp_keepout}] [expr {$height - $fp_keepout}] $width $height]
+create_blockage -region $keepout
+set tech [[ord::get_db] getTech]
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] x1 y1 x2 y2
+foreach layer $fp_keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+}
+
+# No rows under the keep-out, so that no rail or tap is left stranded there
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1} continue
+    set site [$row getSite]
+    set keep [expr {($x1 - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$keep > 0} {
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $keep [$site getWidth]
+    }
+}
+
+# Soft blockages keep the placer's first spread out of the pin channels.
+set north_y [expr {$height - $ib_h}]
+foreach pair {0 2} {
+    set left [lindex $ib_names $pair]
+    set x1 [expr {[[[$block findInst $left] getBBox] xMax] / double($dbu)}]
+    create_blockage -soft -region [list $x1 [expr {$north_y - $fp_mouth_depth}] \
+        [expr {$x1 + $fp_ib_channel}] $height]
+}
+set x1 [expr {[[[$block findInst [lindex $ab_names 0]] getBBox] xMax] / double($dbu)}]
+create_blockage -soft -region [list $x1 [expr {$ab_h - $fp_mouth_depth}] \
+    [expr {$x1 + $fp_ab_channel}] [expr {$ab_h + $fp_mouth_depth}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_bits {pattern} {
+    set bits {}
+    foreach port [get_ports $pattern] { lappend bits [get_full_name $port] }
+    return [lsort -dictionary $bits]
+}
+
+# Pins in order along an edge, alternating between two layers on tracks
+proc place_edge {names edge from to layers} {
+    set tech [[ord::get_db] getTech]
+    set count [llength $names]
+    set step [expr {($to - $from) / double($count)}]
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width  [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    foreach layer $layers {
+        set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
+        set tracks [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}]
+        set origin($layer) [expr {[lindex $tracks 0] / double($dbu)}]
+        set pitch($layer)  [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+    }
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % 2}]]
+        set along [expr {$from + ($index + 0.5) * $step}]
+        set along [expr {$origin($layer) + round(($along - $origin($layer)) / $pitch($layer)) * $pitch($layer)}]
+        switch $edge {
+            west  { set location [list 0 $along] }
+            east  { set location [list $width $along] }
+            south { set location [list $along 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# West: hit_hdr[i] beside nxt_hdr[i], controls in the middle
+set west_header {}
+foreach bit [lsort -integer [lmap name [port_bits hit_hdr*] { scan $name {hit_hdr[%d]} }]] {
+    lappend west_header "hit_hdr\[$bit\]" "nxt_hdr\[$bit\]"
+}
+set west_control [concat [port_bits {hit_valid hit_ready hit_table* hit_index* hit_handle*}] \
+                         [port_bits {nxt_valid nxt_table* nxt_handle* nxt_meta*}] \
+                         [port_bits {hnd_*}]]
+set half [expr {[llength $west_header] / 2}]
+set west [concat [lrange $west_header 0 [expr {$half - 1}]] $west_control [lrange $west_header $half end]]
+place_edge $west west $fp_pin_margin [expr {$height - $fp_pin_margin}] $fp_pin_layers_we
+
+# East: deparser below the keep-out
+set east_header [port_bits dp_hdr*]
+set east_control [port_bits {dp_valid dp_handle* dp_drop dp_port* dp_group* dp_queue* dp_stop}]
+set half [expr {[llength $east_header] / 2}]
+set east [concat [lrange $east_header 0 [expr {$half - 1}]] $east_control [lrange $east_header $half end]]
+place_edge $east east $fp_pin_margin [expr {$height - $fp_keepout - $fp_pin_margin}] $fp_pin_layers_we
+
+# South: test pins, clocks and resets west of the action banks, AHB east of them
+set south_west [concat [port_bits test_*] [port_bits {core_clk core_rst_n test_clk test_rst_n ahb_hclk ahb_hresetn}]]
+set south_east [lsearch -all -inline -not -regexp [port_bits ahb_*] {^ahb_(hclk|hresetn)$}]
+set ab_east [expr {[[[$block findInst [lindex $ab_names end]] getBBox] xMax] / double($dbu)}]
+place_edge $south_west south $fp_pin_margin [expr {$fp_west_field - $fp_halo}] $fp_pin_layers_sn
+place_edge $south_east south [expr {$ab_east + $fp_halo}] [expr {$width - $fp_pin_margin}] $fp_pin_layers_sn
+
+# ----------------------------------------------------------------------------
+# Taps, halos and routing layers
+# ----------------------------------------------------------------------------
+tapcell -distance $fp_tap_distance -tapcell_master $fp_tap_cell -endcap_master $fp_tap_cell \
+    -halo_width_x $fp_halo -halo_width_y $fp_halo
+set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
+
+# ----------------------------------------------------------------------------
+# Checks and hand-over
+# ----------------------------------------------------------------------------
+set file [open $stage_dir/floorplan.txt w]
+puts $file [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f" \
+                $cell_area $macro_area $width $height]
+close $file
+
+save_stage floorplan

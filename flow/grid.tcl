@@ -1,0 +1,103 @@
+# ============================================================================
+# grid.tcl: power grid from the rails to the bump straps
+# ============================================================================
+
+source flow/load.tcl
+open_stage
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set width  [expr {[[$block getDieArea] dx] / double($dbu)}]
+set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width $pg_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $pg_rail_width -followpins
+foreach layer {M5 M6 M7} {
+    set strap [set pg_[string tolower $layer]]
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+
+# Bump straps: a VDD and a VSS strap under every bump column and row, so that
+# each bump of the checkerboard lands on a strap of its own net.
+set bump_offset [expr {$pg_bump_pitch / 2 - $pg_strap_offset - $pg_strap_width / 2}]
+set bump_spacing [expr {2 * $pg_strap_offset - $pg_strap_width}]
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $pg_strap_width -spacing $bump_spacing \
+        -pitch $pg_bump_pitch -offset $bump_offset
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pg_cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pg_cut_pitch_m8_m9
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The SRAM supply pins run on M4 and are joined by the M5 straps above them.
+set halo [lrepeat 4 $pg_macro_halo]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $halo \
+    -orient {R0 R180 MX MY}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Bumps alternate VDD and VSS in a checkerboard at the bump pitch. Each feeds
+# its own net's M9 strap at several points under the pad.
+set sources(VDD) {}
+set sources(VSS) {}
+set half_pad [expr {$pg_bump_pad / 2}]
+for {set column 0} {($column + 0.5) * $pg_bump_pitch + $half_pad <= $width} {incr column} {
+    for {set row 0} {($row + 0.5) * $pg_bump_pitch + $half_pad <= $height} {incr row} {
+        set x [expr {($column + 0.5) * $pg_bump_pitch}]
+        set y [expr {($row + 0.5) * $pg_bump_pitch}]
+        if {($column + $row) % 2 == 0} {
+            set net VDD
+            set strap_x [expr {$x - $pg_strap_offset}]
+        } else {
+            set net VSS
+            set strap_x [expr {$x + $pg_strap_offset}]
+        }
+        foreach shift $pg_feed_points {
+            lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $shift}]]
+        }
+    }
+}
+set file [open $stage_dir/power_sources.toml w]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+    puts $file "sources.$net = \[\n    [join $sources($net) ",\n    "]\n\]"
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Checks and hand-over
+# ----------------------------------------------------------------------------
+foreach net {VDD VSS} {
+    file delete $stage_dir/grid_$net.rpt
+    if {[catch {check_power_grid -net $net -error_file $stage_dir/grid_$net.rpt} message]
+        || [file exists $stage_dir/grid_$net.rpt]} {
+        error "supply $net has unconnected parts: $message"
+    }
+}
+
+save_stage grid

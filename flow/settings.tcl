@@ -1,0 +1,73 @@
+# ============================================================================
+# settings.tcl: layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set fp_utilization       0.48
+set fp_aspect            1.6
+set fp_site              asap7sc7p5t
+set fp_west_field        35.0
+set fp_north_row_end     130.0
+set fp_ib_channel        12.0
+set fp_ab_channel        30.0
+set fp_ctx_gap           5.0
+set fp_band_margin       10.0
+set fp_keepout           30.0
+set fp_keepout_gap       4.0
+set fp_halo              2.0
+set fp_mouth_depth       12.0
+set fp_pin_layers_we     {M4 M6}
+set fp_pin_layers_sn     {M5 M7}
+set fp_pin_margin        1.0
+set fp_tap_distance      25
+set fp_tap_cell          TAPCELL_ASAP7_75t_R
+set fp_signal_layers     M2-M7
+set fp_clock_layers      M4-M7
+set fp_keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
+
+set fp_ib_master         fakeram_256x128
+set fp_ab_master         fakeram7_256x256
+set fp_ctx_master        fakeregfile_128x64
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pg_rail_width        0.018
+set pg_m5                {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set pg_m6                {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set pg_m7                {width 0.544 spacing 0.4   pitch 10.8 offset 1.0}
+set pg_bump_pitch        50.0
+set pg_bump_pad          16.0
+set pg_strap_width       1.6
+set pg_strap_offset      4.0
+set pg_feed_points       {-6.0 -2.0 2.0 6.0}
+set pg_cut_pitch_m6_m7   {0.078 0.078}
+set pg_cut_pitch_m8_m9   {0.114 0.114}
+set pg_m8_resistance     8.4e-3
+set pg_m9_resistance     8.9e-3
+set pg_macro_halo        2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_swap            {DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+                          DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_}
+set scan_exclude_clock   test_clk
+set scan_not_last        {*sync*}
+set scan_groups          4
+set scan_chains_per_group 4
+set scan_balance         0.05
+set scan_gate_cell       AND2x2_ASAP7_75t_R
+set scan_enable_buffer   BUFx4_ASAP7_75t_R
+set scan_enable_leaf     32
+set scan_enable_branch   16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set gp_density           0.60
+set gp_seed              1
+set dp_max_displacement  {40 10}
+set rp_setup_margin      0
