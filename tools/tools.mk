@@ -1,0 +1,64 @@
+# ============================================================================
+# tools.mk: tool names, options and run recipes
+# ============================================================================
+
+SYNTH    := gatesyn
+PNR      := laypnr
+SIM      := poppy
+EQCHECK  := eqcheck
+
+THREADS  ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, scan flops come in at layout, and the fractional
+# drive strengths crowd the pins.
+SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_EFFORT   ?= 3
+
+# synth_run OUT_DIR: RTL in $(RTL), constraints in $(SYNTH_SDC)
+define synth_run
+	mkdir -p $(1)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) \
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Messages that fail a stage: constraints that match nothing or do nothing,
+# and any error
+PNR_LOG_FAULTS := \[WARNING STA-|\[ERROR |names nothing|not found
+
+# pnr_run SCRIPT LOG
+define pnr_run
+	$(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through links, so
+# it runs in the real folder with its inputs one level below. The scan outputs
+# leave both designs, and scan enable is held low.
+comma := ,
+EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))
+
+# eqcheck_run OUT_DIR NETLIST
+define eqcheck_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port test_scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
+	    > $(1)/ref.log 2>&1
+	python3 tools/strip_ports.py $(2) $(1)/in/net.v --port test_scan_out
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
+	    tools/eqcheck_job.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; exit $$status
+endef
