@@ -72,11 +72,22 @@ module axe_exit
   // Inner TTL places (c4)
   // --------------------------------------------------------------------------
 
+  // The inner TTL before the pop and push stands at base. After them it
+  // stands at base, base + 4 or base - 4, and is read from base wherever
+  // the bytes moved, from the tag where it falls into a pushed tag, and in
+  // place where it lies before the tag offset.
   typedef struct packed {
     logic              push;
     logic              pop;
-    logic signed [8:0] inner_in;
-    logic signed [8:0] inner_out;
+    logic              ok_in;
+    logic              ok_out;
+    logic [5:0]        inner_in;
+    logic [5:0]        inner_out;
+    logic              source_base;
+    logic              source_tag;
+    logic [1:0]        source_lane;
+    logic              source_zero;
+    logic [5:0]        source;
     logic signed [8:0] shift;
   } place_t;
 
@@ -85,18 +96,52 @@ module axe_exit
 
   always_comb begin
     logic              moved;
-    logic signed [8:0] shift_in;
-    logic signed [8:0] shift_out;
+    logic              push_only;
+    logic              pop_only;
+    logic signed [8:0] ttl;
+    logic signed [8:0] tag;
+    logic signed [8:0] base;
+    logic signed [8:0] inner_out;
+    logic signed [8:0] source;
+    logic              at_tag;
+    logic              past_tag4;
 
+    ttl       = 9'(ttl_offset);
+    tag       = 9'(tag_offset);
     moved     = ttl_offset >= tag_offset;
-    shift_in  = 9'(shift4);
-    shift_out = shift_in + (push4 ? 9'sd4 : 9'sd0) - (pop4 ? 9'sd4 : 9'sd0);
+    push_only = push4 && !pop4;
+    pop_only  = pop4 && !push4;
+    base      = moved ? ttl + 9'(shift4) : ttl;
+    at_tag    = base >= tag;
+    past_tag4 = base >= tag + 9'sd4;
 
-    place4.push      = push4;
-    place4.pop       = pop4;
-    place4.inner_in  = moved ? 9'(ttl_offset) + shift_in  : 9'(ttl_offset);
-    place4.inner_out = moved ? 9'(ttl_offset) + shift_out : 9'(ttl_offset);
-    place4.shift     = shift_out;
+    inner_out          = base;
+    source             = base;
+    place4.source_tag  = 1'b0;
+    place4.source_lane = 2'(base - tag);
+    if (moved && push_only) begin
+      inner_out          = base + 9'sd4;
+      place4.source_tag  = !at_tag && (base >= tag - 9'sd4);
+      place4.source_lane = 2'(base + 9'sd4 - tag);
+      if (!at_tag) source = inner_out;
+    end
+    if (moved && pop_only) begin
+      inner_out = base - 9'sd4;
+      if (!past_tag4) source = inner_out;
+    end
+    if (moved && push4 && pop4)
+      place4.source_tag = at_tag && !past_tag4;
+
+    place4.push        = push4;
+    place4.pop         = pop4;
+    place4.ok_in       = (base >= 0) && (base <= 63);
+    place4.ok_out      = (inner_out >= 0) && (inner_out <= 63);
+    place4.inner_in    = base[5:0];
+    place4.inner_out   = inner_out[5:0];
+    place4.source      = source[5:0];
+    place4.source_base = source == base;
+    place4.source_zero = source > 63;
+    place4.shift       = 9'(shift4) + (push4 ? 9'sd4 : 9'sd0) - (pop4 ? 9'sd4 : 9'sd0);
   end
 
   axe_bank #(.WIDTH($bits(place_t))) u_place5 (
@@ -128,37 +173,21 @@ module axe_exit
   plan_t plan6;
 
   always_comb begin
-    logic              run;
-    logic              ok_in;
-    logic              ok_out;
-    logic signed [8:0] tag;
-    logic signed [8:0] source;
-
-    run    = !illegal[5];
-    tag    = 9'(tag_offset);
-    ok_in  = (place5.inner_in  >= 0) && (place5.inner_in  <= 63);
-    ok_out = (place5.inner_out >= 0) && (place5.inner_out <= 63);
-
-    plan5.copy_in   = run && context5.copy_ttl_in && ok_in && outer_ok;
-    plan5.copy_out  = run && context5.copy_ttl_out && ok_out && outer_ok;
-    plan5.dec       = run && context5.dec_ttl && ok_out;
-    plan5.push      = run && place5.push;
-    plan5.pop       = run && place5.pop;
-    plan5.inner_in  = place5.inner_in[5:0];
-    plan5.inner_out = place5.inner_out[5:0];
-    plan5.shift     = place5.shift;
-
-    // Where the inner TTL after the pop and push stood before them
-    source = place5.inner_out;
-    if (place5.push && !place5.pop && (place5.inner_out >= tag + 9'sd4))
-      source = place5.inner_out - 9'sd4;
-    if (place5.pop && !place5.push && (place5.inner_out >= tag))
-      source = place5.inner_out + 9'sd4;
-    plan5.source       = source[5:0];
-    plan5.source_tag   = place5.push && (place5.inner_out >= tag) && (place5.inner_out <= tag + 9'sd3);
-    plan5.source_lane  = 2'(place5.inner_out - tag);
-    plan5.source_zero  = source > 63;
-    plan5.source_outer = plan5.copy_in && (source == place5.inner_in);
+    logic run;
+    run = !illegal[5];
+    plan5.copy_in      = run && context5.copy_ttl_in && place5.ok_in && outer_ok;
+    plan5.copy_out     = run && context5.copy_ttl_out && place5.ok_out && outer_ok;
+    plan5.dec          = run && context5.dec_ttl && place5.ok_out;
+    plan5.push         = run && place5.push;
+    plan5.pop          = run && place5.pop;
+    plan5.inner_in     = place5.inner_in;
+    plan5.inner_out    = place5.inner_out;
+    plan5.source_tag   = place5.source_tag;
+    plan5.source_lane  = place5.source_lane;
+    plan5.source_zero  = place5.source_zero;
+    plan5.source_outer = plan5.copy_in && place5.source_base;
+    plan5.source       = place5.source;
+    plan5.shift        = place5.shift;
   end
 
   axe_bank #(.WIDTH($bits(plan_t))) u_plan6 (
