@@ -73,11 +73,11 @@ module axe_fetch
 
   for (genvar t = 0; t < 4; t++) begin : g_ib
     logic ib_port;
-    assign ib_port = step[1] && port_ib && (mem_bank[1:0] == t[1:0]);
+    assign ib_port = step[1] && port_ib && (mem_bank[1:0] == 2'(t));
 
     axe_sram_ib u_bank (
       .clk       (clk),
-      .ce        ((valid1 && (table1 == t[1:0])) || ib_port),
+      .ce        ((valid1 && (table1 == 2'(t))) || ib_port),
       .we        (ib_port && mem_write),
       .addr      (step[1] ? mem_addr : index1),
       .wdata     (mem_wdata[127:0]),
