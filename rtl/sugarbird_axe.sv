@@ -71,18 +71,18 @@ module sugarbird_axe
   // Clocks
   // --------------------------------------------------------------------------
 
-  logic [3:0] clk;
-  logic       ahb_clk;
-
-  logic       rst_sync;
-  logic [3:0] rst;
-  logic [3:0] rst_port;
-  logic       bist_busy;
-  logic       bist_done;
-  logic       bist_fail;
+  logic [3:0]  clk;
+  logic        ahb_clk;
+  logic        rst_sync;
+  logic [3:0]  rst;
+  logic        rst_west;
+  logic        rst_east;
+  logic        bist_busy;
+  logic        bist_done;
+  logic        bist_fail;
   logic [31:0] bist_sig;
-  logic       start_port;
-  logic       start_ahb;
+  logic        start_port;
+  logic        start_ahb;
 
   // The layout stitches the scan chains and gates their outputs
   assign test_scan_out = '0;
@@ -122,8 +122,10 @@ module sugarbird_axe
 
   for (genvar g = 0; g < 4; g++) begin : g_reset
     always_ff @(posedge clk[g]) rst[g] <= rst_sync;
-    assign rst_port[g] = rst_sync || rst[g];
   end
+
+  assign rst_west = rst_sync || rst[0];
+  assign rst_east = rst_sync || rst[3];
 
   // --------------------------------------------------------------------------
   // Hit acceptance and input registers (c1)
@@ -140,13 +142,13 @@ module sugarbird_axe
   logic [511:0] header1;
 
   always_ff @(posedge clk[3]) begin
-    if (rst_port[3]) dp_stop_seen <= 1'b0;
-    else             dp_stop_seen <= dp_stop;
+    if (rst_east) dp_stop_seen <= 1'b0;
+    else          dp_stop_seen <= dp_stop;
   end
 
   always_ff @(posedge clk[0]) begin
-    if (rst_port[0]) hit_ready <= 1'b0;
-    else             hit_ready <= !bist_hold && !bubble && !dp_stop_seen;
+    if (rst_west) hit_ready <= 1'b0;
+    else          hit_ready <= !bist_hold && !bubble && !dp_stop_seen;
   end
 
   assign accept = hit_valid && hit_ready;
@@ -320,7 +322,7 @@ module sugarbird_axe
   axe_goto u_goto (
     .clk          (clk[0]),
     .rst          (rst[0]),
-    .rst_port     (rst_port[0]),
+    .rst_port     (rst_west),
     .test_en      (test_scan_en),
     .hnd_take     (hnd_take),
     .hnd_valid    (hnd_valid),
@@ -406,7 +408,7 @@ module sugarbird_axe
 
   axe_exit u_exit (
     .clk         (clk),
-    .rst_port    (rst_port[3]),
+    .rst_port    (rst_east),
     .test_en     (test_scan_en),
     .live        (live[7:4]),
     .forward     (forward[7:4]),
