@@ -28,5 +28,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Cell figures
+# ----------------------------------------------------------------------------
+set dbu [$block getDefUnits]
+set counts [dict create cells 0 cell_area 0.0 taps 0 macros 0 macro_area 0.0 L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        dict incr counts macros
+        dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        dict incr counts taps
+    } else {
+        dict incr counts cells
+        dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+        dict incr counts [lindex [split [$master getName] _] end]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set file [open $stage_dir/cells.txt w]
+puts $file [format "cells %d\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\ntaps %d" \
+    [dict get $counts cells] [dict get $counts cell_area] [dict get $counts macros] \
+    [dict get $counts macro_area] [dict get $counts taps]]
+puts $file [format "core_area_um2 %.1f\nutilization_pct %.1f" $core_area \
+    [expr {100 * ([dict get $counts cell_area] + [dict get $counts macro_area]) / $core_area}]]
+foreach vt {L R SL} {
+    puts $file [format "cells_%s_pct %.1f" $vt [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]]
+}
+close $file
+
 save_stage placed
 write_verilog $stage_dir/$block_name.v

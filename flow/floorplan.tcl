@@ -93,8 +93,24 @@ foreach name $ctx_names {
     set x [expr {$x + $ctx_pitch}]
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+# Macros inside the die, apart and fixed
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set die [$block getDieArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "macro [$inst getName] lies outside the die"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+    $inst setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------

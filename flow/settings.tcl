@@ -45,8 +45,6 @@ set pg_strap_offset      4.0
 set pg_feed_points       {-6.0 -2.0 2.0 6.0}
 set pg_cut_pitch_m6_m7   {0.078 0.078}
 set pg_cut_pitch_m8_m9   {0.114 0.114}
-set pg_m8_resistance     8.4e-3
-set pg_m9_resistance     8.9e-3
 set pg_macro_halo        2.0
 
 # ----------------------------------------------------------------------------
