@@ -28,7 +28,7 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 # RTL in equivalence checking and in the sign-off register checks.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -rebuild $::env(SYNTH_REBUILD)
 
 # ----------------------------------------------------------------------------
 # Constraints and build

@@ -17,13 +17,17 @@ THREADS  ?= 8
 SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_EFFORT   ?= 3
 
+# The free-handle search is a priority chain over 128 bits, which is rebuilt
+# as a tree, and so are the other long single-bit chains.
+SYNTH_REBUILD  ?= choices chains
+
 # synth_run OUT_DIR: RTL in $(RTL), constraints in $(SYNTH_SDC)
 define synth_run
 	mkdir -p $(1)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
 	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) \
 	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
 endef
@@ -35,9 +39,11 @@ endef
 # and any error
 PNR_LOG_FAULTS := \[WARNING STA-|\[ERROR |names nothing|not found
 
+PNR_EFFORT ?= high
+
 # pnr_run SCRIPT LOG
 define pnr_run
-	$(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+	$(PNR) -threads $(THREADS) -effort $(PNR_EFFORT) -no_init -no_splash -exit $(1) > $(2) 2>&1
 endef
 
 # ----------------------------------------------------------------------------
