@@ -65,7 +65,7 @@ synth: $(NETLIST)
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-STAGE_FILES := flow/load.tcl flow/settings.tcl $(SDC_FILES)
+STAGE_FILES := flow/load.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 
 # stage_run NAME SCRIPT INPUT_DB [VARIABLES]
 define stage_run
