@@ -16,6 +16,7 @@ THREADS  ?= 8
 # drive strengths crowd the pins.
 SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_EFFORT   ?= 3
+SLVT_MAX_PCT   := 32
 
 # The free-handle search is a priority chain over 128 bits, which is rebuilt
 # as a tree, and so are the other long single-bit chains.
@@ -30,6 +31,9 @@ define synth_run
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
 	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) \
 	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+	awk '$$3 ~ /_ASAP7_75t_(L|R|SL)$$/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	    END { printf "SLVT %.1f%% of %d cells\n", 100 * slvt / cells, cells; \
+	          exit (100 * slvt / cells > $(SLVT_MAX_PCT)) }' $(1)/cells.rpt
 endef
 
 # ----------------------------------------------------------------------------
