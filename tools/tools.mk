@@ -51,6 +51,23 @@ define pnr_run
 endef
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM_THREADS ?= 4
+
+# Netlists run on the kit's cell models with their specify blocks off
+SIM_GATE := -nospecify
+
+# sim_activity FILE SCOPE FROM_NS: toggle counts of SCOPE from FROM_NS on, as SAIF
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000
+
+# sim_run FILE_LIST TOP PLUSARGS LOG [OPTIONS]
+define sim_run
+	$(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    $(5) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through links, so
