@@ -135,5 +135,46 @@ EQ_DIR := $(BUILD)/eqcheck
 eqcheck: $(PLACE_DIR)/placed.def
 	$(call eqcheck_run,$(EQ_DIR),$(PLACE_DIR)/$(TOP).v)
 
+# ----------------------------------------------------------------------------
+# Test checks on the netlist
+# ----------------------------------------------------------------------------
+# They run on the placed netlist unless DFT_NETLIST, DFT_CHAINS and IR_DB
+# (with IR_SPEF) name the final views.
+DFT_DIR     := $(BUILD)/dft
+DFT_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+DFT_CHAINS  ?= $(PLACE_DIR)/scan_chains.json
+DFT_VIEWS    = NETLIST=$(abspath $(DFT_NETLIST)) CHAINS=$(abspath $(DFT_CHAINS))
+
+.PHONY: scan-sim mbist-netlist ir-shift
+
+scan-sim:
+	$(MAKE) -C tests/scan $(DFT_VIEWS)
+
+mbist-netlist:
+	$(MAKE) -C tests/mbist_netlist NETLIST=$(abspath $(DFT_NETLIST))
+
+# Shift supply of the slow corner, each SRAM's power in shift, and each feed
+# point of the grid stage as a 1 um source on the top strap
+IR_DB         ?= $(PLACE_DIR)/placed.odb
+IR_SPEF       ?=
+IR_DIR        ?= $(DFT_DIR)/ir
+IR_SOURCES    ?= $(GRID_DIR)/power_sources.toml
+IR_SUPPLY_V   := 0.63
+IR_SRAM_MW    := 0.1
+IR_FEED_LAYER := M9
+IR_FEED_SIZE  := 1
+IR_LIMIT      := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(TOP).limits.toml)
+
+ir-shift: THREADS := 4
+ir-shift:
+	$(MAKE) -C tests/scan activity $(DFT_VIEWS) BUILD=$(abspath $(IR_DIR))
+	STAGE_DIR=$(IR_DIR) IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_SAIF=$(IR_DIR)/shift.saif \
+	IR_SCOPE=tb_scan/dut IR_SOURCES=$(IR_SOURCES) IR_FEED_LAYER=$(IR_FEED_LAYER) \
+	IR_FEED_SIZE=$(IR_FEED_SIZE) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_SRAM_MW=$(IR_SRAM_MW) \
+	IR_LIMIT_PCT=$(IR_LIMIT) \
+	$(call pnr_run,scripts/ir_shift.tcl,$(IR_DIR)/ir_shift.log) || { tail -20 $(IR_DIR)/ir_shift.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAULTS)' $(IR_DIR)/ir_shift.log
+	@cat $(IR_DIR)/ir_shift.rpt
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FP_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQ_DIR)
