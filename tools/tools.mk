@@ -43,6 +43,11 @@ endef
 # and any error
 PNR_LOG_FAULTS := \[WARNING STA-|\[ERROR |names nothing|not found
 
+# Warnings of two-corner sessions that are understood: the typical SRAM views
+# are read once for each corner, and the fast SIMPLE libraries add non-unate
+# XOR and XNOR arcs that the slow ones, which link the netlist, lack.
+PNR_LOG_KNOWN := \[WARNING STA-1140\] .*fake(ram|regfile)|\[WARNING STA-1122\] .*X(N)?OR2
+
 PNR_EFFORT ?= high
 
 # pnr_run SCRIPT LOG
