@@ -168,7 +168,7 @@ IR_LIMIT      := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(TOP).limits.t
 ir-shift: THREADS := 4
 ir-shift:
 	$(MAKE) -C tests/scan activity $(DFT_VIEWS) BUILD=$(abspath $(IR_DIR))
-	STAGE_DIR=$(IR_DIR) IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_SAIF=$(IR_DIR)/shift.saif \
+	STAGE_DIR=$(IR_DIR) IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_NETLIST=$(DFT_NETLIST) IR_SAIF=$(IR_DIR)/shift.saif \
 	IR_SCOPE=tb_scan/dut IR_SOURCES=$(IR_SOURCES) IR_FEED_LAYER=$(IR_FEED_LAYER) \
 	IR_FEED_SIZE=$(IR_FEED_SIZE) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_SRAM_MW=$(IR_SRAM_MW) \
 	IR_LIMIT_PCT=$(IR_LIMIT) \

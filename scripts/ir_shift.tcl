@@ -45,9 +45,46 @@ lappend report [format "%-12s %s" parasitics $wires]
 # Activity
 # ----------------------------------------------------------------------------
 # The simulator counts toggles by net, and the power analysis reads them by
-# pin, so each net's counts are written again for its driving pin. Ports and
-# macro pins already carry the net's name and are read from the first file.
+# pin, so each net's counts are written again for the pin that drives it in
+# the simulated netlist. Instances keep their names from the database to the
+# netlist, while a net can be renamed on the way. Ports and macro pins carry
+# their net's name and are read from the simulator's own file.
 proc saif_name {name} { regsub -all {([^A-Za-z0-9_])} $name {\\\1} }
+proc plain_name {name} { string trim [regsub -all {\\(.)} [string trim $name] {\1}] }
+
+set db [ord::get_db]
+array set odb_name {}
+foreach inst [$block getInsts] { set odb_name([plain_name [$inst getName]]) [$inst getName] }
+
+array set outputs {}
+array set driver {}
+set cell {}
+set file [open $::env(IR_NETLIST)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)$} $line -> master instance line]} {
+        if {![info exists outputs($master)]} {
+            set outputs($master) {}
+            set found [$db findMaster $master]
+            if {$found ne "NULL"} {
+                foreach mterm [$found getMTerms] {
+                    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                        lappend outputs($master) [$mterm getName]
+                    }
+                }
+            }
+        }
+        set cell $master
+        set inst [plain_name $instance]
+    }
+    if {$cell eq ""} continue
+    foreach {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $line] {
+        if {$pin in $outputs($cell) && [string trim $net] ne ""} {
+            set driver([plain_name $net]) [list $inst $pin]
+        }
+    }
+    if {[string match *)\; [string trim $line]]} { set cell {} }
+}
+close $file
 
 set scope    [split $::env(IR_SCOPE) /]
 set path     {}
@@ -55,9 +92,8 @@ set in_nets  0
 set duration 0
 set header   {}
 set entries  {}
-set nets_read    0
-set nets_missing 0
-array set driven {}
+set nets_read 0
+array set annotated {}
 
 set file [open $::env(IR_SAIF)]
 while {[gets $file line] >= 0} {
@@ -66,7 +102,7 @@ while {[gets $file line] >= 0} {
         lappend header $line
         regexp {^\(DURATION\s+(\d+)\)} $line -> duration
     } elseif {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
-        lappend path [regsub -all {\\(.)} $name {\1}]
+        lappend path [plain_name $name]
     } elseif {$line eq "(NET"} {
         set in_nets 1
     } elseif {$line eq ")"} {
@@ -74,17 +110,17 @@ while {[gets $file line] >= 0} {
     } elseif {$in_nets && $path eq $scope
               && [regexp {^\((\S+)\s+(\(T0.*\))\)$} $line -> name counts]} {
         incr nets_read
-        set net [$block findNet [regsub -all {\\(.)} $name {\1}]]
-        if {$net eq "NULL"} { incr nets_missing; continue }
-        set driven([$net getName]) 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set instance [saif_name [[$iterm getInst] getName]]
-            lappend entries "(INSTANCE $instance (PORT ([[$iterm getMTerm] getName] $counts)))"
-        }
+        set name [plain_name $name]
+        if {![info exists driver($name)]} continue
+        lassign $driver($name) inst pin
+        if {![info exists odb_name($inst)]} { error "instance $inst of $::env(IR_NETLIST) is not in the database" }
+        set inst $odb_name($inst)
+        lappend entries "(INSTANCE [saif_name $inst] (PORT ($pin $counts)))"
+        set annotated($inst/$pin) 1
     }
 }
 close $file
+if {$duration == 0 || $nets_read == 0} { error "no net activity under $::env(IR_SCOPE) in $::env(IR_SAIF)" }
 
 set file [open $stage_dir/driver_pins.saif w]
 puts $file [join $header \n]
@@ -93,18 +129,18 @@ puts $file [join $entries \n]
 puts $file "[string repeat ) [llength $scope]])"
 close $file
 
-if {$duration == 0 || $nets_read == 0} { error "no net activity under $::env(IR_SCOPE) in $::env(IR_SAIF)" }
-
-# Every net that a cell drives must have been simulated.
-set unsimulated 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [info exists driven([$net getName])]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { incr unsimulated; break }
+# Every cell output in the database that drives a net must have its counts.
+set missing {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {![info exists annotated($name)]} { lappend missing $name }
     }
 }
-if {$unsimulated > 0 || $nets_missing > 0} {
-    error "$unsimulated driven nets have no activity and $nets_missing simulated nets are not in the database"
+if {[llength $missing] > 0} {
+    error "[llength $missing] cell outputs have no activity, such as [lrange $missing 0 4]"
 }
 
 read_saif -scope $::env(IR_SCOPE) $::env(IR_SAIF)
