@@ -1,0 +1,667 @@
+// ============================================================================
+// axe_tb_tests.svh: the bench runs
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Common steps
+// ----------------------------------------------------------------------------
+
+task automatic core_cycles(input int n);
+  repeat (n) @(posedge core_clk);
+endtask
+
+task automatic bring_up();
+  core_rst_n       = 1'b0;
+  ahb_hresetn      = 1'b0;
+  test_rst_n       = 1'b0;
+  core_in_reset    = 1'b1;
+  reset_phase      = RESET_QUIET;
+  reset_fall_cycle = 0;
+  checks_on        = 1'b1;
+  repeat (8) @(posedge ahb_hclk);
+  #(AHB_SKEW);
+  ahb_hresetn = 1'b1;
+  if (test_clk_run) test_rst_n = 1'b1;
+  core_reset_release();
+  wait_open();
+  repeat (4) @(posedge ahb_hclk);
+endtask
+
+task automatic wait_open();
+  longint deadline;
+  deadline = core_cycle + 40;
+  while (reset_phase != RESET_NONE && core_cycle < deadline) @(posedge core_clk);
+  if (reset_phase != RESET_NONE) begin
+    bench_error("core did not open after reset");
+    bench_finish();
+  end
+endtask
+
+// Every bank access of the configuration port has had its bubble
+task automatic wait_quiet_bubbles();
+  longint deadline;
+  deadline = core_cycle + 200;
+  while (bubbles.size() > 0 && core_cycle < deadline) @(posedge core_clk);
+  if (bubbles.size() > 0) bench_error("bank accesses still waiting for their bubble");
+endtask
+
+function automatic bit any_waiting();
+  for (int h = 0; h < 128; h++) if (waiting[h]) return 1'b1;
+  return 1'b0;
+endfunction
+
+function automatic int allocated_count();
+  int n;
+  n = 0;
+  for (int h = 0; h < 128; h++) if (alloc[h]) n++;
+  return n;
+endfunction
+
+// No new packets; packets in flight run to their end
+task automatic drain();
+  longint deadline;
+  new_packets = 1'b0;
+  deadline = core_cycle + 3000;
+  while ((outstanding > 0 || any_waiting() || held) && core_cycle < deadline) @(posedge core_clk);
+  if (outstanding > 0 || any_waiting() || held)
+    bench_error($sformatf("traffic did not drain: %0d outputs outstanding", outstanding));
+  core_cycles(12);
+endtask
+
+task automatic start_traffic(input int mode);
+  traffic_mode     = mode;
+  new_packets      = 1'b1;
+  continue_packets = 1'b1;
+endtask
+
+task automatic check_counters(input string when);
+  wait_quiet_bubbles();
+  core_cycles(16);
+  ahb_check(ADDR_ERR_DUP,   cnt_dup,  32'hFFFF, {when, ": ERR_DUP"});
+  ahb_check(ADDR_ERR_FREE,  cnt_free, 32'hFFFF, {when, ": ERR_FREE"});
+  ahb_check(ADDR_ERR_GOTO,  cnt_goto, 32'hFFFF, {when, ": ERR_GOTO"});
+  ahb_check(ADDR_SLOT_DROP, cnt_slot, 32'hFFFF, {when, ": SLOT_DROP"});
+  ahb_check(ADDR_STATUS, allocated_count(), 32'h1FF, {when, ": STATUS"});
+endtask
+
+// Takes handles until none is shown; every one of the 128 must come
+task automatic take_all_handles(input string when);
+  longint deadline;
+  traffic_mode = TRAFFIC_OFF;
+  take_greedy  = 1'b1;
+  deadline = core_cycle + 400;
+  while (allocated_count() < 128 && core_cycle < deadline) @(posedge core_clk);
+  take_greedy = 1'b0;
+  core_cycles(4);
+  if (allocated_count() != 128)
+    bench_error($sformatf("%s: only %0d handles could be taken", when, allocated_count()));
+  if (hnd_valid !== 1'b0) bench_error($sformatf("%s: hnd_valid high with every handle taken", when));
+endtask
+
+// ----------------------------------------------------------------------------
+// Test register port, on shift_clk0 as seen on test_phase
+// ----------------------------------------------------------------------------
+
+// One capture and 36 shifts; bit 0 of shift_in ends in bit 0 and is taken as START
+task automatic tdr_access(input bit start, output logic [35:0] captured);
+  @(negedge test_phase);
+  test_tdr_sel = 1'b1;
+  test_tdr_in  = 1'b0;
+  for (int e = 1; e <= 37; e++) begin
+    @(posedge test_phase);
+    @(negedge test_phase);
+    if (e <= 36) captured[e-1] = test_tdr_out;
+    test_tdr_in = (e == 1) ? start : 1'b0;
+  end
+  test_tdr_sel = 1'b0;
+  test_tdr_in  = 1'b0;
+  @(posedge test_phase);
+  @(negedge test_phase);
+endtask
+
+task automatic check_tdr(input logic [35:0] captured, input bit busy, input bit done,
+                         input bit check_sig, input string when);
+  if (captured[0] !== 1'b0 || captured[1] !== busy || captured[2] !== done || captured[3] !== 1'b0)
+    bench_error($sformatf("%s: test register read %09h from the pins, expected BUSY %0b DONE %0b FAIL 0",
+                          when, captured, busy, done));
+  if (check_sig && captured[35:4] !== MBIST_SIGNATURE)
+    bench_error($sformatf("%s: signature %08h from the pins, expected %08h", when, captured[35:4],
+                          MBIST_SIGNATURE));
+endtask
+
+task automatic check_test_phase(input string when);
+  realtime t0;
+  realtime t1;
+  @(posedge test_phase);
+  t0 = $realtime;
+  @(posedge test_phase);
+  t1 = $realtime;
+  if (t1 - t0 < 9.99 || t1 - t0 > 10.01)
+    bench_error($sformatf("%s: test_phase period %0.3f ns, expected 10 ns", when, t1 - t0));
+endtask
+
+// ----------------------------------------------------------------------------
+// Runs
+// ----------------------------------------------------------------------------
+
+task automatic test_workload();
+  bring_up();
+  load_workload_tables();
+  wait_quiet_bubbles();
+  spare_target = 4;
+  start_traffic(TRAFFIC_WORKLOAD);
+  core_cycles(40);
+
+  window_cycles = 0;
+  window_hits   = 0;
+  window_on     = 1'b1;
+  core_cycles(3000);
+  window_on     = 1'b0;
+  drain();
+  check_counters("workload");
+
+  $display("FIGURE hit_rate_pct %0.3f", 100.0 * real'(window_hits) / real'(window_cycles));
+  $display("FIGURE cycles %0d", window_cycles);
+  if (window_hits * 1000 < window_cycles * 999)
+    bench_error($sformatf("hit rate %0d of %0d cycles, below 99.9%%", window_hits, window_cycles));
+endtask
+
+task automatic test_random();
+  bring_up();
+  load_random_tables(20, 20);
+  wait_quiet_bubbles();
+  spare_target = 12;
+  miss_pct     = 5;
+  extra_pct    = 15;
+  dup_pct      = 3;
+  free_pct     = 2;
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(1500);
+  drain();
+  abandon_packets();
+  check_counters("random, first offsets");
+
+  // New offsets, then the same traffic again
+  write_config(tag_off == 12 ? 16 : 12, (tag_off == 12 ? 16 : 12) + 12);
+  for (int i = 0; i < 8; i++) write_field(urange(1, 63), urange(0, 55), urange(1, 4));
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(1500);
+  drain();
+  check_counters("random, second offsets");
+endtask
+
+task automatic test_directed();
+  logic [31:0] data;
+  logic [511:0] h;
+  logic [15:0] bad[$];
+  int slots_used;
+
+  bring_up();
+
+  // Identity, reset values, error responses
+  ahb_check(ADDR_ID, {16'h5B0A, 4'h0, 4'(SET_FIELD_SLOTS), 8'h01}, 32'hFFFF0FFF, "ID");
+  ahb_check(ADDR_CONFIG, 32'h0000160C, 32'h00003F3F, "CONFIG after reset");
+  ahb_check(ADDR_TR_CTRL, 32'h0, 32'hF, "TR_CTRL after reset");
+  ahb_check(ADDR_STATUS, 32'h0, 32'h1FF, "STATUS after reset");
+  bad = '{16'h000C, 16'h0028, 16'h00FC, 16'h0200, 16'h3FFC, 16'hC000, 16'hFFFC};
+  foreach (bad[i]) begin
+    ahb_read(bad[i], data, 1'b1);
+    ahb_write(bad[i], 32'h0, 1'b1);
+  end
+  ahb_read(16'h0006, data, 1'b1);
+  ahb_write(16'h0105, 32'h0, 1'b1);
+  ahb_read(ADDR_ID, data, 1'b1, 3'd0);
+  ahb_read(ADDR_CONFIG, data, 1'b1, 3'd1);
+  ahb_write(ADDR_CONFIG, 32'h0, 1'b1, 3'd3);
+  ahb_read(16'h4000, data, 1'b1, 3'd1);
+
+  // Tables, read back over the bus
+  load_directed_tables();
+  wait_quiet_bubbles();
+  for (int l = 0; l < 4; l++) check_lane(16'h4000 + 16'h0010 * 4 + 16'(4 * l));
+  for (int l = 0; l < 4; l++) check_lane(16'h5000 + 16'h0010 * 4 + 16'(4 * l));
+  for (int l = 0; l < 8; l++) check_lane(16'h8000 + 16'h0020 * 6 + 16'(4 * l));
+  for (int l = 0; l < 8; l++) check_lane(16'hA000 + 16'h0020 * 3 + 16'(4 * l));
+  ahb_check(16'h0100 + 16'd4, 32'h0000010E, 32'h0000033F, "FIELD[1]");
+  ahb_check(16'h0100 + 16'd16, 32'h0000033E, 32'h0000033F, "FIELD[4]");
+  ahb_check(ADDR_CONFIG, 32'h0000160C, 32'h00003F3F, "CONFIG");
+
+  // Apply lists and exit rewrites with hand-made results
+  add_directed(1, 0, 0, 0, 1'b1, zero_bytes(with_bytes(ramp_shift(-8, 12, 55), 14, '{8'h93}),
+                                            56, 63), 0);
+  add_directed(2, 0, 0, 0, 1'b1, with_bytes(ramp_shift(4, 16, 63), 12,
+               '{8'h81, 8'h00, 8'h00, 8'h64, 8'h8C, 8'h8D, 8'hBB, 8'hBB}), 0);
+  add_directed(3, 0, 0, 0, 1'b1, with_bytes(with_bytes(ramp_shift(4, 20, 63), 12,
+               '{8'h81, 8'h00, 8'h0F, 8'h96, 8'h88, 8'hA8, 8'h00, 8'h0A}), 26, '{8'h95}), 1);
+  add_directed(4, 4, 0, 0, 1'b1, with_bytes(with_bytes(ramp_shift(4, 16, 63), 12,
+               '{8'h81, 8'h00, 8'h00, 8'hC8, 8'h8C, 8'h8D, 8'hCC, 8'hCC}), 34,
+               '{8'hDE, 8'hAD, 8'hBE, 8'hEF}), 0);
+  h = ramp_header();
+  slots_used = SET_FIELD_SLOTS < 10 ? SET_FIELD_SLOTS : 10;
+  for (int k = 0; k < slots_used; k++) h[511-8*(40+k) -: 8] = (k == 0) ? 8'hF6 : 8'hA6 + 8'(k);
+  add_directed(7, 7, 7, 0, 1'b1, h, 0);
+  add_directed(8, 0, 8, 0, 1'b1, ramp_header(), 1);
+  add_directed(9, 0, 0, 0, 1'b1, with_bytes(ramp_header(), 62, '{8'h11, 8'h22}), 1);
+  add_directed(10, 0, 0, 0, 1'b1, ramp_header(), 1);
+  add_directed(11, 0, 0, 0, 1'b1, ramp_header(), 0);
+  add_directed(14, 0, 0, 0, 1'b1, with_bytes(ramp_shift(4, 17, 63), 11,
+               '{8'h11, 8'h11, 8'h00, 8'hAB, 8'hCD, 8'hEE, 8'h8D, 8'h22, 8'h22}), 0);
+
+  // Illegal gotos: same table, backward
+  add_directed(5, 0, 0, 0);
+  add_directed(6, 0, 6, 0);
+  add_directed(12, 0, 0, 12);
+  add_directed(13, 13, 0, 0);
+
+  spare_target = 4;
+  start_traffic(TRAFFIC_DIRECTED);
+  wait_directed(14);
+  drain();
+  check_counters("directed");
+  if (cnt_goto != 4) bench_error($sformatf("directed: %0d illegal gotos counted by the scoreboard", cnt_goto));
+  if (cnt_slot != (SET_FIELD_SLOTS < 10 ? 10 - SET_FIELD_SLOTS : 0))
+    bench_error($sformatf("directed: %0d set-field drops counted by the scoreboard", cnt_slot));
+
+  // A duplicate and a hit on a free handle
+  start_traffic(TRAFFIC_DIRECTED);
+  add_directed(4, 4, 0, 0);
+  wait_directed(15);
+  inject_after_hit = 1'b1;
+  add_directed(2, 0, 0, 0);
+  wait_directed(16);
+  no_take_until = core_cycle + 6;
+  inject_handle = free_handle();
+  core_cycles(4);
+  drain();
+  check_counters("directed, protocol errors");
+  if (cnt_dup != 1 || cnt_free != 1)
+    bench_error($sformatf("directed: scoreboard counted %0d duplicates and %0d free hits", cnt_dup, cnt_free));
+
+  // Other offsets, scoreboard only
+  write_config(16, 26);
+  ahb_check(ADDR_CONFIG, 32'h00001A10, 32'h00003F3F, "CONFIG rewritten");
+  add_directed(1, 0, 0, 0);
+  add_directed(2, 0, 0, 0);
+  add_directed(3, 0, 0, 0);
+  add_directed(4, 4, 0, 0);
+  add_directed(14, 0, 0, 0);
+  add_directed(7, 7, 7, 0);
+  start_traffic(TRAFFIC_DIRECTED);
+  wait_directed(22);
+  drain();
+  check_counters("directed, tag offset 16");
+
+  // Freed handles come back: all 128 can be taken
+  take_all_handles("directed");
+  check_counters("directed, every handle taken");
+endtask
+
+// Byte i of the result holds ramp byte i - shift for i in [from, to]
+function automatic logic [511:0] ramp_shift(input int shift, input int from, input int to);
+  logic [511:0] h;
+  h = ramp_header();
+  for (int i = from; i <= to; i++) h[511-8*i -: 8] = 8'h80 + 8'(i - shift);
+  return h;
+endfunction
+
+function automatic logic [511:0] zero_bytes(input logic [511:0] h, input int from, input int to);
+  logic [511:0] r;
+  r = h;
+  for (int i = from; i <= to; i++) r[511-8*i -: 8] = 8'h00;
+  return r;
+endfunction
+
+task automatic wait_directed(input int count);
+  longint deadline;
+  deadline = core_cycle + 2000;
+  while (directed_done < count && core_cycle < deadline) @(posedge core_clk);
+  if (directed_done < count)
+    bench_error($sformatf("only %0d of %0d directed packets left on dp", directed_done, count));
+endtask
+
+task automatic test_ahb_rewrite();
+  int t;
+  int e;
+  int accesses;
+  logic [15:0] addr;
+  bring_up();
+  load_random_tables(16, 16);
+  wait_quiet_bubbles();
+  spare_target = 10;
+  miss_pct     = 5;
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(100);
+
+  // Whole words rewritten under traffic, with a read-back now and then
+  bubble_count = 0;
+  accesses     = 0;
+  for (int i = 0; i < 120; i++) begin
+    case (urange(0, 2))
+      0: begin
+        t = urange(0, 3);
+        e = live_entries[t][urange(0, live_entries[t].size() - 1)];
+        write_ib(t, e, rnd_instr(t));
+      end
+      1: write_word(2, 0, ab0_live[urange(0, ab0_live.size() - 1)], rnd_apply_list());
+      default: write_word(3, 0, ab1_live[urange(0, ab1_live.size() - 1)], rnd_write_list());
+    endcase
+    accesses++;
+    if (i % 8 == 7) begin
+      t    = urange(0, 3);
+      addr = 16'h4000 + 16'(t * 16'h1000) + 16'(live_entries[t][0] * 16'h10) + 16'(4 * urange(0, 3));
+      check_lane(addr);
+      accesses++;
+    end
+  end
+  wait_quiet_bubbles();
+  drain();
+  if (bubble_count != accesses)
+    bench_error($sformatf("%0d hit_ready bubbles for %0d bank accesses", bubble_count, accesses));
+  check_counters("ahb_rewrite");
+endtask
+
+task automatic test_core_reset();
+  logic [31:0] data;
+  int old_handle;
+  bring_up();
+  load_random_tables(16, 16, 16);
+  wait_quiet_bubbles();
+  spare_target = 10;
+  miss_pct     = 5;
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(600);
+
+  // Reset in mid-traffic
+  core_reset_assert();
+  while (reset_phase != RESET_QUIET) @(posedge core_clk);
+  old_handle = -1;
+  for (int h = 127; h >= 0; h--)
+    if (was_alloc[h] && old_handle < 0 && hnd_id !== 7'(h)) old_handle = h;
+  if (!held) inject_handle = old_handle;
+  core_cycles(6);
+
+  // Core resources answer ERROR meanwhile
+  ahb_read(ADDR_ERR_DUP, data, 1'b1);
+  ahb_read(ADDR_STATUS, data, 1'b1);
+  ahb_read(16'h4000, data, 1'b1);
+  ahb_write(ADDR_CONFIG, 32'h00001010, 1'b1);
+  ahb_write(16'hA01C, 32'h0, 1'b1);
+  core_cycles(10);
+  if (!core_in_reset || reset_phase != RESET_QUIET) bench_error("core reset ended early");
+
+  // First open cycle: a hit on a handle the reset freed, and a take
+  core_reset_release();
+  wait_open();
+  core_cycles(2);
+  if (cnt_free != 1) bench_error("no hit was accepted in the first open cycle");
+  if (allocated_count() == 0) bench_error("no handle was taken in the first open cycle");
+  ahb_check(ADDR_CONFIG, 32'h0000160C, 32'h00003F3F, "CONFIG after core reset");
+
+  // New packets on the reused handles
+  core_cycles(600);
+  drain();
+  check_counters("after core reset");
+  take_all_handles("after core reset");
+endtask
+
+task automatic test_ahb_reset();
+  logic [31:0] value;
+  int e;
+  bring_up();
+  load_random_tables(16, 16);
+  wait_quiet_bubbles();
+  spare_target = 10;
+  miss_pct     = 5;
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(300);
+
+  // AHB reset alone; the slave answers OKAY and ready
+  @(posedge ahb_hclk);
+  #(AHB_SKEW);
+  ahb_hresetn = 1'b0;
+  for (int i = 0; i < 10; i++) begin
+    @(negedge ahb_hclk);
+    if (i >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      bench_error($sformatf("in AHB reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // Write in the first cycle after the release, hready high from another slave
+  @(posedge ahb_hclk);
+  #(AHB_SKEW);
+  ahb_hresetn = 1'b1;
+  value = {22'd0, 2'(urange(0, 3)), 2'd0, 6'(urange(0, 63))};
+  ahb_at_skew = 1'b1;
+  ahb_write(16'h0100, value);
+  ahb_check(16'h0100, value, 32'h0000033F, "FIELD[0] written right after the AHB reset");
+
+  // A bank commit and its read-back after the reset
+  do e = urange(0, 255); while (e == live_entries[3][0] || is_live(3, e));
+  write_ib(3, e, rnd_instr(3));
+  for (int l = 0; l < 4; l++) check_lane(16'h7000 + 16'(e * 16'h10) + 16'(4 * l));
+  core_cycles(300);
+  drain();
+  check_counters("after AHB reset");
+endtask
+
+function automatic bit is_live(input int t, input int e);
+  for (int i = 0; i < live_entries[t].size(); i++)
+    if (live_entries[t][i] == e) return 1'b1;
+  return 1'b0;
+endfunction
+
+// START shifted in by time alone, for a port that may have no clock
+task automatic tdr_blind_start();
+  test_tdr_sel = 1'b1;
+  test_tdr_in  = 1'b1;
+  repeat (160) @(posedge test_clk);
+  test_tdr_sel = 1'b0;
+  test_tdr_in  = 1'b0;
+  repeat (16) @(posedge test_clk);
+endtask
+
+task automatic test_test_reset();
+  logic [35:0] captured;
+  logic tdr_first;
+  logic phase_first;
+  bring_up();
+  load_random_tables(16, 16);
+  wait_quiet_bubbles();
+  spare_target = 10;
+  miss_pct     = 5;
+  start_traffic(TRAFFIC_RANDOM);
+
+  // The port never saw a clock: nothing moves, no BIST
+  tdr_first   = test_tdr_out;
+  phase_first = test_phase;
+  for (int i = 0; i < 400; i++) begin
+    @(negedge core_clk);
+    if (test_tdr_out !== tdr_first || test_phase !== phase_first)
+      bench_error("test port moved with test_clk stopped");
+  end
+  ahb_check(ADDR_TR_CTRL, 32'h0, 32'hE, "TR_CTRL with the test port never clocked");
+  ahb_check(ADDR_STATUS, 32'h0, 32'h100, "BIST select with the test port never clocked");
+
+  // Clock in reset, a start attempt while the raw reset is low, then release
+  test_clk_run = 1'b1;
+  repeat (16) @(posedge test_clk);
+  tdr_blind_start();
+  core_cycles(100);
+  ahb_check(ADDR_TR_CTRL, 32'h0, 32'hE, "TR_CTRL after a start with test_rst_n low");
+  #(0.37);
+  test_rst_n = 1'b1;
+  repeat (3) @(posedge test_phase);
+  check_test_phase("test_phase after the test reset");
+  tdr_access(1'b0, captured);
+  check_tdr(captured, 1'b0, 1'b0, 1'b0, "first read from the pins");
+
+  // Test reset alone in mid-traffic, the port used right after
+  for (int pulse = 0; pulse < 3; pulse++) begin
+    core_cycles(urange(50, 200));
+    #(0.13 * pulse + 0.05);
+    test_rst_n = 1'b0;
+    repeat (urange(8, 20)) @(posedge test_clk);
+    #(0.29);
+    test_rst_n = 1'b1;
+    repeat (3) @(posedge test_phase);
+    tdr_access(1'b0, captured);
+    check_tdr(captured, 1'b0, 1'b0, 1'b0, "read from the pins right after a test reset");
+  end
+  core_cycles(100);
+  ahb_check(ADDR_TR_CTRL, 32'h0, 32'hE, "TR_CTRL after the test resets");
+  drain();
+  check_counters("after test resets");
+endtask
+
+task automatic bist_begin();
+  wait_quiet_bubbles();
+  bist_window     = 1'b1;
+  bist_in_low     = 1'b0;
+  bist_stretches  = 0;
+  bist_low_cycles = 0;
+endtask
+
+task automatic bist_wait_low();
+  longint deadline;
+  deadline = core_cycle + 400;
+  while (!bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  if (!bist_in_low) begin
+    bench_error("hit_ready did not fall after a BIST start");
+    bench_finish();
+  end
+endtask
+
+task automatic bist_end(input string when, input longint reference);
+  longint deadline;
+  deadline = core_cycle + 400;
+  while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  if (bist_in_low) bench_error($sformatf("%s: hit_ready still low after DONE", when));
+  core_cycles(20);
+  if (bist_stretches != 1)
+    bench_error($sformatf("%s: hit_ready fell %0d times for one BIST run", when, bist_stretches));
+  if (bist_low_cycles < MBIST_CYCLES - 3 || bist_low_cycles > MBIST_CYCLES + 3)
+    bench_error($sformatf("%s: hit_ready low for %0d cycles, a run takes %0d from START to DONE",
+                          when, bist_low_cycles, MBIST_CYCLES));
+  if (reference > 0 && (bist_low_cycles > reference + 8 || bist_low_cycles < reference - 8))
+    bench_error($sformatf("%s: run took %0d cycles against %0d for the first; a start during the run was not ignored",
+                          when, bist_low_cycles, reference));
+  $display("%s: hit_ready low for %0d cycles", when, bist_low_cycles);
+  bist_window = 1'b0;
+endtask
+
+task automatic resume_after_bist();
+  reload_tables();
+  wait_quiet_bubbles();
+  abandon_packets();
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(300);
+endtask
+
+task automatic test_mbist();
+  logic [31:0] data;
+  logic [35:0] captured;
+  longint first_run;
+  longint deadline;
+  bring_up();
+  load_random_tables(8, 8);
+  wait_quiet_bubbles();
+  spare_target = 10;
+  miss_pct     = 5;
+  start_traffic(TRAFFIC_RANDOM);
+  core_cycles(300);
+
+  // Started from AHB during traffic
+  bist_begin();
+  ahb_write(ADDR_TR_CTRL, 32'h1);
+  bist_wait_low();
+  core_cycles(100);
+  ahb_check(ADDR_STATUS, 32'h100, 32'h100, "BIST select during the run");
+  ahb_check(ADDR_TR_CTRL, 32'h2, 32'hF, "TR_CTRL during the run");
+  ahb_read(16'h4010, data, 1'b1);
+  ahb_write(16'h801C, 32'h0, 1'b1);
+  deadline = core_cycle + 20000;
+  do begin
+    core_cycles(200);
+    ahb_read(ADDR_TR_CTRL, data);
+  end while (data[2] !== 1'b1 && core_cycle < deadline);
+  ahb_check(ADDR_TR_CTRL, 32'h4, 32'hF, "TR_CTRL after the run from AHB");
+  ahb_check(ADDR_TR_SIG, MBIST_SIGNATURE, 32'hFFFFFFFF, "TR_SIG after the run from AHB");
+  ahb_check(ADDR_STATUS, 32'h0, 32'h100, "BIST select after the run");
+  bist_end("BIST from AHB", 0);
+  first_run = bist_low_cycles;
+
+  // Tables again, traffic resumes
+  resume_after_bist();
+
+  // Started from the pins; a start from AHB during the run is ignored
+  bist_begin();
+  tdr_access(1'b1, captured);
+  check_tdr(captured, 1'b0, 1'b1, 1'b1, "pins, before the second run");
+  bist_wait_low();
+  core_cycles(800);
+  ahb_check(ADDR_TR_CTRL, 32'h2, 32'hF, "TR_CTRL during the run from the pins");
+  ahb_write(ADDR_TR_CTRL, 32'h1);
+  deadline = core_cycle + 20000;
+  do tdr_access(1'b0, captured);
+  while (captured[2] !== 1'b1 && core_cycle < deadline);
+  check_tdr(captured, 1'b0, 1'b1, 1'b1, "pins, after the second run");
+  bist_end("BIST from the pins", first_run);
+
+  resume_after_bist();
+  drain();
+  check_counters("after BIST");
+
+  // A core reset stops a run and clears DONE
+  traffic_mode = TRAFFIC_OFF;
+  core_cycles(20);
+  bist_begin();
+  ahb_write(ADDR_TR_CTRL, 32'h1);
+  bist_wait_low();
+  core_cycles(600);
+  core_reset_assert();
+  bist_window = 1'b0;
+  core_cycles(20);
+  core_reset_release();
+  wait_open();
+  ahb_check(ADDR_TR_CTRL, 32'h0, 32'hF, "TR_CTRL after a core reset in a run");
+  ahb_check(ADDR_STATUS, 32'h0, 32'h1FF, "STATUS after a core reset in a run");
+  core_cycles(200);
+endtask
+
+task automatic test_backpressure();
+  bring_up();
+  load_workload_tables();
+  wait_quiet_bubbles();
+  spare_target = 6;
+  start_traffic(TRAFFIC_WORKLOAD);
+  core_cycles(200);
+
+  // Deparser bursts; the match side holds off or takes every cycle
+  for (int burst = 0; burst < 30; burst++) begin
+    take_hold   = (burst % 3 == 0);
+    take_greedy = (burst % 3 == 1);
+    drv_stop = 1'b1;
+    core_cycles(urange(1, 40));
+    drv_stop = 1'b0;
+    core_cycles(urange(4, 60));
+  end
+  take_hold   = 1'b0;
+  take_greedy = 1'b0;
+  core_cycles(100);
+
+  // Hit rate recovers
+  window_cycles = 0;
+  window_hits   = 0;
+  window_on     = 1'b1;
+  core_cycles(1000);
+  window_on     = 1'b0;
+  if (window_hits * 1000 < window_cycles * 999)
+    bench_error($sformatf("hit rate after backpressure %0d of %0d cycles", window_hits, window_cycles));
+  $display("backpressure: at most %0d dp transfers after dp_stop rose", stop_dp_max);
+  drain();
+  check_counters("after backpressure");
+endtask
+
+task automatic test_vectors();
+  bring_up();
+  run_vectors();
+endtask
