@@ -114,7 +114,6 @@ module axe_aset
   logic [3:0]           fresh;
   logic [3:0]           dropped;
   logic [SLOTS-1:0]     empty;
-  logic [2:0]           drop_count4;
 
   always_comb begin
     logic [2:0] rank;
@@ -158,10 +157,6 @@ module axe_aset
         if (place[k][s]) merged4.slot[s] = '{field: writes4.field[k], value: writes4.value[k]};
       end
     end
-
-    drop_count4 = '0;
-    for (int k = 0; k < 4; k++)
-      if (dropped[k]) drop_count4 = drop_count4 + writes4.count[k];
   end
 
   assign shift4 = base4.shift;
@@ -177,11 +172,25 @@ module axe_aset
   // SLOT_DROP counter
   // --------------------------------------------------------------------------
 
-  logic [2:0] drop_count5;
+  // Drops are summed a cycle later, out of the merge path
+  logic [3:0]       dropped5;
+  logic [3:0][2:0]  count5;
+  logic [2:0]       drop_count5;
 
   always_ff @(posedge clk[MERGE_GROUP]) begin
-    if (rst) drop_count5 <= '0;
-    else     drop_count5 <= live4 ? drop_count4 : 3'd0;
+    if (rst) dropped5 <= '0;
+    else     dropped5 <= live4 ? dropped : 4'd0;
+  end
+
+  axe_bank #(.WIDTH(12)) u_count5 (
+    .clk (clk[MERGE_GROUP]), .enable (live4), .test_en (test_en),
+    .d (writes4.count), .q (count5)
+  );
+
+  always_comb begin
+    drop_count5 = '0;
+    for (int k = 0; k < 4; k++)
+      if (dropped5[k]) drop_count5 = drop_count5 + count5[k];
   end
 
   axe_counter #(.STEP_WIDTH(3)) u_slot_drop (

@@ -166,7 +166,6 @@ module axe_exit
     logic              source_zero;
     logic              source_outer;
     logic [5:0]        source;
-    logic signed [8:0] shift;
   } plan_t;
 
   plan_t plan5;
@@ -187,7 +186,6 @@ module axe_exit
     plan5.source_zero  = place5.source_zero;
     plan5.source_outer = plan5.copy_in && place5.source_base;
     plan5.source       = place5.source;
-    plan5.shift        = place5.shift;
   end
 
   axe_bank #(.WIDTH($bits(plan_t))) u_plan6 (
@@ -252,30 +250,53 @@ module axe_exit
   );
 
   // --------------------------------------------------------------------------
-  // Set-field slot offsets (c6)
+  // Set-field slot places (c5) and one-hot places (c6)
   // --------------------------------------------------------------------------
 
-  hot_overlay_t [SLOTS-1:0] slot6;
+  typedef struct packed {
+    logic [3:0]        lanes;
+    logic signed [8:0] place;
+  } slot_place_t;
+
+  slot_place_t [SLOTS-1:0]  slot5;
+  slot_place_t [SLOTS-1:0]  slot6;
+  hot_overlay_t [SLOTS-1:0] slot_hot6;
   hot_overlay_t [SLOTS-1:0] slot7;
 
   always_comb begin
     logic [5:0] offset;
     logic [1:0] length;
-    overlay_t   op;
     for (int s = 0; s < SLOTS; s++) begin
-      offset   = field_table[context6.slot[s].field[5:0]][5:0];
-      length   = field_table[context6.slot[s].field[5:0]][7:6];
-      op.lanes = (!illegal[6] && (context6.slot[s].field != 8'd0))
-               ? (4'b1111 >> (2'd3 - length)) : 4'b0000;
-      op.place = from_tag[offset] ? 9'(offset) + plan6.shift : 9'(offset);
-      op.value = context6.slot[s].value << {2'd3 - length, 3'b000};
-      slot6[s] = make_hot(op);
+      offset         = field_table[context5.slot[s].field[5:0]][5:0];
+      length         = field_table[context5.slot[s].field[5:0]][7:6];
+      slot5[s].lanes = (!illegal[5] && (context5.slot[s].field != 8'd0))
+                     ? (4'b1111 >> (2'd3 - length)) : 4'b0000;
+      slot5[s].place = (offset >= tag_offset) ? 9'(offset) + place5.shift : 9'(offset);
+    end
+  end
+
+  axe_bank #(.WIDTH(SLOTS * $bits(slot_place_t))) u_slot6 (
+    .clk (clk[PLAN_GROUP]), .enable (leave[5]), .test_en (test_en),
+    .d (slot5), .q (slot6)
+  );
+
+  // A field of L bytes takes the low L bytes of the value, first byte first
+  always_comb begin
+    overlay_t op;
+    for (int s = 0; s < SLOTS; s++) begin
+      op.lanes     = slot6[s].lanes;
+      op.place     = slot6[s].place;
+      op.value     = context6.slot[s].value;
+      if (!slot6[s].lanes[1]) op.value = op.value << 24;
+      else if (!slot6[s].lanes[2]) op.value = op.value << 16;
+      else if (!slot6[s].lanes[3]) op.value = op.value << 8;
+      slot_hot6[s] = make_hot(op);
     end
   end
 
   axe_bank #(.WIDTH(SLOTS * $bits(hot_overlay_t))) u_slot7 (
     .clk (clk[SLOT_GROUP]), .enable (leave[6]), .test_en (test_en),
-    .d (slot6), .q (slot7)
+    .d (slot_hot6), .q (slot7)
   );
 
   // --------------------------------------------------------------------------

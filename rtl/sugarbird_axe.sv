@@ -120,8 +120,13 @@ module sugarbird_axe
     .rst       (rst_sync)
   );
 
+  // Group 2 holds no reset register
   for (genvar g = 0; g < 4; g++) begin : g_reset
-    always_ff @(posedge clk[g]) rst[g] <= rst_sync;
+    if (g != 2) begin : g_copy
+      always_ff @(posedge clk[g]) rst[g] <= rst_sync;
+    end else begin : g_none
+      assign rst[g] = 1'b0;
+    end
   end
 
   assign rst_west = rst_sync || rst[0];
