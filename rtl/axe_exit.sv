@@ -42,6 +42,7 @@ module axe_exit
 
   localparam int PLACE_GROUP  = 1;
   localparam int PLAN_GROUP   = 2;
+  localparam int LOOKUP_GROUP = 3;
   localparam int MASK_GROUP   = 2;
   localparam int HEADER_GROUP = 3;
   localparam int SLOT_GROUP   = 2;
@@ -276,7 +277,7 @@ module axe_exit
   end
 
   axe_bank #(.WIDTH(SLOTS * $bits(slot_place_t))) u_slot6 (
-    .clk (clk[PLAN_GROUP]), .enable (leave[5]), .test_en (test_en),
+    .clk (clk[LOOKUP_GROUP]), .enable (leave[5]), .test_en (test_en),
     .d (slot5), .q (slot6)
   );
 
