@@ -1,0 +1,62 @@
+# ============================================================================
+# sugarbird_axe.toml: sign-off configuration of the flat block
+# ============================================================================
+
+include = ["signoff/sugarbird_axe.limits.toml", "signoff/sugarbird_axe.bumps.toml"]
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/sugarbird_axe.v"
+def   = "build/final/sugarbird_axe.def"
+gds   = "build/final/sugarbird_axe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and their simulation models
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted at layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { test_scan_en = 0, test_mode = 0 }
+ports  = ["test_scan_out"]
+stage  = "layout"
+reason = "scan flops, chains and the scan-out gates are inserted after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+mode     = "func"
