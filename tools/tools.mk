@@ -43,10 +43,12 @@ endef
 # and any error
 PNR_LOG_FAULTS := \[WARNING STA-|\[ERROR |names nothing|not found
 
-# Warnings of two-corner sessions that are understood: the typical SRAM views
-# are read once for each corner, and the fast SIMPLE libraries add non-unate
-# XOR and XNOR arcs that the slow ones, which link the netlist, lack.
+# Warnings that are understood: the typical SRAM views are read once for each
+# corner, the fast SIMPLE libraries add non-unate XOR and XNOR arcs that the
+# slow ones, which link the netlist, lack, and a stage that repairs in two
+# modes drops the first mode's constraints when it reads the second.
 PNR_LOG_KNOWN := \[WARNING STA-1140\] .*fake(ram|regfile)|\[WARNING STA-1122\] .*X(N)?OR2
+PNR_LOG_KNOWN := $(PNR_LOG_KNOWN)|\[WARNING STA-3451\] all that was set under the first mode is dropped
 
 PNR_EFFORT ?= high
 
