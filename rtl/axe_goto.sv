@@ -159,32 +159,63 @@ module axe_goto (
   // --------------------------------------------------------------------------
   // Free handle prefetch
   // --------------------------------------------------------------------------
+  // reserved marks every handle that is allocated or waiting in hnd_id or
+  // next_id, so the search reads registers only and never decodes the two
+  // queued handles on its way.
 
+  logic [127:0] reserved;
   logic         next_valid;
   logic [6:0]   next_id;
-  logic [127:0] candidates;
-  logic         candidate_valid;
-  logic [6:0]   candidate_id;
   logic         advance;
+  logic         consume;
+
+  // Lowest free handle, by groups of eight
+  logic [15:0]       group_free;
+  logic [15:0]       group_first;
+  logic [15:0][7:0]  member_first;
+  logic [127:0]      candidate_hot;
+  logic              candidate_valid;
+  logic [6:0]        candidate_id;
 
   always_comb begin
-    candidates = ~allocated;
-    if (hnd_valid)  candidates[hnd_id]  = 1'b0;
-    if (next_valid) candidates[next_id] = 1'b0;
-  end
+    for (int g = 0; g < 16; g++) begin
+      group_free[g]   = |(~reserved[8*g +: 8]);
+      member_first[g] = '0;
+      for (int m = 7; m >= 0; m--) begin
+        if (!reserved[8*g + m]) member_first[g] = 8'(1 << m);
+      end
+    end
 
-  always_comb begin
-    candidate_valid = 1'b0;
+    group_first = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_free[g]) group_first = 16'(1 << g);
+    end
+
+    candidate_valid = |group_free;
     candidate_id    = '0;
-    for (int h = 127; h >= 0; h--) begin
-      if (candidates[h]) begin
-        candidate_valid = 1'b1;
-        candidate_id    = h[6:0];
+    for (int g = 0; g < 16; g++) begin
+      candidate_hot[8*g +: 8] = group_first[g] ? member_first[g] : 8'd0;
+      for (int m = 0; m < 8; m++) begin
+        if (group_first[g] && member_first[g][m]) candidate_id = 7'(8*g + m);
       end
     end
   end
 
   assign advance = take || !hnd_valid;
+  assign consume = candidate_valid && (advance || !next_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+    end else begin
+      for (int h = 0; h < 128; h++) begin
+        if (consume && candidate_hot[h])
+          reserved[h] <= 1'b1;
+        else if (release_handle && (handle[8] == h[6:0]))
+          reserved[h] <= 1'b0;
+      end
+    end
+  end
 
   logic hnd_clk;
 

@@ -12,11 +12,13 @@ bit 31 and feeds bit 31 back into the taps of x^32 + x^22 + x^2 + x + 1.
 
 A stuck cell can be given as MACRO:ADDRESS:BIT:VALUE to get the signature
 that the engine must report with that fault. MACRO is ib0 to ib3, ab0, ab1 or
-ctx0 to ctx6, or a group name (ib, ab, ctx) for the same cell in every macro
+ctx0 and up (one per context bank), or a group name (ib, ab, ctx) for the same cell in every macro
 of the group.
 """
 
 import argparse
+import pathlib
+import re
 
 DRAIN_CYCLES = 10
 WAIT_CYCLES = 4
@@ -28,8 +30,13 @@ TAIL_CYCLES = 3
 MISR_TAPS = (1 << 22) | (1 << 2) | (1 << 1) | 1
 MASK32 = 0xFFFF_FFFF
 
+# Context banks follow SET_FIELD_SLOTS: 176 fixed bits and 40 per slot
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "axe_pkg.sv"
+SLOTS = int(re.search(r"SET_FIELD_SLOTS\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
+CONTEXT_BANKS = (176 + 40 * SLOTS + 63) // 64
+
 # (group, count, depth, width)
-MACROS = [("ib", 4, 256, 128), ("ab", 2, 256, 256), ("ctx", 7, 128, 64)]
+MACROS = [("ib", 4, 256, 128), ("ab", 2, 256, 256), ("ctx", CONTEXT_BANKS, 128, 64)]
 
 # March C- as (descending, operations), each operation (write, bit)
 MARCH_C_MINUS = [
