@@ -18,7 +18,7 @@ set and writes the metadata under a mask. The packet then either returns to
 the match engines for a later table (Goto-Table) or leaves for the deparser
 after the action set has run in the OpenFlow order.
 
-The block is flat, in ASAP7, with about 50,000 standard cells and 13 SRAM
+The block is flat, in ASAP7, with about 53,000 standard cells and 12 SRAM
 macros. A three-table packet runs at 333 Mpps, above 200 Gb/s at minimum
 packet size.
 
@@ -30,14 +30,17 @@ tester are in the Integration Notes.
 =============
 
 The table below gives the design parameters. ``SET_FIELD_SLOTS`` is set in
-the package ``axe_pkg`` and is the only sizing parameter.
+the package ``axe_pkg`` and is the only sizing parameter. Its accepted range
+is 4 to 8, and it is set to 4, the value that brings the block nearest the
+planned 50,000 cells: the first synthesis gave 52,599 cells with 4 slots,
+60,060 with 6 and 66,011 with 8 (see the run records).
 
 =======================  ========  ==========================================
 Parameter                Value     Notes
 =======================  ========  ==========================================
-``SET_FIELD_SLOTS``      6         accepted range 4 to 8
-Context width            416 bits  176 fixed + 40 per slot
-Context banks            7         context width / 64, rounded up
+``SET_FIELD_SLOTS``      4         accepted range 4 to 8
+Context width            336 bits  176 fixed + 40 per slot
+Context banks            6         context width / 64, rounded up
 Packet handles           128       7-bit handle
 Tables                   4         one instruction bank each
 Entries per table        256       8-bit entry index
@@ -369,7 +372,7 @@ Group                Macro                   Count  Size (um)  Ports
 ===================  ======================  =====  =========  ==========
 instruction banks    ``fakeram_256x128``     4      16.72x84   1RW
 action-list banks    ``fakeram7_256x256``    2      33.25x84   1RW
-context banks        ``fakeregfile_128x64``  7      8.36x33.6  1R1W
+context banks        ``fakeregfile_128x64``  6      8.36x33.6  1R1W
 ===================  ======================  =====  =========  ==========
 
 The simulation models are the project's own, written from the Liberty pins:
@@ -379,7 +382,7 @@ word on a read and a write of one address in the same cycle.
 8. Memory BIST
 ==============
 
-A BIST run executes March C- on all 13 macros at once at 1.0 GHz:
+A BIST run executes March C- on all 12 macros at once at 1.0 GHz:
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, over
 addresses 0 to 255 (the context banks take part for 0 to 127 only). Each
 read word is compared with the expected background, and a mismatch sets
@@ -414,10 +417,10 @@ constant in the functional modes. Clock gates (ICG cells with SE tied to
 ------------
 
 The core is sized from the cell and macro area at a starting utilization
-of 48%. The macro area is 13,170 um2, from the sizes in section 7
-(4 x 1,405 + 2 x 2,793 + 7 x 281). With the estimate of 7,500 um2 of
-standard cells, the core is (7,500 + 13,170) / 0.48 = 43,060 um2, which
-at 1.6:1 gives about 164 um west to east by 262 um south to north. The
+of 48%. The macro area is 12,889 um2, from the sizes in section 7
+(4 x 1,404 + 2 x 2,793 + 6 x 281). With the plan's estimate of 7,500 um2
+of standard cells, the core is (7,500 + 12,889) / 0.48 = 42,480 um2,
+which at 1.6:1 gives about 163 um west to east by 261 um south to north. The
 long sides face west and east, because they carry 1,715 of the 1,856 pins.
 The first synthesis sets the final figure (see the run records).
 
@@ -430,7 +433,7 @@ x = 35 um to about 130 um, paired so that each pair's pins face a shared
 northeast corner, which holds the chip's thermal sensor and process
 monitor and carries no cells and no signal wiring (M1 to M7). The two
 action-list banks stand flush with the south edge, facing a 30 um channel
-that also holds the action decode. The seven context banks stand in the
+that also holds the action decode. The six context banks stand in the
 central header band next to the merge logic. Macros keep R0 or MY, so
 every pin edge faces a channel.
 
@@ -464,4 +467,4 @@ The two workloads are sustained four-table traffic at one hit per cycle
 (testbench run ``workload``) and scan shift with random fill on the final
 netlist. The SRAM power figures for analysis are estimates: 2.0 mW for a
 256 x 128 bank, 3.5 mW for a 256 x 256 bank and 1.2 mW for a 128 x 64 bank
-at 1.0 GHz (23.4 mW for all 13), and 0.1 mW each in shift.
+at 1.0 GHz (22.2 mW for all 12), and 0.1 mW each in shift.

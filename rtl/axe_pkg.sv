@@ -5,7 +5,7 @@
 package axe_pkg;
 
   // Sizing
-  localparam int SET_FIELD_SLOTS = 6;
+  localparam int SET_FIELD_SLOTS = 4;
   localparam int SLOT_BITS       = 40;
   localparam int FIXED_BITS      = 176;
   localparam int CONTEXT_BITS    = FIXED_BITS + SLOT_BITS * SET_FIELD_SLOTS;
