@@ -6,10 +6,14 @@ include = ["signoff/sugarbird_axe.limits.toml", "signoff/sugarbird_axe.bumps.tom
 design  = "design.json"
 patience = 3
 
+[vars]
+synth = "build/synth"
+final = "build/final"
+
 [files]
-synth = "build/synth/sugarbird_axe.v"
-def   = "build/final/sugarbird_axe.def"
-gds   = "build/final/sugarbird_axe.gds"
+synth = "$synth/sugarbird_axe.v"
+def   = "$final/sugarbird_axe.def"
+gds   = "$final/sugarbird_axe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
