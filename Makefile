@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile: synthesis, floorplan and placement of sugarbird_axe
+# Makefile: sugarbird_axe from RTL to GDS and hand-off views
 # ============================================================================
 
 TOP    := sugarbird_axe
@@ -23,19 +23,30 @@ CELL_LIBS  := $(foreach vt,LVT RVT SLVT, \
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FAST_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
 TECH_LEF   := $(KIT)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/lef/$(m).lef)
 
-export TOP KIT CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+KIT_LYT    := $(KIT)/KLayout/asap7.lyt
+CELL_GDS   := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export TOP KIT CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage's stamp is rewritten only when the content of its inputs or of its
 # section in flow/settings.tcl changes, so stages redo on content, not dates.
-settings_section = sed -n '/^\# $(1)$$/,/^\# ---/p' flow/settings.tcl
+# A section runs from its ruled title to the next ruled title.
+settings_section = awk -v title='$(1)' 'last ~ /^\# -+$$/ && /^\# / { on = ($$0 == "\# " title) } \
+    { last = $$0 } on' flow/settings.tcl
 
 define stamp
 	@mkdir -p $(@D)
@@ -45,7 +56,8 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan grid place ci-flow eqcheck clean FORCE
+.PHONY: synth floorplan grid place cts route finish gds views picture signoff ci-flow eqcheck \
+    clean FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -65,14 +77,14 @@ synth: $(NETLIST)
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-STAGE_FILES := flow/load.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
+STAGE_FILES := flow/load.tcl tools/tools.mk $(SDC_FILES)
 
 # stage_run NAME SCRIPT INPUT_DB [VARIABLES]
 define stage_run
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) NETLIST=$(NETLIST) $(if $(3),STAGE_DB=$(3)) $(4) \
 	$(call pnr_run,$(2),$(@D)/$(1).log) || { tail -20 $(@D)/$(1).log; exit 1; }
-	@! grep -E '$(PNR_LOG_FAULTS)' $(@D)/$(1).log
+	@! grep -E '$(PNR_LOG_FAULTS)' $(@D)/$(1).log | grep -vE '$(PNR_LOG_KNOWN)'
 endef
 
 FP_DIR := $(BUILD)/floorplan
@@ -119,6 +131,107 @@ $(PLACE_DIR)/timing_func.rpt: $(PLACE_DIR)/timing.sha
 floorplan: $(FP_DIR)/floorplan.def
 grid: $(GRID_DIR)/grid.def
 place: $(PLACE_DIR)/timing_func.rpt
+
+# ----------------------------------------------------------------------------
+# Clock trees and post-tree repair
+# ----------------------------------------------------------------------------
+# From here on every stage times the slow and the fast corner.
+BOTH_CORNERS := CORNERS="slow fast"
+
+CTS_DIR := $(BUILD)/cts
+$(CTS_DIR)/cts.sha: $(PLACE_DIR)/placed.def $(PLACE_DIR)/timing_func.rpt flow/cts.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Clock tree)
+$(CTS_DIR)/cts.def: $(CTS_DIR)/cts.sha
+	$(call stage_run,cts,flow/cts.tcl,$(PLACE_DIR)/placed.odb,$(BOTH_CORNERS))
+
+$(CTS_DIR)/repair.sha: $(CTS_DIR)/cts.def flow/cts_repair.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Post-tree repair)
+$(CTS_DIR)/repaired.def: $(CTS_DIR)/repair.sha
+	$(call stage_run,cts_repair,flow/cts_repair.tcl,$(CTS_DIR)/cts.odb,$(BOTH_CORNERS))
+
+$(CTS_DIR)/clock_report.txt: $(CTS_DIR)/repaired.def scripts/clock_report.tcl
+	$(call stage_run,clock_report,scripts/clock_report.tcl,$(CTS_DIR)/repaired.odb,MODE=func REPORT=$@)
+	@cat $@
+
+cts: $(CTS_DIR)/clock_report.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ROUTE_DIR := $(BUILD)/route
+$(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def flow/global_route.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Global route)
+$(ROUTE_DIR)/global.def: $(ROUTE_DIR)/global.sha
+	$(call stage_run,global,flow/global_route.tcl,$(CTS_DIR)/repaired.odb,$(BOTH_CORNERS))
+
+$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def flow/detail_route.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Detailed route)
+$(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/detail.sha
+	$(call stage_run,detail,flow/detail_route.tcl,$(ROUTE_DIR)/global.odb,$(BOTH_CORNERS))
+
+$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def flow/eco.tcl $(STAGE_FILES) FORCE
+	$(call stamp,ECO)
+$(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
+	$(call stage_run,eco,flow/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS))
+
+route: $(ROUTE_DIR)/eco.def
+
+# ----------------------------------------------------------------------------
+# Finish: extraction, final timing, DEF and netlist
+# ----------------------------------------------------------------------------
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/finish.sha: $(ROUTE_DIR)/eco.def flow/finish.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Finish)
+$(FINAL_DEF): $(FINAL_DIR)/finish.sha
+	$(call stage_run,finish,flow/finish.tcl,$(ROUTE_DIR)/eco.odb,$(BOTH_CORNERS))
+
+$(FINAL_DIR)/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl
+	$(call stage_run,clock_report,scripts/clock_report.tcl,$(FINAL_DIR)/$(TOP).odb, \
+	    MODE=func SPEF=$(FINAL_DIR)/$(TOP).spef REPORT=$@)
+	@cat $@
+
+finish: $(FINAL_DIR)/clock_report.txt
+
+# The cell libraries' GDS is merged by the open tools; the SRAM abstracts have
+# no layout and stay empty.
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design_def=$(FINAL_DEF) -rd lyt=$(KIT_LYT) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd allow_empty='fake.*' -rd top=$(TOP) -rd out=$@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One session for each corner, so that each timing view holds its own corner.
+VIEWS_DIR := $(FINAL_DIR)/views
+$(VIEWS_DIR)/views.sha: $(FINAL_DEF) flow/views.tcl $(PLACE_DIR)/scan_chains.json $(STAGE_FILES) FORCE
+	$(call stamp,Views)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sha
+	$(call stage_run,views_slow,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow)
+	$(call stage_run,views_fast,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=fast)
+	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(TOP).scan.json
+	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+# ----------------------------------------------------------------------------
+# Picture and sign-off
+# ----------------------------------------------------------------------------
+picture: $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=900 \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# Slack and electrical checks between layouts; the whole run is started by hand.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
 
 # ----------------------------------------------------------------------------
 # CI flow
@@ -177,4 +290,5 @@ ir-shift:
 	@cat $(IR_DIR)/ir_shift.rpt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FP_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FP_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQ_DIR) $(CTS_DIR) \
+	    $(ROUTE_DIR) $(FINAL_DIR)

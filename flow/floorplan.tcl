@@ -43,8 +43,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_w     [expr {[$site getWidth]  / double($dbu)}]
 set row_h      [expr {[$site getHeight] / double($dbu)}]
+# The SRAM pins sit on M4 tracks only where a macro's origin is on the M4
+# pitch. A step of whole rows that is also whole M4 pitches keeps the north
+# row flush with the die and the band on the rows.
+set macro_step [expr {$fp_macro_rows * $row_h}]
 set width  [expr {ceil($width / $site_w) * $site_w}]
-set height [expr {ceil($height / $row_h) * $row_h}]
+set height [expr {ceil($height / $macro_step) * $macro_step}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
           $cell_area $macro_area $width $height]
@@ -87,10 +91,33 @@ set ctx_pitch [expr {$ctx_w + $fp_ctx_gap}]
 set ctx_span  [expr {[llength $ctx_names] * $ctx_pitch - $fp_ctx_gap}]
 set x [expr {$fp_west_field + ($fp_north_row_end - $fp_west_field - $ctx_span) / 2}]
 set y [expr {($ab_h + $height - $ib_h - $ctx_h) / 2}]
-set y [expr {round($y / $row_h) * $row_h}]
+set y [expr {round($y / $macro_step) * $macro_step}]
 foreach name $ctx_names {
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     set x [expr {$x + $ctx_pitch}]
+}
+
+# Pins between the vertical tracks
+# An SRAM pin is a 24 nm square at the macro's edge, and the register file's
+# lie 48 nm apart. Where a track of the vertical layer above ran over them,
+# the router dropped vias onto neighbouring pins and left hundreds of spacing
+# faults. Each macro moves by less than half a pitch so that its pins lie
+# midway between two such tracks and are reached along their own layer.
+set above_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $fp_between_layer]]
+set above_origin [lindex [$above_grid getGridX] 0]
+set above_pitch  [expr {[lindex [$above_grid getGridX] 1] - $above_origin}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set box [$iterm getBBox]; break }
+    }
+    if {$box eq ""} continue
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set midway [expr {round($above_origin + (round(double($center - $above_origin) / $above_pitch - 0.5) + 0.5) * $above_pitch)}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $midway - $center}] $y
 }
 
 # Macros inside the die, apart and fixed

@@ -5,7 +5,23 @@
 source flow/settings.tcl
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Placement times the slow corner alone. Later stages name their corners in
+# CORNERS; the macros have one typical view, read at every corner.
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+    foreach corner $corners {
+        set cell_libs [dict get {slow CELL_LIBS fast FAST_CELL_LIBS} $corner]
+        foreach lib [concat $::env($cell_libs) $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+    }
+} else {
+    set corners {}
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
 
 set stage_dir $::env(STAGE_DIR)
 set block_name $::env(TOP)
@@ -22,6 +38,11 @@ proc open_stage {} {
 proc read_mode {mode} {
     read_sdc constraints/$mode.sdc
     source $::env(KIT)/setRC.tcl
+}
+
+# A later mode replaces the constraints of the one before.
+proc switch_mode {mode} {
+    read_sdc -mode $mode constraints/$mode.sdc
 }
 
 proc save_stage {name} {
@@ -43,4 +64,47 @@ proc expect_clean {report text patterns} {
         }
         if {!$known} { error "unexpected line in $report: $line" }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+# Timing by corner, and the cell counts and areas that the runs table keeps
+proc write_summary {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set lines {}
+    foreach corner [expr {[llength $::corners] ? $::corners : {{}}}] {
+        set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+        set label [expr {$corner eq "" ? "" : "_$corner"}]
+        lappend lines [format "setup_wns%s_ps %.1f" $label [worst_slack -max {*}$scene]]
+        lappend lines [format "setup_tns%s_ps %.1f" $label [total_negative_slack -max {*}$scene]]
+        lappend lines [format "hold_wns%s_ps %.1f" $label [worst_slack -min {*}$scene]]
+        lappend lines [format "hold_tns%s_ps %.1f" $label [total_negative_slack -min {*}$scene]]
+    }
+    lappend lines [format "setup_failing %d" [sta::endpoint_violation_count max]]
+    lappend lines [format "hold_failing %d" [sta::endpoint_violation_count min]]
+
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    lappend lines "cells $cells" [format "cell_area_um2 %.1f" $cell_area] \
+        [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+    set file [open $::stage_dir/summary_$name.txt w]
+    puts $file [join $lines \n]
+    close $file
+    puts "$name: [join $lines {, }]"
 }

@@ -12,11 +12,13 @@ set fp_west_field        35.0
 set fp_north_row_end     130.0
 set fp_ib_channel        12.0
 set fp_ab_channel        30.0
-set fp_ctx_gap           5.0
+set fp_ctx_gap           12.0
 set fp_band_margin       10.0
 set fp_keepout           30.0
 set fp_keepout_gap       4.0
 set fp_halo              2.0
+set fp_macro_rows        8
+set fp_between_layer     M5
 set fp_mouth_depth       12.0
 set fp_pin_layers_we     {M4 M6}
 set fp_pin_layers_sn     {M5 M7}
@@ -69,3 +71,66 @@ set gp_density           0.60
 set gp_seed              1
 set dp_max_displacement  {40 10}
 set rp_setup_margin      0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_wire_layer       M5
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                          BUFx16f_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set cts_max_skew         25
+set cts_max_slew         50
+set cts_cluster_size     24
+set cts_ndr              root_only
+set cts_register_pattern SDFH*
+set cts_macro_clock_pins {clk rclk wclk}
+set cts_forwarded_ports  {test_phase}
+set cts_hang_buffer      BUFx8_ASAP7_75t_L
+set cts_hang_gap         2.5
+set cts_hang_trials      8
+set cts_hang_passes      2
+set cts_forwarded_hold   25
+set cts_forwarded_buffer BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+set cr_setup_margin      10
+set cr_hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set gr_adjustment        0.25
+set gr_iterations        50
+set gr_setup_margin      5
+set gr_hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set dr_fill_cells        {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL
+                          FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+set dr_bottom_layer      M2
+set dr_top_layer         M7
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+set clock_report_registers {^(SDFH|DFFH)}
+set clock_report_interfaces {west {hit_* nxt_* hnd_*} east dp_* ahb ahb_* test test_*}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_max_endpoints    200
+set eco_setup_margin     0
+set eco_hold_margin      0
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set views_corners        {slow fast}
+set views_modes          {func shift capture mbist}

@@ -1,0 +1,20 @@
+# ============================================================================
+# detail_route.tcl: fill cells and detailed routing
+# ============================================================================
+
+source flow/load.tcl
+open_stage
+read_guides [file join [file dirname $::env(STAGE_DB)] global.guide]
+set ::clock_tree_built 1
+read_mode func
+
+# Fillers go in first, so that the router sees every row filled.
+filler_placement $dr_fill_cells
+global_connect
+check_placement -report_file_name $stage_dir/placement_faults.rpt
+if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal with fillers" }
+
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
+    -top_routing_layer $dr_top_layer -verbose 1
+
+save_stage routed

@@ -1,0 +1,51 @@
+# ============================================================================
+# eco.tcl: last repair on the routed database, on extracted parasitics
+# ============================================================================
+
+source flow/load.tcl
+open_stage
+set ::clock_tree_built 1
+read_mode func
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+extract routed
+write_summary routed
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# A round runs only where a few ends fail: the new and resized cells are
+# placed, their nets rerouted, and the rows filled again. Many failing ends
+# are for the placement and the tree to mend, not for an ECO.
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing  [sta::endpoint_violation_count min]
+set failing [expr {$setup_failing + $hold_failing}]
+if {$failing == 0} {
+    puts "eco: nothing to repair"
+} elseif {$failing > $eco_max_endpoints} {
+    puts "eco: $failing failing ends, over $eco_max_endpoints, left for earlier stages"
+} else {
+    puts "eco: repairing $setup_failing setup and $hold_failing hold ends"
+    remove_fillers
+    global_route -start_incremental
+    if {$hold_failing} { repair_timing -hold -hold_margin $eco_hold_margin }
+    if {$setup_failing} { repair_timing -setup -setup_margin $eco_setup_margin }
+    detailed_placement -max_displacement $dp_max_displacement
+    global_route -end_incremental
+    filler_placement $dr_fill_cells
+    global_connect
+    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
+        -top_routing_layer $dr_top_layer -verbose 1
+
+    check_placement -report_file_name $stage_dir/placement_faults.rpt
+    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }
+    extract eco
+    write_summary eco
+}
+
+save_stage eco
