@@ -81,7 +81,8 @@
       "+test=test_reset",
       "+test=mbist",
       "+test=backpressure",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=mbist_fault +fault=u_fetch.u_apply_bank.u_macro:250:77:0 +signature=FF53265B"
     ]
   },
   "spec": "doc/specification.rst",

@@ -345,7 +345,8 @@ task automatic load_directed_tables();
   write_field(4, 62, 4);
   write_field(5, 11, 2);
   for (int f = 6; f < 18; f++) write_field(f, 34 + f, 1);
-  for (int f = 18; f < 64; f++) write_field(f, 0, 1);
+  for (int f = 18; f < 26; f++) write_field(f, 32 + 4 * (f - 18), 4);
+  for (int f = 26; f < 64; f++) write_field(f, 0, 1);
 
   // Apply lists
   load(2, 0, 1, alist(act(OP_SET_FIELD, 1, 32'h0000AAAA), act(OP_POP_TAG)));
@@ -359,6 +360,9 @@ task automatic load_directed_tables();
   load(2, 0, 7, alist(act(OP_SET_FIELD, 2, 32'h00000055)));
   load(2, 0, 8, alist(act(OP_SET_FIELD, 5, 32'h0000EEEE), act(OP_PUSH_TAG, 0, 32'h8100ABCD),
                       act(OP_SET_FIELD, 5, 32'h00001111), act(OP_SET_FIELD, 1, 32'h00002222)));
+  load(2, 0, 9, alist(act(OP_POP_TAG), act(OP_POP_TAG), act(OP_POP_TAG)));
+  load(2, 0, 10, alist(act(OP_POP_TAG), act(OP_POP_TAG)));
+  load(2, 0, 11, alist(act(OP_PUSH_TAG, 0, 32'h81000123)));
 
   // Write lists
   load(3, 0, 1, alist(act(OP_COPY_TTL_IN), act(OP_POP_TAG), act(OP_OUTPUT, 0, 9)));
@@ -375,6 +379,27 @@ task automatic load_directed_tables();
   load(3, 0, 9, alist(act(OP_SET_QUEUE, 0, 6)));
   load(3, 0, 10, alist(act(8'h0A, 0, 11), act(8'hFF, 3, 12), act(OP_OUTPUT, 0, 2), act(OP_NOP, 3, 7)));
   load(3, 0, 11, alist(act(OP_OUTPUT, 0, 8), act(OP_GROUP, 0, 9), act(OP_OUTPUT, 0, 10)));
+  load(3, 0, 12, alist(act(OP_PUSH_TAG, 0, 32'h81003E01), act(OP_COPY_TTL_OUT), act(OP_OUTPUT, 0, 2)));
+  load(3, 0, 13, alist(act(OP_POP_TAG), act(OP_PUSH_TAG, 0, 32'h88A87B02), act(OP_COPY_TTL_OUT),
+                       act(OP_DEC_TTL)));
+  load(3, 0, 14, alist(act(OP_SET_FIELD, 18, 32'h0), act(OP_SET_FIELD, 19, 32'h0),
+                       act(OP_SET_FIELD, 20, 32'h0), act(OP_SET_FIELD, 21, 32'h0)));
+  load(3, 0, 15, alist(act(OP_SET_FIELD, 22, 32'h0), act(OP_SET_FIELD, 23, 32'h0),
+                       act(OP_SET_FIELD, 24, 32'h0), act(OP_SET_FIELD, 25, 32'h0)));
+  load(3, 0, 16, alist(act(OP_SET_FIELD, 18, 32'hFFFFFFFF), act(OP_SET_FIELD, 19, 32'hFFFFFFFF),
+                       act(OP_SET_FIELD, 20, 32'hFFFFFFFF), act(OP_SET_FIELD, 21, 32'hFFFFFFFF)));
+  load(3, 0, 17, alist(act(OP_OUTPUT, 0, 3)));
+  load(3, 0, 18, alist(act(OP_SET_FIELD, 22, 32'hFFFFFFFF), act(OP_SET_FIELD, 23, 32'hFFFFFFFF),
+                       act(OP_SET_FIELD, 24, 32'hFFFFFFFF), act(OP_SET_FIELD, 25, 32'hFFFFFFFF)));
+  load(3, 0, 19, alist(act(OP_COPY_TTL_OUT), act(OP_DEC_TTL), act(OP_OUTPUT, 0, 4)));
+  load(3, 0, 20, alist(act(OP_POP_TAG), act(OP_COPY_TTL_OUT), act(OP_DEC_TTL), act(OP_OUTPUT, 0, 5)));
+  load(3, 0, 25, alist(act(OP_POP_TAG), act(OP_PUSH_TAG, 0, 32'h8100C639), act(OP_COPY_TTL_OUT),
+                       act(OP_OUTPUT, 0, 7)));
+  load(3, 0, 26, alist(act(OP_POP_TAG), act(OP_PUSH_TAG, 0, 32'h7EFF39C6), act(OP_COPY_TTL_OUT),
+                       act(OP_OUTPUT, 0, 7)));
+  load(3, 0, 27, alist(act(OP_COPY_TTL_OUT), act(OP_DEC_TTL), act(OP_OUTPUT, 0, 7)));
+  load(3, 0, 28, alist(act(OP_COPY_TTL_IN), act(OP_OUTPUT, 0, 7)));
+  load(3, 0, 29, alist(act(OP_OUTPUT, 0, 6)));
 
   // Instructions
   load(1, 0, 1,  {128'd0, instr(1, 1, 1, 1, 0, 0, 0, 0)});
@@ -398,8 +423,27 @@ task automatic load_directed_tables();
   load(1, 0, 13, {128'd0, instr(0, 0, 0, 0, 0, 0, 1, 1)});
   load(1, 1, 13, {128'd0, instr(0, 0, 0, 0, 0, 0, 1, 0)});
   load(1, 0, 14, {128'd0, instr(8, 11, 1, 1, 0, 0, 0, 0)});
+  load(1, 0, 15, {128'd0, instr(9, 12, 1, 1, 0, 0, 0, 0)});
+  load(1, 0, 16, {128'd0, instr(10, 17, 1, 1, 0, 0, 1, 1)});
+  load(1, 1, 16, {128'd0, instr(0, 13, 0, 1, 0, 0, 0, 0)});
+  load(1, 0, 17, {128'd0, instr(0, 14, 0, 1, 0, 0, 1, 1)});
+  load(1, 1, 17, {128'd0, instr(0, 15, 0, 1, 0, 0, 1, 2)});
+  load(1, 2, 17, {128'd0, instr(0, 29, 0, 1, 0, 0, 0, 0)});
+  load(1, 0, 18, {128'd0, instr(0, 16, 0, 1, 0, 0, 1, 1)});
+  load(1, 1, 18, {128'd0, instr(0, 18, 0, 1, 0, 0, 1, 3)});
+  load(1, 3, 18, {128'd0, instr(0, 29, 0, 1, 0, 0, 0, 0)});
+  load(1, 0, 19, {128'd0, instr(11, 19, 1, 1, 0, 0, 0, 0)});
+  load(1, 0, 20, {128'd0, instr(11, 20, 1, 1, 0, 0, 0, 0)});
+  for (int e = 25; e <= 28; e++) load(1, 0, e, {128'd0, instr(0, e, 0, 1, 0, 0, 0, 0)});
   for (int t = 0; t < 4; t++) begin
     live_entries[t].delete();
     live_entries[t].push_back(1);
+  end
+
+  // Four-table chain: four new fields at every hit, dropped once the slots are full
+  for (int t = 0; t < 4; t++) begin
+    load(3, 0, 21 + t, alist(act(OP_SET_FIELD, 26 + 4 * t, rnd32()), act(OP_SET_FIELD, 27 + 4 * t, rnd32()),
+                             act(OP_SET_FIELD, 28 + 4 * t, rnd32()), act(OP_SET_FIELD, 29 + 4 * t, rnd32())));
+    load(1, t, 21, {128'd0, instr(0, 21 + t, 0, 1, 0, 0, t < 3, t + 1)});
   end
 endtask

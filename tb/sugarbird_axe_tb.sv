@@ -375,6 +375,7 @@ module sugarbird_axe_tb;
       "ahb_reset":    test_ahb_reset();
       "test_reset":   test_test_reset();
       "mbist":        test_mbist();
+      "mbist_fault":  test_mbist_fault();
       "backpressure": test_backpressure();
       "vectors":      test_vectors();
       default:        bench_error($sformatf("unknown run %s", test_name));
