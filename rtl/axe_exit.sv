@@ -42,7 +42,7 @@ module axe_exit
 
   localparam int PLACE_GROUP  = 1;
   localparam int PLAN_GROUP   = 2;
-  localparam int LOOKUP_GROUP = 3;
+  localparam int LOOKUP_GROUP = 2;
   localparam int MASK_GROUP   = 2;
   localparam int HEADER_GROUP = 3;
   localparam int SLOT_GROUP   = 2;

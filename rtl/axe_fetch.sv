@@ -7,6 +7,7 @@ module axe_fetch
   import axe_action_pkg::*;
 (
   input  logic                clk,
+  input  logic                fold_clk,
   input  logic                rst,
   input  logic                test_en,
 
@@ -77,6 +78,7 @@ module axe_fetch
 
     axe_sram_ib u_bank (
       .clk       (clk),
+      .fold_clk  (fold_clk),
       .ce        ((valid1 && (table1 == 2'(t))) || ib_port),
       .we        (ib_port && mem_write),
       .addr      (step[1] ? mem_addr : index1),

@@ -4,6 +4,7 @@
 
 module axe_sram_ib (
   input  logic                clk,
+  input  logic                fold_clk,
   input  logic                ce,
   input  logic                we,
   input  logic [7:0]          addr,
@@ -44,8 +45,9 @@ module axe_sram_ib (
     for (int lane = 0; lane < LANES; lane++) fold ^= rdata[32*lane +: 32];
   end
 
-  // Registered compare
-  always_ff @(posedge clk) begin
+  // Registered compare, on the clock of register group 2 so that the four
+  // scan groups stay within 5% of each other in length
+  always_ff @(posedge fold_clk) begin
     bist_fail <= bist.check && (bist.expected ? !(&rdata) : |rdata);
     bist_fold <= bist.check ? fold : '0;
   end

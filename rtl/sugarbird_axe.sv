@@ -301,6 +301,7 @@ module sugarbird_axe
 
   axe_fetch u_fetch (
     .clk          (clk[0]),
+    .fold_clk     (clk[2]),
     .rst          (rst[0]),
     .test_en      (test_scan_en),
     .valid1       (valid1),
