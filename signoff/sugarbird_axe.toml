@@ -59,6 +59,14 @@ stage  = "layout"
 reason = "scan flops, chains and the scan-out gates are inserted after placement"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "the slave answers every transfer alike, so burst and protection attributes are not used"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
