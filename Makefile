@@ -172,7 +172,9 @@ $(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/detail.sha
 $(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def flow/eco.tcl $(STAGE_FILES) FORCE
 	$(call stamp,ECO)
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
-	$(call stage_run,eco,flow/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS))
+	$(call stage_run,eco_shift,flow/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
+	$(call stage_run,eco_capture,flow/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
+	$(call stage_run,eco,flow/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
 
 route: $(ROUTE_DIR)/eco.def
 
@@ -209,13 +211,17 @@ gds: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One session for each corner, so that each timing view holds its own corner.
+# One session for each corner, so that each timing view holds its own corner,
+# and one for the constraints of each further mode.
 VIEWS_DIR := $(FINAL_DIR)/views
 $(VIEWS_DIR)/views.sha: $(FINAL_DEF) flow/views.tcl $(PLACE_DIR)/scan_chains.json $(STAGE_FILES) FORCE
 	$(call stamp,Views)
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sha
 	$(call stage_run,views_slow,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow)
 	$(call stage_run,views_fast,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=fast)
+	$(call stage_run,views_shift,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=shift)
+	$(call stage_run,views_capture,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=capture)
+	$(call stage_run,views_mbist,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=mbist)
 	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(TOP).scan.json
 	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
 
@@ -229,9 +235,42 @@ picture: $(FINAL_DEF) scripts/layout_picture.tcl
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-# Slack and electrical checks between layouts; the whole run is started by hand.
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
+# The whole sign-off run, then the project's own checks on the final views.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x cell-report clock-report
+FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(PLACE_DIR)/scan_chains.json \
+    IR_DB=$(FINAL_DIR)/$(TOP).odb IR_SPEF=$(FINAL_DIR)/$(TOP).spef IR_DIR=$(FINAL_DIR)/ir
+
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step $(FINAL_VIEWS); then echo "--- $$step: pass"; \
+	    else echo "--- $$step: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-run signoff-timing reset-x cell-report clock-report
+
+signoff-run:
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+
+# Slack and electrical alone, between layouts
+signoff-timing:
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_timing
+
+reset-x:
+	$(MAKE) -C tests/reset_x
+
+# SLVT share and utilization of the final layout
+cell-report:
+	STAGE_DIR=$(FINAL_DIR) STAGE_DB=$(FINAL_DIR)/$(TOP).odb REPORT=$(FINAL_DIR)/cells.txt SLVT_LIMIT_PCT=$(SLVT_MAX_PCT) \
+	$(call pnr_run,scripts/cell_report.tcl,$(FINAL_DIR)/cell_report.log) || { tail -20 $(FINAL_DIR)/cell_report.log; exit 1; }
+	@cat $(FINAL_DIR)/cells.txt
+
+# Skew and insertion at the port registers and between the groups
+clock-report:
+	@cat $(FINAL_DIR)/clock_report.txt
 
 # ----------------------------------------------------------------------------
 # CI flow

@@ -10,6 +10,19 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Repair on placement parasitics
 # ----------------------------------------------------------------------------
+# Every port that switches gets its own buffer, placed at the pin. A
+# forwarded clock gets its buffer from the clock tree stage instead.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set forwarded_buffers {}
+foreach port $cts_forwarded_ports {
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$pin isOutputSignal]} { lappend forwarded_buffers [[$pin getInst] getName] }
+    }
+}
+if {[llength $forwarded_buffers] != [llength $cts_forwarded_ports]} {
+    error "no port buffer found on $cts_forwarded_ports"
+}
+remove_buffers {*}$forwarded_buffers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $rp_setup_margin

@@ -18,3 +18,11 @@ detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bo
     -top_routing_layer $dr_top_layer -verbose 1
 
 save_stage routed
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
+write_summary routed

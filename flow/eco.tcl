@@ -5,7 +5,13 @@
 source flow/load.tcl
 open_stage
 set ::clock_tree_built 1
-read_mode func
+
+# One session a mode, the test modes first and the functional mode last. The
+# scan inputs and the chain links between shift trees are timed only in the
+# test modes, where the ECO repairs hold alone.
+set mode $::env(MODE)
+set name [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+read_mode $mode
 
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
@@ -13,8 +19,8 @@ proc extract {name} {
     read_spef $::stage_dir/$name.spef
 }
 
-extract routed
-write_summary routed
+extract ${name}_start
+write_summary ${name}_start
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -22,7 +28,7 @@ write_summary routed
 # A round runs only where a few ends fail: the new and resized cells are
 # placed, their nets rerouted, and the rows filled again. Many failing ends
 # are for the placement and the tree to mend, not for an ECO.
-set setup_failing [sta::endpoint_violation_count max]
+set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] : 0}]
 set hold_failing  [sta::endpoint_violation_count min]
 set failing [expr {$setup_failing + $hold_failing}]
 if {$failing == 0} {
@@ -30,7 +36,7 @@ if {$failing == 0} {
 } elseif {$failing > $eco_max_endpoints} {
     puts "eco: $failing failing ends, over $eco_max_endpoints, left for earlier stages"
 } else {
-    puts "eco: repairing $setup_failing setup and $hold_failing hold ends"
+    puts "eco: repairing $setup_failing setup and $hold_failing hold ends in $mode"
     remove_fillers
     global_route -start_incremental
     if {$hold_failing} { repair_timing -hold -hold_margin $eco_hold_margin }
@@ -44,8 +50,8 @@ if {$failing == 0} {
 
     check_placement -report_file_name $stage_dir/placement_faults.rpt
     if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }
-    extract eco
-    write_summary eco
+    extract $name
+    write_summary $name
 }
 
-save_stage eco
+save_stage $name

@@ -71,6 +71,7 @@ set gp_density           0.60
 set gp_seed              1
 set dp_max_displacement  {40 10}
 set rp_setup_margin      0
+set port_buffer          BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -133,4 +134,3 @@ set eco_hold_margin      0
 # Views
 # ----------------------------------------------------------------------------
 set views_corners        {slow fast}
-set views_modes          {func shift capture mbist}
