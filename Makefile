@@ -231,7 +231,7 @@ views: $(VIEWS_DIR)/$(TOP).lef
 # Picture and sign-off
 # ----------------------------------------------------------------------------
 picture: $(FINAL_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=500 \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 

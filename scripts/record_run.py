@@ -13,13 +13,15 @@ import sys
 
 COLUMNS = ["run", "date", "commit", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "area_um2"]
 
-# stage: summary file, log with the global-route overflow, router report
+# stage: summary file, log with the global-route overflow, router report. The
+# ECO writes its own summary only where it repaired in the functional mode,
+# and else the one at its start stands.
 STAGES = [
     ("place", "place/summary_func.txt", None, None),
     ("cts", "cts/summary_repaired.txt", None, None),
     ("global_route", "route/summary_global.txt", "route/global.log", None),
     ("detail_route", "route/summary_routed.txt", None, "route/route_drc.rpt"),
-    ("eco", "route/summary_eco.txt", None, "route/route_drc.rpt"),
+    ("eco", ("route/summary_eco.txt", "route/summary_eco_start.txt"), None, "route/route_drc.rpt"),
     ("final", "final/summary_final.txt", None, "route/route_drc.rpt"),
 ]
 
@@ -80,9 +82,11 @@ def main():
 
     rows = []
     for stage, summary, route_log, drc_report in STAGES:
-        path = build / summary
-        if not path.exists():
+        choices = summary if isinstance(summary, tuple) else (summary,)
+        found = [build / choice for choice in choices if (build / choice).exists()]
+        if not found:
             continue
+        path = found[0]
         figures = read_summary(path)
         holds = [value for name, value in figures.items() if name.startswith("hold_wns")]
         row = {
