@@ -349,10 +349,13 @@ freed, AHB accesses to core resources end with an ERROR response and a BIST
 run stops. The core opens again within 8 ``core_clk`` edges after
 ``core_rst_n`` rises.
 
-An AHB reset alone resets the AHB slave. ``ahb_hreadyout`` is high with
-OKAY in reset. A transfer whose address phase is seen while the reset is
-still releasing is held (``ahb_hreadyout`` low) and performed after the
-release.
+An AHB reset alone resets the AHB slave, which leaves reset two
+``ahb_hclk`` edges after ``ahb_hresetn`` rises. With no transfer,
+``ahb_hreadyout`` is high with OKAY in reset. A transfer whose address
+phase falls between the release and the end of the reset is held
+(``ahb_hreadyout`` low) and performed after the release. Masters keep
+HTRANS idle while ``ahb_hresetn`` is low, as AHB-Lite requires, and a
+transfer started then would be held in the same way.
 
 A test reset alone resets the divider first and releases the test register
 port two ``shift_clk0`` edges after the divider, so that the port sees its

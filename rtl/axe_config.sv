@@ -57,19 +57,12 @@ module axe_config (
   // ==========================================================================
 
   logic ahb_rst;
-  logic ahb_rst_n_seen;
 
   axe_reset_sync u_ahb_rst_sync (
     .clk       (ahb_clk),
     .rst_n_raw (ahb_rst_n_raw),
     .rst       (ahb_rst)
   );
-
-  // The raw reset sampled once tells a reset still releasing, where a transfer
-  // that has already started must be held, from one that is still asserted.
-  always_ff @(posedge ahb_clk) begin
-    ahb_rst_n_seen <= ahb_rst_n_raw;
-  end
 
   // ==========================================================================
   // AHB domain: address phase
@@ -91,7 +84,10 @@ module axe_config (
   logic        write_q;
   logic        bad_q;
 
-  assign held = ahb_rst && ahb_state == A_DECODE && ahb_rst_n_seen;
+  // Masters keep HTRANS idle while the fabric reset is low, so a transfer
+  // taken in reset was started at the release, before the synchronized reset
+  // ends. It is held until then, and the raw reset is never read as data.
+  assign held = ahb_rst && ahb_state == A_DECODE;
   assign open = ahb_rst ? !held : ahb_state == A_IDLE;
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready && open;
 
