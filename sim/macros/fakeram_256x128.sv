@@ -19,7 +19,9 @@ module fakeram_256x128 (
   // +fault=PATH:ADDRESS:BIT:VALUE makes every read of ADDRESS return VALUE in
   // BIT when PATH ends this instance's name. Names are compared with every
   // separator folded to a dot, so flattened netlists match as well, and %m
-  // is taken inside the named block below, whose own level is dropped.
+  // is taken inside the named block below, whose own level is dropped. A
+  // flattened name may carry a prefix such as u_, so PATH may follow an
+  // underscore as well as a dot.
 
   bit fault_on;
   int fault_address;
@@ -74,7 +76,7 @@ module fakeram_256x128 (
         own  = own.substr(0, own.len() - block.len() - 1);
         if (path.len() > 0 && own.len() >= path.len() &&
             own.substr(own.len() - path.len(), own.len() - 1) == path &&
-            (own.len() == path.len() || own[own.len() - path.len() - 1] == ".")) begin
+            (own.len() == path.len() || own[own.len() - path.len() - 1] inside {".", "_"})) begin
           fault_address = fault_number(spec.substr(colon[2] + 1, colon[1] - 1));
           fault_bit     = fault_number(spec.substr(colon[1] + 1, colon[0] - 1));
           fault_value   = spec.substr(colon[0] + 1, spec.len() - 1).atoi() != 0;
