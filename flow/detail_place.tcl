@@ -23,6 +23,15 @@ if {[llength $forwarded_buffers] != [llength $cts_forwarded_ports]} {
     error "no port buffer found on $cts_forwarded_ports"
 }
 remove_buffers {*}$forwarded_buffers
+
+# The scan outputs are constant in the functional mode, which buffer_ports
+# leaves out.
+foreach port [$block getBTerms] {
+    if {![string match test_scan_out* [$port getName]]} continue
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $port_buffer \
+        -buffer_name scan_out_buffer -net_name scan_out_net
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $rp_setup_margin

@@ -30,15 +30,19 @@ write_summary ${name}_start
 # are for the placement and the tree to mend, not for an ECO.
 set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] : 0}]
 set hold_failing  [sta::endpoint_violation_count min]
-set failing [expr {$setup_failing + $hold_failing}]
+set slew_failing  [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+set failing [expr {$setup_failing + $hold_failing + $slew_failing}]
 if {$failing == 0} {
     puts "eco: nothing to repair"
 } elseif {$failing > $eco_max_endpoints} {
     puts "eco: $failing failing ends, over $eco_max_endpoints, left for earlier stages"
 } else {
-    puts "eco: repairing $setup_failing setup and $hold_failing hold ends in $mode"
+    puts "eco: repairing $setup_failing setup and $hold_failing hold ends and $slew_failing slew or load pins in $mode"
     remove_fillers
     global_route -start_incremental
+    # Rebuffering by the earlier repairs can leave a slew over the limit on
+    # extracted wires.
+    if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }
     if {$hold_failing} { repair_timing -hold -hold_margin $eco_hold_margin }
     if {$setup_failing} { repair_timing -setup -setup_margin $eco_setup_margin }
     detailed_placement -max_displacement $dp_max_displacement
@@ -46,7 +50,7 @@ if {$failing == 0} {
     filler_placement $dr_fill_cells
     global_connect
     detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
-        -top_routing_layer $dr_top_layer -verbose 1
+        -top_routing_layer $dr_top_layer -spread_off_track -verbose 1
 
     check_placement -report_file_name $stage_dir/placement_faults.rpt
     if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }

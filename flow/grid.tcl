@@ -62,7 +62,18 @@ pdngen
 # Bump feed points
 # ----------------------------------------------------------------------------
 # Bumps alternate VDD and VSS in a checkerboard at the bump pitch. Each feeds
-# its own net's M9 strap at several points under the pad.
+# the nearest M9 strap of its own net, as pdngen drew it, at several points
+# under the pad.
+foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDX] > [$box getDY]} continue
+            lappend straps($net) [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+        }
+    }
+}
+
 set sources(VDD) {}
 set sources(VSS) {}
 set half_pad [expr {$pg_bump_pad / 2}]
@@ -70,12 +81,13 @@ for {set column 0} {($column + 0.5) * $pg_bump_pitch + $half_pad <= $width} {inc
     for {set row 0} {($row + 0.5) * $pg_bump_pitch + $half_pad <= $height} {incr row} {
         set x [expr {($column + 0.5) * $pg_bump_pitch}]
         set y [expr {($row + 0.5) * $pg_bump_pitch}]
-        if {($column + $row) % 2 == 0} {
-            set net VDD
-            set strap_x [expr {$x - $pg_strap_offset}]
-        } else {
-            set net VSS
-            set strap_x [expr {$x + $pg_strap_offset}]
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set strap_x ""
+        foreach candidate $straps($net) {
+            if {$strap_x eq "" || abs($candidate - $x) < abs($strap_x - $x)} { set strap_x $candidate }
+        }
+        if {$strap_x eq "" || abs($strap_x - $x) > $half_pad} {
+            error "no $net strap under the bump at $x $y"
         }
         foreach shift $pg_feed_points {
             lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $shift}]]

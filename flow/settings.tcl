@@ -129,6 +129,7 @@ set clock_report_interfaces {west {hit_* nxt_* hnd_*} east dp_* ahb ahb_* test t
 set eco_max_endpoints    200
 set eco_setup_margin     0
 set eco_hold_margin      0
+set eco_slew_margin      5
 
 # ----------------------------------------------------------------------------
 # Views
