@@ -354,8 +354,7 @@ An AHB reset alone resets the AHB slave, which leaves reset two
 ``ahb_hreadyout`` is high with OKAY in reset. A transfer whose address
 phase falls between the release and the end of the reset is held
 (``ahb_hreadyout`` low) and performed after the release. Masters keep
-HTRANS idle while ``ahb_hresetn`` is low, as AHB-Lite requires, and a
-transfer started then would be held in the same way.
+HTRANS idle while ``ahb_hresetn`` is low, as AHB-Lite requires.
 
 A test reset alone resets the divider first and releases the test register
 port two ``shift_clk0`` edges after the divider, so that the port sees its

@@ -57,6 +57,8 @@ module axe_config (
   // ==========================================================================
 
   logic ahb_rst;
+  logic taken_in_reset;
+  logic taken_in_reset_q;
 
   axe_reset_sync u_ahb_rst_sync (
     .clk       (ahb_clk),
@@ -85,11 +87,17 @@ module axe_config (
   logic        bad_q;
 
   // Masters keep HTRANS idle while the fabric reset is low, so a transfer
-  // taken in reset was started at the release, before the synchronized reset
-  // ends. It is held until then, and the raw reset is never read as data.
-  assign held = ahb_rst && ahb_state == A_DECODE;
+  // taken in reset was started at the release, at most two edges before the
+  // synchronized reset ends. It is held for those two edges, so that the raw
+  // reset is never read as data and a state left from power-up clears.
+  assign held = ahb_rst && ahb_state == A_DECODE && (taken_in_reset || taken_in_reset_q);
   assign open = ahb_rst ? !held : ahb_state == A_IDLE;
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready && open;
+
+  always_ff @(posedge ahb_clk) begin
+    taken_in_reset   <= ahb_rst && take;
+    taken_in_reset_q <= taken_in_reset;
+  end
 
   axe_clock_gate u_addr_gate (
     .clk     (ahb_clk),
