@@ -91,6 +91,12 @@ gated_by = ["u_test.port_rst"]
 reason   = "START level of the test register port; the port reset clears it ahead of the first stage, and START is low whenever the port reset falls"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_test.port_rst"]
+to     = ["u_test.u_start_sync.meta"]
+reason = "the port reset only clears START ahead of its synchronizer: it rises while START may be high, which ends the request, and falls two shift_clk0 edges after START was cleared"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_config.addr_q", "u_config.write_q", "u_config.req_wdata", "u_config.g_staging[*].word"]
 reason = "held from the request until its acknowledge, and taken by the core only on the synchronized request"
