@@ -31,7 +31,18 @@ write_summary ${name}_start
 set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] : 0}]
 set hold_failing  [sta::endpoint_violation_count min]
 set slew_failing  [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
-set failing [expr {$setup_failing + $hold_failing + $slew_failing}]
+
+# The forwarded clock is data at its port, which repair_timing leaves alone.
+# The tree stage aims its hold in func, where only the test port's registers
+# count; in the test modes every group 0 register does, so the ECO puts
+# buffers in front of the port until its hold is met with a margin.
+set forwarded_failing 0
+if {$mode ne "func"} {
+    foreach port $cts_forwarded_ports {
+        if {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} { incr forwarded_failing }
+    }
+}
+set failing [expr {$setup_failing + $hold_failing + $slew_failing + $forwarded_failing}]
 if {$failing == 0} {
     puts "eco: nothing to repair"
 } elseif {$failing > $eco_max_endpoints} {
@@ -40,6 +51,15 @@ if {$failing == 0} {
     puts "eco: repairing $setup_failing setup and $hold_failing hold ends and $slew_failing slew or load pins in $mode"
     remove_fillers
     global_route -start_incremental
+    foreach port $cts_forwarded_ports {
+        for {set added 0} {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} {incr added} {
+            if {$added == $eco_forwarded_limit} { error "hold of $port is not met with $added buffers" }
+            set net [[[ord::get_db_block] findBTerm $port] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $eco_forwarded_buffer \
+                -buffer_name forwarded_hold_buffer -net_name forwarded_hold_net
+        }
+        if {$added} { puts "eco: $added buffers in front of $port" }
+    }
     # Rebuffering by the earlier repairs can leave a slew over the limit on
     # extracted wires.
     if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }

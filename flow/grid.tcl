@@ -31,13 +31,14 @@ foreach layer {M5 M6 M7} {
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# Bump straps: a VDD and a VSS strap under every bump column and row, so that
-# each bump of the checkerboard lands on a strap of its own net.
-set bump_offset [expr {$pg_bump_pitch / 2 - $pg_strap_offset - $pg_strap_width / 2}]
+# Bump straps: VDD and VSS alternate on M8 and M9 at an eighth of the bump
+# pitch, at the layers' widest, so that straps of each net pass under every
+# bump and the two top layers spread the current between the bumps.
+set bump_offset [expr {fmod($pg_bump_pitch / 2 - $pg_strap_offset - $pg_strap_width / 2, $pg_strap_pitch)}]
 set bump_spacing [expr {2 * $pg_strap_offset - $pg_strap_width}]
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $pg_strap_width -spacing $bump_spacing \
-        -pitch $pg_bump_pitch -offset $bump_offset
+        -pitch $pg_strap_pitch -offset $bump_offset
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -62,14 +63,14 @@ pdngen
 # Bump feed points
 # ----------------------------------------------------------------------------
 # Bumps alternate VDD and VSS in a checkerboard at the bump pitch. Each feeds
-# the nearest M9 strap of its own net, as pdngen drew it, at several points
-# under the pad.
+# every M9 strap of its own net that lies under its pad, as pdngen drew it,
+# at several points.
 foreach net {VDD VSS} {
     set straps($net) {}
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDX] > [$box getDY]} continue
-            lappend straps($net) [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+            lappend straps($net) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
         }
     }
 }
@@ -82,16 +83,16 @@ for {set column 0} {($column + 0.5) * $pg_bump_pitch + $half_pad <= $width} {inc
         set x [expr {($column + 0.5) * $pg_bump_pitch}]
         set y [expr {($row + 0.5) * $pg_bump_pitch}]
         set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        set strap_x ""
-        foreach candidate $straps($net) {
-            if {$strap_x eq "" || abs($candidate - $x) < abs($strap_x - $x)} { set strap_x $candidate }
+        set fed 0
+        foreach strap $straps($net) {
+            lassign $strap left right
+            if {$left < $x - $half_pad || $right > $x + $half_pad} continue
+            foreach shift $pg_feed_points {
+                lappend sources($net) [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $shift}]]
+            }
+            incr fed
         }
-        if {$strap_x eq "" || abs($strap_x - $x) > $half_pad} {
-            error "no $net strap under the bump at $x $y"
-        }
-        foreach shift $pg_feed_points {
-            lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $shift}]]
-        }
+        if {!$fed} { error "no $net strap under the bump at $x $y" }
     }
 }
 set file [open $stage_dir/power_sources.toml w]

@@ -42,8 +42,9 @@ set pg_m6                {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set pg_m7                {width 0.544 spacing 0.4   pitch 10.8 offset 1.0}
 set pg_bump_pitch        50.0
 set pg_bump_pad          16.0
-set pg_strap_width       1.6
-set pg_strap_offset      4.0
+set pg_strap_width       2.0
+set pg_strap_pitch       6.25
+set pg_strap_offset      1.5625
 set pg_feed_points       {-6.0 -2.0 2.0 6.0}
 set pg_cut_pitch_m6_m7   {0.078 0.078}
 set pg_cut_pitch_m8_m9   {0.114 0.114}
@@ -116,6 +117,7 @@ set dr_fill_cells        {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_
                           FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
 set dr_bottom_layer      M2
 set dr_top_layer         M7
+set dr_repair_passes     4
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -130,6 +132,9 @@ set eco_max_endpoints    200
 set eco_setup_margin     0
 set eco_hold_margin      0
 set eco_slew_margin      5
+set eco_forwarded_hold   20
+set eco_forwarded_buffer BUFx2_ASAP7_75t_R
+set eco_forwarded_limit  12
 
 # ----------------------------------------------------------------------------
 # Views
