@@ -1,0 +1,26 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+r1_first_route,2026-12-22,a3cea76-dirty,cts,-127.7,-2876.4,0.3,,,9864.6
+r1_first_route,2026-12-22,a3cea76-dirty,global_route,-124.4,-4180.8,-3.5,115,,10007.7
+r1_first_route,2026-12-22,a3cea76-dirty,detail_route,,,,,stopped,
+r2_macros_on_m4,2026-12-22,a3cea76-dirty,global_route,-121.8,-1532.4,-4.8,,,10008.7
+r2_macros_on_m4,2026-12-22,a3cea76-dirty,detail_route,,,,,658,
+r3_context_gap_12,2026-12-22,a3cea76-dirty,global_route,-122.8,-552.6,-1.9,,,10024.4
+r3_context_gap_12,2026-12-22,a3cea76-dirty,detail_route,,,,,739,
+r4_pins_on_m5_track,2026-12-22,a3cea76-dirty,detail_route,,,,,2110,
+r5_pins_between_m5,2026-12-22,d17d28b-dirty,cts,-190.7,-874.7,7.4,,,9674.9
+r5_pins_between_m5,2026-12-22,d17d28b-dirty,global_route,-191.0,-962.0,5.6,80,,9847.4
+r5_pins_between_m5,2026-12-22,d17d28b-dirty,detail_route,-189.4,-521.0,-0.4,,0,9847.4
+r5_pins_between_m5,2026-12-22,d17d28b-dirty,eco,-189.5,-520.5,-0.4,,0,9904.0
+r5_pins_between_m5,2026-12-22,d17d28b-dirty,final,-189.5,-520.5,-0.4,,0,9904.0
+r6_first_whole_signoff,2026-12-22,90f1137,place,44.7,0.0,-8.0,,,8662.1
+r6_first_whole_signoff,2026-12-22,90f1137,cts,32.4,0.0,7.8,,,8974.1
+r6_first_whole_signoff,2026-12-22,90f1137,global_route,51.8,0.0,10.8,167,,9078.6
+r6_first_whole_signoff,2026-12-22,90f1137,detail_route,47.3,0.0,9.9,,0,9078.6
+r6_first_whole_signoff,2026-12-22,90f1137,eco,47.3,0.0,11.0,,0,9089.3
+r6_first_whole_signoff,2026-12-22,90f1137,final,47.3,0.0,11.0,,0,9089.3
+r7_dense_top_straps,2026-12-22,d341d86,place,59.9,0.0,-8.0,,,8588.5
+r7_dense_top_straps,2026-12-22,d341d86,cts,33.2,0.0,10.0,,,8834.2
+r7_dense_top_straps,2026-12-22,d341d86,global_route,34.5,0.0,10.9,130,,8978.1
+r7_dense_top_straps,2026-12-22,d341d86,detail_route,49.7,0.0,9.8,,0,8978.1
+r7_dense_top_straps,2026-12-22,d341d86,eco,49.7,0.0,10.9,,0,8995.5
+r7_dense_top_straps,2026-12-22,d341d86,final,49.7,0.0,10.9,,0,8995.5
