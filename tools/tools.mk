@@ -83,8 +83,8 @@ endef
 comma := ,
 EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-# eqcheck_run OUT_DIR NETLIST
-define eqcheck_run
+# equivalence_run OUT_DIR NETLIST
+define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	    --remove-port test_scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
