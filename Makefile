@@ -56,7 +56,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan grid bumps place cts route finish gds views picture signoff ci-flow eqcheck \
+.PHONY: synth floorplan grid bumps place cts route finish gds views picture signoff ci-flow equivalence \
     clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -288,9 +288,9 @@ ci-flow: place
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-EQ_DIR := $(BUILD)/eqcheck
-eqcheck: $(PLACE_DIR)/placed.def
-	$(call eqcheck_run,$(EQ_DIR),$(PLACE_DIR)/$(TOP).v)
+EQ_DIR := $(BUILD)/equivalence
+equivalence: $(PLACE_DIR)/placed.def
+	$(call equivalence_run,$(EQ_DIR),$(PLACE_DIR)/$(TOP).v)
 
 # ----------------------------------------------------------------------------
 # Test checks on the netlist
