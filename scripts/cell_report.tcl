@@ -43,7 +43,7 @@ puts $file [format "macro_area_um2    %.1f" [dict get $counts macro_area]]
 puts $file [format "core_area_um2     %.1f" $core_area]
 puts $file [format "utilization_pct   %.1f" [expr {100.0 * $used / $core_area}]]
 foreach vt {L R SL} {
-    puts $file [format "cells_%-3s_pct     %.1f" $vt [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]]
+    puts $file [format "%-18s%.1f" cells_${vt}_pct [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]]
 }
 puts $file [format "slvt_limit_pct    %.1f" $limit]
 close $file
