@@ -460,8 +460,10 @@ row.
 =========
 
 Supply comes from bumps at a 50 um pitch over the whole block, with VDD and
-VSS alternating. The grid has M1 and M2 rails, M5 to M7 straps and wide M8
-and M9 straps aligned to the bump array. The requirement is 3% static drop
+VSS alternating. The grid has M1 and M2 rails, M5 to M7 straps, and M8 and
+M9 straps 2 um wide (the layers' widest) with VDD and VSS alternating
+every 3.125 um, so that straps of each net pass under every bump and the
+two top layers spread the current between bumps. The requirement is 3% static drop
 per rail at 1.25 times the workload power. Static drop scales with
 current, so the limit at the simulated power is 3% / 1.25 = 2.4%.
 
@@ -470,3 +472,10 @@ The two workloads are sustained four-table traffic at one hit per cycle
 netlist. The SRAM power figures for analysis are estimates: 2.0 mW for a
 256 x 128 bank, 3.5 mW for a 256 x 256 bank and 1.2 mW for a 128 x 64 bank
 at 1.0 GHz (22.2 mW for all 12), and 0.1 mW each in shift.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit d0f28a5. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit, and
+the line and branch coverage of the testbench is checked on every landing.
