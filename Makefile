@@ -15,6 +15,7 @@ RTL ?= rtl/axe_pkg.sv $(filter-out rtl/axe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SDC := constraints/synthesis.sdc
 
+FLOW_HOME  ?= /opt/orfs/flow
 KIT        := $(FLOW_HOME)/platforms/asap7
 KIT_LIB    := $(KIT)/lib/NLDM
 CELL_LIBS  := $(foreach vt,LVT RVT SLVT, \

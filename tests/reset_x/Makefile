@@ -11,6 +11,7 @@ $(error $(TOOLS_MK) gives no sim_run recipe, so the reset check cannot run)
 endif
 
 BUILD    ?= $(ROOT)/build/reset_x
+FLOW_HOME ?= /opt/orfs/flow
 KIT_SIM  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # ----------------------------------------------------------------------------
