@@ -27,6 +27,12 @@ netlist (two runs, signature 0xE4FE18E9), the shift IR drop (0.17% on VDD,
 0.21% on VSS), the four-state reset simulation and the cell report (SLVT
 4.2% of 67,033 cells).
 
+``make signoff`` at commit ebeccc3, after a change to the tool recipes that
+restamped every stage, rebuilt the layout from synthesis to the same
+figures (setup +49.7 ps and hold +10.9 ps in the flow, 67,033 cells) and
+ended in ``SIGNOFF PASS sugarbird_axe: 29 passed``, the record compared,
+with every project check passed.
+
 2. Causes and fixes
 ===================
 
