@@ -99,3 +99,8 @@ min = 99.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline: 164.0 x 259.3 um at the starting utilization of 48%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 42600
