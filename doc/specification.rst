@@ -424,7 +424,14 @@ of 48%. The macro area is 12,889 um2, from the sizes in section 7
 of standard cells, the core is (7,500 + 12,889) / 0.48 = 42,480 um2,
 which at 1.6:1 gives about 163 um west to east by 261 um south to north. The
 long sides face west and east, because they carry 1,715 of the 1,856 pins.
-The first synthesis sets the final figure (see the run records).
+The synthesis at RTL freeze gave 7,403 um2 of cells, so the core needs
+(7,403 + 12,889) / 0.48 = 42,275 um2. Its width is the least that the north
+row, its 4 um gap and the keep-out need (164 um, rounded up to whole
+placement sites), and its height follows from the area, rounded up to whole
+eight-row steps. The outline is 164.052 um by 259.200 um (42,522 um2), and
+it is fixed from RTL freeze on. Its width and height are inputs of the
+floorplan, which reports the utilization that the netlist gives inside them
+(47.7% at RTL freeze). The die area must stay at or below 42,600 um2.
 
 10.2 Macro placement
 --------------------

@@ -10,8 +10,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Core size from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
+# The outline was sized at RTL freeze to the starting utilization and aspect
+# of the floorplan settings, and is fixed from then on: the chip places this
+# outline, so a netlist change moves the utilization, not the die.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,14 +32,6 @@ foreach {kind master} [list ib $ib_lib ab $ab_lib ctx $ctx_lib] {
     set ${kind}_h [expr {[$master getHeight] / double($dbu)}]
 }
 
-# The north row sets the least width, the two rows and the band the least height.
-set min_width  [expr {$fp_north_row_end + $fp_keepout_gap + $fp_keepout}]
-set min_height [expr {$ib_h + $ab_h + $ctx_h + 2 * $fp_band_margin}]
-
-set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
-set width  [expr {max(sqrt($core_area / $fp_aspect), $min_width)}]
-set height [expr {max($core_area / $width, $min_height)}]
-
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $fp_site]
     if {$found ne "NULL"} { set site $found }
@@ -44,14 +39,27 @@ foreach lib [[ord::get_db] getLibs] {
 set site_w     [expr {[$site getWidth]  / double($dbu)}]
 set row_h      [expr {[$site getHeight] / double($dbu)}]
 # The SRAM pins sit on M4 tracks only where a macro's origin is on the M4
-# pitch. A step of whole rows that is also whole M4 pitches keeps the north
-# row flush with the die and the band on the rows.
+# pitch. A height of whole steps of rows that are also whole M4 pitches keeps
+# the north row flush with the die and the band on the rows.
 set macro_step [expr {$fp_macro_rows * $row_h}]
-set width  [expr {ceil($width / $site_w) * $site_w}]
-set height [expr {ceil($height / $macro_step) * $macro_step}]
+set width  $fp_die_width
+set height $fp_die_height
+foreach {size step} [list $width $site_w $height $macro_step] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "outline $width x $height um is off the grid of $step um"
+    }
+}
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $width $height]
+# The north row sets the least width, the two rows and the band the least height.
+set min_width  [expr {$fp_north_row_end + $fp_keepout_gap + $fp_keepout}]
+set min_height [expr {$ib_h + $ab_h + $ctx_h + 2 * $fp_band_margin}]
+if {$width < $min_width || $height < $min_height} {
+    error "outline $width x $height um is smaller than the macro rows need ($min_width x $min_height um)"
+}
+
+set utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $macro_area $width $height $utilization]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site $fp_site
@@ -254,8 +262,8 @@ set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 # Checks and hand-over
 # ----------------------------------------------------------------------------
 set file [open $stage_dir/floorplan.txt w]
-puts $file [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f" \
-                $cell_area $macro_area $width $height]
+puts $file [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization_pct %.2f" \
+                $cell_area $macro_area $width $height $utilization]
 close $file
 
 save_stage floorplan

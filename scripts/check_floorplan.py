@@ -150,29 +150,29 @@ def layer_range(text):
     return int(low[1:]), int(high[1:])
 
 
-def check_utilization(report, design, settings, floorplan, sizes):
+def check_outline(report, design, settings, floorplan, sizes, limits):
     x1, y1, x2, y2 = design["die"]
-    core = (x2 - x1) * (y2 - y1)
-    start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / core
-    target = settings["fp_utilization"]
-    report.check(start <= target + 0.005,
-                 f"starting utilization {100 * start:.1f}% at most the target {100 * target:.0f}%")
-    width = floorplan["core_width_um"]
-    height = floorplan["core_height_um"]
-    sized_by_area = abs(start - target) < 0.005
-    report.check(sized_by_area or width <= settings["fp_north_row_end"] + settings["fp_keepout_gap"]
-                 + settings["fp_keepout"] + 0.1 or height <= 300,
-                 f"core {width:.1f} x {height:.1f} um sized by area or by the macro rows")
-    if sized_by_area:
-        aspect = height / width
-        report.check(abs(aspect - settings["fp_aspect"]) < 0.05,
-                     f"aspect {aspect:.2f} near {settings['fp_aspect']:.2f}")
+    width, height = x2 - x1, y2 - y1
+    fixed = (settings["fp_die_width"], settings["fp_die_height"])
+    report.check((x1, y1) == (0, 0) and abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+                 f"die {width:.3f} x {height:.3f} um at the origin is the fixed outline"
+                 f" {fixed[0]:.3f} x {fixed[1]:.3f} um")
+    goal = [entry for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"]
+    report.check(bool(goal) and all(width * height <= entry.get("max", float("inf")) for entry in goal),
+                 f"die area {width * height:.0f} um2 within the outline goal"
+                 f" ({', '.join(str(entry.get('max')) for entry in goal) or 'no goal found'})")
+    aspect = height / width
+    report.check(abs(aspect - settings["fp_aspect"]) < 0.05,
+                 f"aspect {aspect:.2f} near {settings['fp_aspect']:.2f}")
+    start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / (width * height)
+    print(f"info  synthesized utilization {100 * start:.1f}% (outline sized at"
+          f" {100 * settings['fp_utilization']:.0f}% at RTL freeze)")
     placed = 0.0
     for component in design["components"].values():
         size = sizes.get(component["master"])
         if size:
             placed += size[0] * size[1]
-    print(f"info  placed utilization {100 * placed / core:.1f}% of {core:.0f} um2")
+    print(f"info  placed utilization {100 * placed / (width * height):.1f}% of {width * height:.0f} um2")
 
 
 def check_keepout(report, design, settings):
@@ -355,7 +355,7 @@ def main():
     limits = tomllib.load(open(args.limits, "rb"))
 
     report = Report()
-    check_utilization(report, design, settings, floorplan, design["sizes"])
+    check_outline(report, design, settings, floorplan, design["sizes"], limits)
     check_keepout(report, design, settings)
     check_pins(report, design, settings)
     check_macros(report, design, settings)
