@@ -34,7 +34,7 @@ include $(ROOT)/tests/scan/kit_cells.mk
 MACRO_MODELS := $(sort $(wildcard $(ROOT)/sim/macros/*.sv))
 BENCH        := $(ROOT)/tests/scan/tb_scan.sv
 
-$(OUT)/chains.svh: $(CHAIN_FILE) chain_probes.py FORCE
+$(OUT)/chains.svh: $(CHAIN_FILE) chain_probes.py chain_file.py FORCE
 	@mkdir -p $(@D)
 	python3 chain_probes.py $(CHAIN_FILE) -o $@
 

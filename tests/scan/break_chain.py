@@ -6,9 +6,10 @@
 scan input, so that the predecessor drops out of the chain."""
 
 import argparse
-import json
 import re
 import sys
+
+from chain_file import read_chains
 
 
 def instance_span(text, name):
@@ -35,8 +36,10 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    chain = next(item for item in json.load(open(args.chains)) if item["chain"] == args.chain)
-    if not 0 < args.position < chain["length"]:
+    chain = next((item for item in read_chains(args.chains) if item["chain"] == args.chain), None)
+    if chain is None:
+        sys.exit(f"no chain {args.chain} in {args.chains}")
+    if not 0 < args.position < len(chain["flops"]):
         sys.exit(f"position {args.position} is not inside chain {args.chain}")
     victim = chain["flops"][args.position]
     bypassed = chain["flops"][args.position - 1]

@@ -5,8 +5,9 @@
 """Write the chain table and flip-flop probes of the scan bench."""
 
 import argparse
-import json
 import sys
+
+from chain_file import read_chains
 
 
 def escaped(name):
@@ -29,12 +30,12 @@ def group_reader(function, array, pin, chains, instance, title):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("chains", help="scan chain definition (JSON)")
+    parser.add_argument("chains", help="scan DEF, or the stitch plan (JSON)")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--instance", default="dut")
     args = parser.parse_args()
 
-    chains = sorted(json.load(open(args.chains)), key=lambda chain: chain["chain"])
+    chains = sorted(read_chains(args.chains), key=lambda chain: chain["chain"])
     if [chain["chain"] for chain in chains] != list(range(16)):
         sys.exit(f"{args.chains}: expected chains 0 to 15")
 
@@ -44,21 +45,28 @@ def main():
         group = int(chain["clock"].removeprefix("shift_clk"))
         if group != number // 4:
             sys.exit(f"chain {number} is on {chain['clock']}, its scan pins on shift_clk{number // 4}")
-        if chain["length"] != len(chain["flops"]):
-            sys.exit(f"chain {number}: length {chain['length']} but {len(chain['flops'])} flip-flops")
-        if chain["inverted"] != bool(chain["length"] % 2):
-            sys.exit(f"chain {number}: inversion flag does not follow its length")
         if chain["scan_in"] != f"test_scan_in[{number}]" or chain["scan_out"] != f"test_scan_out[{number}]":
             sys.exit(f"chain {number}: scan pins {chain['scan_in']} and {chain['scan_out']}")
         groups.append(group)
 
-    lengths = [chain["length"] for chain in chains]
+    lengths = [len(chain["flops"]) for chain in chains]
+    width = max(lengths)
+    out_parity = []
+    for chain in chains:
+        bits = sum((parity ^ chain["inverted"]) << position for position, parity in enumerate(chain["parity"]))
+        out_parity.append(f"{width}'h{bits:0{(width + 3) // 4}x}")
     lines = [
         f"localparam int CHAINS     = {len(chains)};",
         f"localparam int MAX_LENGTH = {max(lengths)};",
         f"localparam int FLOPS      = {sum(lengths)};",
         "localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};",
         "localparam int CHAIN_GROUP [CHAINS]  = '{" + ", ".join(map(str, groups)) + "};",
+        "localparam bit CHAIN_INVERTED [CHAINS] = '{" + ", ".join(str(int(chain["inverted"])) for chain in chains) + "};",
+        "",
+        "// Inversion between each flip-flop's scan input and the scan-out pin",
+        "localparam bit [MAX_LENGTH-1:0] OUT_PARITY [CHAINS] = '{",
+        ",\n".join(f"  {bits}" for bits in out_parity),
+        "};",
         "",
         "logic [MAX_LENGTH-1:0] flop_qn  [CHAINS];",
         "logic [MAX_LENGTH-1:0] flop_d   [CHAINS];",

@@ -152,7 +152,7 @@ module tb_scan;
       for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
         strobe(chain);
         test_scan_in[chain] = data[chain];
-        expected_out[chain].push_back(data[chain] ^ CHAIN_LENGTH[chain][0]);
+        expected_out[chain].push_back(data[chain] ^ CHAIN_INVERTED[chain]);
       end
       pulse();
       if (test_phase !== (group < 2))
@@ -196,7 +196,7 @@ module tb_scan;
           1'b0:    value = loaded;
           default: value = 1'bx;
         endcase
-        expected_out[chain].push_back(value ^ !index[0]);
+        expected_out[chain].push_back(value ^ OUT_PARITY[chain][position]);
         if (value === 1'bx) captured_x++;
         if (flop_clk[chain][position] === 1'b0) captured_held++;
         if (value !== loaded) captured_changes++;
@@ -211,7 +211,7 @@ module tb_scan;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length = CHAIN_LENGTH[chain];
       for (int position = 0; position < length; position++) begin
-        logic stored = expected_out[chain][length - 1 - position] ^ ((length - position) % 2);
+        logic stored = expected_out[chain][length - 1 - position] ^ OUT_PARITY[chain][position];
         if (flop_qn[chain][position] !== !stored)
           report($sformatf("chain %0d position %0d: QN %b after the load, expected %b",
                            chain, position, flop_qn[chain][position], !stored));
@@ -309,7 +309,7 @@ module tb_scan;
     $display("chain  group  length  measured  inverted  bits checked  mismatches");
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("%5d  %5d  %6d  %8d  %8s  %12d  %10d", chain, CHAIN_GROUP[chain], CHAIN_LENGTH[chain],
-               measured[chain], CHAIN_LENGTH[chain] % 2 ? "yes" : "no", checked[chain], mismatches[chain]);
+               measured[chain], CHAIN_INVERTED[chain] ? "yes" : "no", checked[chain], mismatches[chain]);
       if (!workload && measured[chain] != CHAIN_LENGTH[chain])
         report($sformatf("chain %0d: measured length %0d, the chain file gives %0d",
                          chain, measured[chain], CHAIN_LENGTH[chain]));
