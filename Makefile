@@ -228,10 +228,17 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sha
 	$(call stage_run,views_shift,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=shift)
 	$(call stage_run,views_capture,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=capture)
 	$(call stage_run,views_mbist,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=mbist)
-	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(TOP).scan.json
+	python3 scripts/write_scan_def.py --netlist $(FINAL_DIR)/$(TOP).v --def $(FINAL_DEF) \
+	    --plan $(PLACE_DIR)/scan_chains.json --liberty $(CELL_LIBS) $(MACRO_LIBS) --design $(TOP) \
+	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst \
+	    || { rm -f $@; exit 1; }
 	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
 
 views: $(VIEWS_DIR)/$(TOP).lef
+
+# The scan DEF and protocol are traced from the final netlist. A failed trace
+# removes the LEF, so that the next run makes the views again.
+$(VIEWS_DIR)/views.sha: scripts/write_scan_def.py
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off
@@ -244,7 +251,7 @@ picture: $(FINAL_DEF) scripts/layout_picture.tcl
 # The whole sign-off run, then the project's own checks on the final views.
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x cell-report clock-report
-FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(PLACE_DIR)/scan_chains.json \
+FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(VIEWS_DIR)/$(TOP).scan.def \
     IR_DB=$(FINAL_DIR)/$(TOP).odb IR_SPEF=$(FINAL_DIR)/$(TOP).spef IR_DIR=$(FINAL_DIR)/ir
 
 signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt
