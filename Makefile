@@ -243,10 +243,12 @@ $(VIEWS_DIR)/views.sha: scripts/write_scan_def.py
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------
-picture: $(FINAL_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=500 \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+# The floorplan is drawn by the open tools, without the wiring.
+picture: $(FINAL_DEF) scripts/layout_picture.py
+	DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=600 \
+	    klayout -zz -r scripts/layout_picture.py > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/picture.log
 
 # The whole sign-off run, then the project's own checks on the final views.
 # Every step runs, and the target fails if any of them failed.
