@@ -10,6 +10,14 @@ import sys
 
 import pya
 
+
+# Under klayout -zz, sys.exit with a message ends with status 0 and prints
+# nothing, so a fault is printed and then ends the run with status 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # ----------------------------------------------------------------------------
 # DEF with the platform's layer map
 # ----------------------------------------------------------------------------
@@ -27,7 +35,7 @@ layout = pya.Layout()
 layout.read(design_def, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"merge_gds: no cell {top} in the DEF")
+    fail(f"merge_gds: no cell {top} in the DEF")
 
 # ----------------------------------------------------------------------------
 # Cell layouts
@@ -48,7 +56,7 @@ for index in top_cell.called_cells():
         if allowed is None or not allowed.fullmatch(cell.name):
             empty.append(cell.name)
 if empty:
-    sys.exit(f"merge_gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
+    fail(f"merge_gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
 # ----------------------------------------------------------------------------
 # Top cell alone
