@@ -57,6 +57,16 @@ define pnr_run
 	$(PNR) -threads $(THREADS) -effort $(PNR_EFFORT) -no_init -no_splash -exit $(1) > $(2) 2>&1
 endef
 
+# pnr_overflow LOG MARKER OUT: the tracks over the adjusted capacity that the
+# last global route after the line MARKER left, as 'overflow_tracks N'. The
+# router reports overflow only where there is some.
+define pnr_overflow
+	@awk -v marker='$(2)' 'index($$0, marker) { on = 1; tracks = 0 } \
+	    on && match($$0, /exceed the adjusted capacity by [0-9]+/) { tracks = substr($$0, RSTART + 32, RLENGTH - 32) } \
+	    END { if (!on) exit 1; print "overflow_tracks", tracks + 0 }' $(1) > $(3) \
+	    || { echo "no line '$(2)' in $(1)"; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
