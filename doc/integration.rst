@@ -6,27 +6,356 @@
 Sugarbird-AXE Integration Notes
 =================================
 
-1. Match side
+Sugarbird-AXE is delivered to the chip as a flat hard block in ASAP7, with
+one supply, three clock inputs, a keep-out for the chip's thermal sensor
+and process monitor, and a bump pattern that its power grid expects. The
+top level places it unrotated, puts its bumps over it, times it with the
+Liberty models and tests it through the pins on its south edge.
+
+Figures measured on a layout or in a run name that run, and most of them
+stand in tables. They come from run r7, the layout that passed the whole
+sign-off.
+
+1. Outline and placement
+========================
+
+1.1 Outline
+-----------
+
+The origin of the block is its southwest corner. Die and core coincide,
+and all pins lie on the die edge. The views are written for R0, and the
+block is placed in the chip in R0, with no rotation or mirroring. Its pin
+edges and bump pattern are described for that orientation. The table
+gives the outline (run r7).
+
+=================  ==========================================
+Item               Value
+=================  ==========================================
+Die                (0, 0) to (164.052, 259.2) um
+Area               42,522 um2
+Orientation        R0
+Keep-out           (134.052, 229.2) to (164.052, 259.2) um
+=================  ==========================================
+
+1.2 Macros
+----------
+
+The 12 SRAM macros are fixed in the layout. Their positions are given
+below for reference, in block coordinates in um (run r7). MY is the
+mirror about the vertical axis. The placement rules are in the
+specification, section 10.2.
+
+========================================  ======================  ======  ====================  ====================
+Instance                                  Macro                   Orient  Lower left            Upper right
+========================================  ======================  ======  ====================  ====================
+``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 175.200)     (51.744, 259.200)
+``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 175.200)     (80.440, 259.200)
+``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 175.200)     (101.280, 259.200)
+``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 175.200)    (130.024, 259.200)
+``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0)           (68.256, 84.000)
+``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0)           (131.482, 84.000)
+``u_context.g_bank[0].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (27.432, 112.320)     (35.792, 145.920)
+``u_context.g_bank[1].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (47.784, 112.320)     (56.144, 145.920)
+``u_context.g_bank[2].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (68.136, 112.320)     (76.496, 145.920)
+``u_context.g_bank[3].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (88.488, 112.320)     (96.848, 145.920)
+``u_context.g_bank[4].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (108.840, 112.320)    (117.200, 145.920)
+``u_context.g_bank[5].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (129.240, 112.320)    (137.600, 145.920)
+========================================  ======================  ======  ====================  ====================
+
+2. Pins
+=======
+
+The 1,856 signal pins lie on the west, east and south edges, and the
+north edge has none. Along each edge the pins alternate between two
+layers, and each sits on a track of its layer. Each pin is a rectangle of
+the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
+and M7. The table gives each group with its pin count per layer (run r7).
+
+===========  ============================  =====  ==================  ==========================  ============
+Edge         Ports                         Pins   Layers              Extent along the edge       Spacing
+===========  ============================  =====  ==================  ==========================  ============
+West         ``hit``, ``nxt``, ``hnd``     1,094  M4 (547), M6 (547)  y = 1.116 to 258.064 um     0.43 to 0.51
+East         ``dp``                        621    M4 (311), M6 (310)  y = 1.164 to 228.012 um     0.70 to 0.77
+South, west  test, clocks and resets       44     M5 (22), M7 (22)    x = 2.064 to 32.656 um      1.34 to 2.75
+South, east  AHB, except clock and reset   97     M5 (49), M7 (48)    x = 133.644 to 162.876 um   0.58 to 0.64
+===========  ============================  =====  ==================  ==========================  ============
+
+Spacing is the distance in um between neighbouring pins on one layer.
+
+The pins follow these ordering rules:
+
+- On the west edge, header bits 0 to 255 come first from the south, then
+  the controls of ``hit``, ``nxt`` and ``hnd``, then header bits 256 to
+  511. ``hit_hdr[i]`` and ``nxt_hdr[i]`` are neighbours, ``hit_hdr`` on M4
+  and ``nxt_hdr`` on M6, so the match engines can keep the same order and
+  run the input and output of each header bit side by side.
+- On the east edge, ``dp_hdr`` bits 0 to 255 come first from the south,
+  then the other ``dp`` ports, then ``dp_hdr`` bits 256 to 511. The east
+  pins end below the keep-out.
+- On the south edge, the test pins and then the clock and reset pins
+  (``ahb_hclk``, ``ahb_hresetn``, ``core_clk``, ``core_rst_n``,
+  ``test_clk``, ``test_rst_n``) lie west of the action-list banks, and
+  the AHB pins lie east of them.
+- Within a group the ports follow their names in dictionary order, and
+  bus bits ascend.
+
+3. Keep-out
+===========
+
+The 30 x 30 um square at the northeast corner is left to the chip for
+its thermal sensor and process monitor, which the top level places and
+wires there. The block has no cells, rows, taps or fill in it and no
+signal wiring. Its layout holds routing obstructions on M1 to M7 over
+the square, which keep the router out and are not part of the
+abstract.
+
+Power straps cross the keep-out on M8 and M9 only. The table gives the
+block's metal inside the keep-out, read from the final DEF (run r7).
+
+=====================  ===============================================  ============
+Layers                 Block metal in the keep-out                      Free for top
+=====================  ===============================================  ============
+M1 to M7, V1 to V6     none                                             yes
+V7                     none, but a V7 there lands on an M8 strap        no
+M8                     VDD and VSS straps, 5 of each                    no
+V8                     via arrays at the strap crossings, 20 per net    no
+M9                     VDD straps (4) and VSS straps (5)                no
+=====================  ===============================================  ============
+
+The M5, M6 and M7 straps of the block stop at the edges of the
+keep-out. The nearest is an M7 VSS strap that ends 0.072 um south of it
+(run r7), and the top's shapes along the west and south edges of the
+square keep the layer's spacing from these ends.
+
+The abstract LEF leaves M1 to M7 free of pins and obstructions over the
+keep-out and covers M8 and M9 there. ``make views`` fails when a pin or
+an obstruction of the abstract covers the keep-out on one of the free
+layers.
+
+4. Power
+========
+
+4.1 Grid and bumps
+------------------
+
+The block has one supply, VDD and VSS. Its grid runs from the M1 and M2
+rails through straps on M5 to M7 up to the bump straps on M8
+(horizontal) and M9 (vertical). The bump straps are 2 um wide and cover
+the whole block, the keep-out included, with VDD and VSS alternating
+every 3.125 um. M8 and M9 carry power only, and the top level routes no
+signal across the block on them.
+
+The grid expects bumps at a 50 um pitch with VDD and VSS in a
+checkerboard. Bump centres lie at (25 + 50 i, 25 + 50 j) um in block
+coordinates, for all i and j whose 16 um pad fits within the block.
+The top level places the block with its origin 25 um west and 25 um
+south of a bump centre of the chip's grid, and with a VDD bump at
+(25, 25) um. The table gives the net of each bump for the outline of run
+r7, which holds three columns and five rows.
+
+==========  ==========  ==========  ==========
+Centre      x = 25 um   x = 75 um   x = 125 um
+==========  ==========  ==========  ==========
+y = 225 um  VDD         VSS         VDD
+y = 175 um  VSS         VDD         VSS
+y = 125 um  VDD         VSS         VDD
+y = 75 um   VSS         VDD         VSS
+y = 25 um   VDD         VSS         VDD
+==========  ==========  ==========  ==========
+
+No bump of the pattern lies over the keep-out. Each pad feeds the M9
+straps of its net that lie wholly under it, at four points 2 um and 6 um
+either side of the bump centre along the strap. The table gives the
+straps and feed points as drawn (run r7).
+
+===================================  ==========================  ==========================
+Item                                 VDD                         VSS
+===================================  ==========================  ==========================
+Strap centres on M8 (y), M9 (x)      6.813 + 6.25 k um           3.688 + 6.25 k um
+Straps under each pad                3                           2
+Feed points                          96                          56
+===================================  ==========================  ==========================
+
+4.2 Power by workload
+---------------------
+
+Two workloads were measured. The functional workload is sustained
+four-table traffic at one hit per cycle, taken from the testbench run
+``workload`` by the sign-off power analysis. The shift workload is 1,000
+cycles of scan shift with random fill on the final netlist (run r7),
+taken by the project's shift IR run. The SRAM power rests on
+typical-only views and is an estimate in both. The functional figure
+uses the kit's Liberty power of the macros, which is above the
+specification's estimate (section 11), and the shift figure uses the
+specification's estimate. The power of a memory BIST run was not
+measured. The table gives both workloads (run r7).
+
+======================  ===============  ==============  =========  ===============  =========
+Workload                Analysis         Corner, supply  Cells      SRAMs, estimate  Total
+======================  ===============  ==============  =========  ===============  =========
+Functional traffic      sign-off power   TT, 0.70 V      11.28 mW   50.15 mW         61.43 mW
+Scan shift              shift IR run     SS, 0.63 V      4.81 mW    1.20 mW          6.01 mW
+======================  ===============  ==============  =========  ===============  =========
+
+4.3 Static IR drop
+------------------
+
+The drop of each rail was analysed statically from ideal bumps at the
+feed points of section 4.1, at the power of section 4.2. The
+specification allows 3% per rail at 1.25 times the workload power
+(section 11). Static drop scales with current. The block therefore takes
+1.25 times its measured drop of that allowance, and the chip's drop up
+to the bumps must fit in the rest. At the block's limit of 2.4% at the
+simulated power nothing would be left for the chip, and the chip's budget
+comes from the measured drop instead.
+
+The table gives the drop of the block, its share at 1.25 times the power
+and what is left for the chip on each rail (run r7). Percentages are of
+the supply of each analysis.
+
+==========================  ====  ==========  =========  =============  =============
+Workload                    Rail  Drop        Of supply  At 1.25 times  Left for chip
+==========================  ====  ==========  =========  =============  =============
+Functional, sign-off        VDD   12.0 mV     1.71%      2.14%          0.86%
+Functional, sign-off        VSS   14.0 mV     1.99%      2.49%          0.51%
+Shift, shift IR run         VDD   1.04 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         VSS   1.34 mV     0.21%      0.27%          2.73%
+==========================  ====  ==========  =========  =============  =============
+
+The functional drop peaks between bumps over the context band, at
+context banks 3 and 4 (run r7). The top level keeps its drop to the block's
+bumps, at 1.25 times the workload power, within the last column, which
+is tightest for functional traffic on VSS.
+
+5. Clocks
+=========
+
+The block has three clock inputs on the south edge and makes four shift
+clocks from ``test_clk``. The table gives the clocks as constrained.
+
+================  ========================  ==========  ================================
+Clock             Source                    Period      Registers
+================  ========================  ==========  ================================
+``core_clk``      port                      1.0 ns      pipeline, BIST engine
+``ahb_hclk``      port                      4.0 ns      AHB-Lite slave
+``test_clk``      port                      2.5 ns      divider
+``shift_clk0-3``  divider on ``test_clk``   10.0 ns     all groups in shift and 
+                                                        capture, the test register port
+================  ========================  ==========  ================================
+
+``ahb_hclk`` is asynchronous to ``core_clk``, and the crossings between
+them are synchronized inside the block. ``shift_clkN`` rises ``2.5 N`` ns
+after ``shift_clk0``. With ``test_mode`` high, register group ``N`` runs
+on ``shift_clkN`` and the AHB registers join group 3. The test register
+port runs on ``shift_clk0`` in all modes. All clocks carry an
+uncertainty of 30 ps for setup and 8 ps for hold in the constraints, the
+sign-off and the views of the block.
+
+The clock report gives the insertion delay from each clock port to the
+registers behind each interface's pins, in the functional mode at SS
+(run r7). The Liberty models carry the insertion of each mode and
+corner in their arcs.
+
+==============  ===========  =========  ========  ========  ========
+Clock           Interface    Registers  Min       Mean      Max
+==============  ===========  =========  ========  ========  ========
+``core_clk``    west         1,365      295.5 ps  304.5 ps  332.3 ps
+``core_clk``    east         621        289.2 ps  292.9 ps  296.2 ps
+``core_clk``    test         1          294.7 ps  294.7 ps  294.7 ps
+``ahb_hclk``    AHB          329        188.2 ps  192.9 ps  198.1 ps
+``shift_clk0``  test         5          474.2 ps  487.1 ps  505.5 ps
+``test_clk``    test         6          42.4 ps   317.0 ps  448.7 ps
+==============  ===========  =========  ========  ========  ========
+
+6. Port timing
+==============
+
+Every port is registered at the boundary except ``hnd_take`` (the
+interface specification, section 1). The port budgets are given against
+the clock edge at the block's port registers, taken at the register
+nearest their mean insertion. The top level clocks its registers at
+these interfaces with the insertion of section 5 and fits its paths
+within the delays below. The maximum input delay is the time the top
+level may take from its clock edge to the pin, and the maximum output
+delay is the time it may take from the pin to its capturing register.
+The minimum delay is 0 on all ports. The table gives the budgets by
+interface and mode.
+
+=======================================  ==============  ==============  ==========  ===========
+Ports                                    Modes           Clock           Input, max  Output, max
+=======================================  ==============  ==============  ==========  ===========
+``hit``, ``nxt``, ``hnd``                func, mbist     ``core_clk``    400 ps      400 ps
+``dp``                                   func, mbist     ``core_clk``    500 ps      500 ps
+``ahb``                                  func, mbist     ``ahb_hclk``    1,800 ps    1,800 ps
+``test_scan_*[4N+k]``                    all             ``shift_clkN``  5,000 ps    5,000 ps
+``test_tdr_*``, straps, ``test_phase``   all             ``shift_clk0``  5,000 ps    5,000 ps
+``nxt_meta``, ``nxt_hdr``                shift, capture  ``shift_clk2``  5,000 ps    5,000 ps
+``hit``, ``hnd``, other ``nxt``          shift, capture  ``shift_clk0``  5,000 ps    5,000 ps
+``dp``, ``ahb``                          shift, capture  ``shift_clk3``  5,000 ps    5,000 ps
+=======================================  ==============  ==============  ==========  ===========
+
+The straps are ``test_mode`` and ``test_scan_en``. Only the rising edge
+of ``test_phase`` is timed. In func and mbist the scan inputs are taken
+as held low, which changes no function while ``test_scan_en`` is low.
+The raw resets are asynchronous, with a maximum delay of 1,000 ps from
+the pin to the first stage of their synchronizer and no hold check.
+
+The constraints drive the inputs with ``BUFx2_ASAP7_75t_R``, the clock
+inputs with ``BUFx4_ASAP7_75t_R``, and load the outputs with 10 fF. The
+top's drivers should be at least that strong and its loads no larger.
+The Liberty models contain no driving cell, and the top level times its
+drivers into the block's pins. Cells and wires are derated by 5%
+early and late, and the SRAMs by 10%.
+
+7. Resets and clock sequencing
+==============================
+
+Each raw reset is active low and asynchronous at its pin and passes a
+two-stage synchronizer in its own domain. A reset therefore needs its
+clock running. It can be asserted and released alone, and the other
+domains keep working (the interface specification, section 3). The table
+gives the resets as the specification states them (section 6.3).
+
+=================  ==============  ===========================  ==========================================
+Reset              Clock           Clears                       Release
+=================  ==============  ===========================  ==========================================
+``core_rst_n``     ``core_clk``    pipeline, handles, counters  within 8 ``core_clk`` edges of the rise
+                                   and CONFIG
+``ahb_hresetn``    ``ahb_hclk``    AHB-Lite slave               two ``ahb_hclk`` edges after the rise
+``test_rst_n``     ``test_clk``    divider, test register port  divider first, the port two
+                                                                ``shift_clk0`` edges later
+=================  ==============  ===========================  ==========================================
+
+A core reset acts from the third ``core_clk`` edge after ``core_rst_n``
+falls, and ``core_rst_n`` must stay low past that edge. It also ends AHB
+accesses to core resources with ERROR. AHB masters keep HTRANS idle while
+``ahb_hresetn`` is low. ``test_clk`` must run while ``test_rst_n`` is low,
+so that the divider and the test register port see their reset. A BIST
+start from the test pins is accepted only while both the raw
+``test_rst_n`` and the port's own reset are released. ``test_clk`` can
+therefore stay stopped in functional operation as long as ``test_rst_n``
+is held low.
+
+8. Match side
 =============
 
-The match engines send hits on ``hit`` and take every ``nxt`` transfer in
-the cycle it is valid. The executor has no way to hold ``nxt``, because
-the match side drains its returns only by sending further hits, and a stop
-there would close the loop. The match side limits the packets in the loop
-by taking handles from ``hnd``: every packet holds one handle, so at most
-128 packets circulate.
+The match engines send hits on ``hit`` and accept every ``nxt`` transfer
+in the cycle it is valid. The executor cannot stall ``nxt``, because the
+match side drains its returns only by sending further hits, and a stop
+there would close the loop. The match side bounds the packets in the loop
+by taking handles from ``hnd``. Each packet holds one handle, and at
+most 128 packets circulate.
 
 A packet enters with a table-0 hit on a handle just taken from ``hnd``.
 A packet that misses in a later table never returns to the executor, and
 the match side reuses its handle for its next new packet, again with a
-table-0 hit. Only one hit of a packet may be in the executor at a time. The
-next hit may be offered in the cycle after the ``nxt`` transfer.
+table-0 hit. Only one hit of a packet may be in the executor at a time,
+and the next hit may be offered in the cycle after the ``nxt`` transfer.
 
-When the executor's core reset is asserted, every handle is freed. The
-match side must drop every packet that it holds for this executor and take
-new handles after the reset.
+A core reset frees all handles. The match side then drops the packets
+that it holds for this executor and takes new handles after the reset.
 
-2. Deparser
+9. Deparser
 ===========
 
 The deparser raises ``dp_stop`` while it has room for 16 or fewer
@@ -34,28 +363,110 @@ transfers. At most 11 transfers arrive after the edge at which ``dp_stop``
 is first seen high. ``dp_valid`` is a single-cycle strobe, and the
 deparser cannot hold it.
 
-3. Configuration
-================
+10. Configuration
+=================
 
 Software loads the field-offset table, CONFIG and the tables over AHB-Lite
-before traffic, and again after every memory BIST run, which overwrites
-every bank. A bank word is written lane by lane, last lane last. Every
-write of a last lane costs one cycle of hit bandwidth.
+before traffic, and again after each memory BIST run, which overwrites
+all banks. A bank word is written lane by lane, last lane last. Each
+write of a last lane takes one cycle of hit bandwidth.
 
-4. Test
-=======
+11. Test
+========
 
-``test_clk`` must run while ``test_rst_n`` is low, so that the divider and
-the test register port see their reset. ``test_phase`` carries
-``shift_clk0`` to the tester, and the scan and test register pins are
-timed against the shift clocks, so the tester aligns to ``test_phase``
-rather than counting ``test_clk`` edges.
+11.1 Scan
+---------
+
+The straps ``test_mode`` and ``test_scan_en`` select the mode
+(the specification, section 6.2). Full scan uses 16 chains, four on each
+shift clock, with ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` on
+``shift_clkN``. The scan outputs are gated by ``test_mode`` and stay
+constant in the functional modes. The chains of each build, with their
+lengths and inversion parity, are listed in the scan DEF and the scan
+protocol file (section 12). The table gives the chain figures (run r7).
+
+========================  ==============
+Figure                    Value
+========================  ==============
+Scan flip-flops           10,004
+Chain length              613 to 642
+========================  ==============
+
+11.2 Shift and capture
+----------------------
+
+``test_phase`` carries ``shift_clk0`` to the tester. The scan and test
+register pins are timed against the shift clocks, so the tester aligns
+to the rising edge of ``test_phase`` rather than counting ``test_clk``
+edges.
 
 ``test_scan_en`` must not change while the shift clocks run, because the
-four groups shift 2.5 ns apart. Between shift and capture the tester
-stops ``test_clk`` after a ``shift_clk3`` rise, changes ``test_scan_en``,
-waits at least 20 ns for the enable to settle at every register, and
-starts ``test_clk`` again.
+four groups shift a quarter of a shift period apart. Between shift and
+capture, in either direction, the tester follows these steps:
 
-Memory BIST is started and read through the test register, from AHB or
-from the test pins. It takes the whole block out of service for its run.
+1. Stop ``test_clk`` after a ``shift_clk3`` rise, so that all four groups
+   have taken the same number of edges.
+2. Change ``test_scan_en``.
+3. Wait at least 20 ns for the enable to settle at every register.
+4. Start ``test_clk`` again.
+
+11.3 Memory BIST
+----------------
+
+Memory BIST runs in mbist mode, with ``test_mode`` and ``test_scan_en``
+low and all clocks running. It takes the whole block out of service for
+its run. A run goes as follows:
+
+1. Write START to the test register, from AHB (bit 0 of TR_CTRL) or from
+   the test pins through the test register port (the interface
+   specification, section 2.1). A start during a run is ignored.
+2. The engine holds ``hit_ready`` low for 10 cycles to drain the
+   pipeline. Hits accepted before the drain complete normally, and no hit
+   is accepted until the run ends. AHB bank accesses during the run end
+   with ERROR.
+3. The march runs on all 12 macros at once and sets DONE 2,577
+   ``core_clk`` cycles after START.
+4. Read DONE and FAIL in TR_CTRL and the signature in TR_SIG, from AHB
+   or through the test register port. A fault-free run has FAIL low and
+   the signature 0xE4FE18E9.
+5. Load the tables again (section 10).
+
+The netlist BIST simulation of run r7 measured this cycle count and
+signature with START from AHB and from the test pins, read back both
+ways. A test reset leaves a run in progress to complete, and a core
+reset stops it.
+
+12. Views
+=========
+
+``make views`` writes the hand-off views from the final database of one
+build into ``build/final/views``. The table lists them. MODE is one of
+func, shift, capture and mbist, and CORNER is slow (SS) or fast (FF).
+
+=====================================  ===============  ================================================
+File                                   Make target      Contents
+=====================================  ===============  ================================================
+``sugarbird_axe.gds``                  ``make views``   merged GDS of the block with the kit's cells
+``sugarbird_axe.lef``                  ``make views``   abstract with outline, pins and obstructions,
+                                                        the keep-out free on M1 to M7
+``sugarbird_axe.MODE.CORNER.lib``      ``make views``   Liberty timing model of one mode at one corner
+``sugarbird_axe.v``                    ``make views``   final netlist
+``sugarbird_axe.slow.spef``            ``make views``   parasitics of the final layout for SS
+``sugarbird_axe.fast.spef``            ``make views``   parasitics of the final layout for FF
+``sugarbird_axe.MODE.sdc``             ``make views``   constraints of one mode, with the port budgets
+                                                        resolved at the built clock tree
+``sugarbird_axe.scan.def``             ``make views``   scan DEF (SCANCHAINS) of the final netlist
+``sugarbird_axe.scan_protocol.txt``    ``make views``   scan protocol with straps, clocks, chains,
+                                                        lengths and inversion parity
+=====================================  ===============  ================================================
+
+The two SPEF files come from one set of extraction rules and hold the
+same wire parasitics. The SRAM timing in the models rests on the
+kit's typical-only views and is an estimate.
+
+``make model-check`` reads the abstract and the Liberty model as a macro
+in a small wrapper with the block's port budgets, and compares the worst
+setup and hold slack at each port group (``hit``, ``nxt``, ``hnd``,
+``dp``, ``ahb``, ``test``) with the flat block's. It fails when a group
+differs by more than the check's tolerance without a listed reason, or
+has no timed path in either.
