@@ -167,8 +167,11 @@ cts: $(CTS_DIR)/clock_report.txt
 ROUTE_DIR := $(BUILD)/route
 $(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def flow/global_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Global route)
+# The overflow that detailed routing starts from, for the runs table
 $(ROUTE_DIR)/global.def: $(ROUTE_DIR)/global.sha
 	$(call stage_run,global,flow/global_route.tcl,$(CTS_DIR)/repaired.odb,$(BOTH_CORNERS))
+	$(call pnr_overflow,$(@D)/global.log,global route: routes after repair,$(@D)/overflow.txt)
+	@cat $(@D)/overflow.txt
 
 $(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def flow/detail_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Detailed route)
@@ -265,10 +268,16 @@ signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt
 	done; \
 	exit $$status
 
-.PHONY: signoff-run signoff-timing reset-x cell-report clock-report
+.PHONY: signoff-run signoff-release signoff-timing reset-x cell-report clock-report
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+# The release bars on the layout that make signoff built
+signoff-release:
+	signoff run signoff/$(TOP).toml --release --out $(BUILD)/signoff_release
 
 # Slack and electrical alone, between layouts
 signoff-timing:

@@ -19,36 +19,10 @@ if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not leg
 detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
     -top_routing_layer $dr_top_layer -spread_off_track -verbose 1
 
-# A route that does not close gets further passes: the wires of the nets
-# named in its violations are taken out and routed again around the rest,
-# each pass with other random choices. The violations left so far sat at the
-# register-file pins that lie 24 nm from a supply bar of the macro.
-proc route_violations {report} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
-    }
-    return [list [regexp -all -line {^violation type} $text] $nets]
-}
-set block [ord::get_db_block]
-for {set pass 1} {$pass <= $dr_repair_passes} {incr pass} {
-    lassign [route_violations $stage_dir/route_drc.rpt] count nets
-    if {!$count} break
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "net $name of the router's report not found" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "detail_route: pass $pass, $count violations, [llength $nets] nets routed again"
-    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
-        -top_routing_layer $dr_top_layer -spread_off_track -or_seed $pass -verbose 1
-}
-lassign [route_violations $stage_dir/route_drc.rpt] count nets
-if {$count} { error "$count routing violations left, on $nets" }
+set file [open $stage_dir/route_drc.rpt]
+set count [regexp -all -line {^violation type} [read $file]]
+close $file
+if {$count} { error "$count routing violations left, see $stage_dir/route_drc.rpt" }
 
 save_stage routed
 

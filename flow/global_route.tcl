@@ -8,12 +8,13 @@ set ::clock_tree_built 1
 read_mode func
 
 set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
-set_global_routing_layer_adjustment $fp_signal_layers $gr_adjustment
+foreach {layers adjustment} $fp_layer_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# Overflow stops the stage: a run that does not converge here will not route.
 global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 write_summary routed
@@ -26,6 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $gr_setup_margin
 repair_timing -hold -hold_margin $gr_hold_margin
 detailed_placement -max_displacement $dp_max_displacement
+puts "global route: routes after repair"
 global_route -end_incremental
 
 check_placement -report_file_name $stage_dir/placement_faults.rpt

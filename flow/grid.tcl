@@ -59,6 +59,36 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# M7 straps clear of the macro pin edges
+# Every macro pin is on M4 at the macro's edge. An M7 strap pair over a
+# register file's pin edge, with its vias down to the M6 straps, left the
+# router no room for the pins beside the macro's supply bars. The M7 offset
+# sets the pairs between the pin edges, and this check holds it.
+set m7_straps {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend m7_straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set edge [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        break
+    }
+    foreach strap $m7_straps {
+        lassign $strap left right
+        if {$edge > $left - $pg_m7_pin_clearance && $edge < $right + $pg_m7_pin_clearance} {
+            error "M7 strap at x $left to $right um lies within $pg_m7_pin_clearance um of the pin edge of [$inst getName]"
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ set fp_pin_margin        1.0
 set fp_tap_distance      25
 set fp_tap_cell          TAPCELL_ASAP7_75t_R
 set fp_signal_layers     M2-M7
+set fp_layer_adjustment  {M2-M4 0.25 M5-M7 0.10}
 set fp_clock_layers      M4-M7
 set fp_keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
 
@@ -41,7 +42,8 @@ set fp_ctx_master        fakeregfile_128x64
 set pg_rail_width        0.018
 set pg_m5                {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
 set pg_m6                {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set pg_m7                {width 0.544 spacing 0.4   pitch 10.8 offset 1.0}
+set pg_m7                {width 0.544 spacing 0.4   pitch 10.8 offset 6.716}
+set pg_m7_pin_clearance  0.5
 set pg_bump_pitch        50.0
 set pg_bump_pad          16.0
 set pg_strap_width       2.0
@@ -107,7 +109,6 @@ set cr_hold_margin       10
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set gr_adjustment        0.25
 set gr_iterations        50
 set gr_setup_margin      5
 set gr_hold_margin       5
@@ -119,7 +120,6 @@ set dr_fill_cells        {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_
                           FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
 set dr_bottom_layer      M2
 set dr_top_layer         M7
-set dr_repair_passes     4
 
 # ----------------------------------------------------------------------------
 # Clock report

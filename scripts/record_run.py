@@ -13,13 +13,13 @@ import sys
 
 COLUMNS = ["run", "date", "commit", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "area_um2"]
 
-# stage: summary file, log with the global-route overflow, router report. The
+# stage: summary file, the global-route overflow, router report. The
 # ECO writes its own summary only where it repaired in the functional mode,
 # and else the one at its start stands.
 STAGES = [
     ("place", "place/summary_func.txt", None, None),
     ("cts", "cts/summary_repaired.txt", None, None),
-    ("global_route", "route/summary_global.txt", "route/global.log", None),
+    ("global_route", "route/summary_global.txt", "route/overflow.txt", None),
     ("detail_route", "route/summary_routed.txt", None, "route/route_drc.rpt"),
     ("eco", ("route/summary_eco.txt", "route/summary_eco_start.txt"), None, "route/route_drc.rpt"),
     ("final", "final/summary_final.txt", None, "route/route_drc.rpt"),
@@ -46,9 +46,11 @@ def first(figures, *names):
 
 
 def overflow(path):
-    # The last report of the stage counts the tracks over the adjusted capacity.
-    found = re.findall(r"exceed the adjusted capacity by (\d+) tracks", path.read_text())
-    return int(found[-1]) if found else 0
+    # The global-route stage writes the overflow that detailed routing starts from.
+    found = re.search(r"^overflow_tracks (\d+)$", path.read_text(), re.M)
+    if not found:
+        sys.exit(f"record_run: no overflow in {path}")
+    return int(found.group(1))
 
 
 def violations(path):
