@@ -220,27 +220,48 @@ gds: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One session for each corner, so that each timing view holds its own corner,
-# and one for the constraints of each further mode.
-VIEWS_DIR := $(FINAL_DIR)/views
-$(VIEWS_DIR)/views.sha: $(FINAL_DEF) flow/views.tcl $(PLACE_DIR)/scan_chains.json $(STAGE_FILES) FORCE
+# One session for each mode and corner, so that each timing model holds its
+# own corner. The functional session of a corner extracts, and the other
+# modes read its parasitics. The folder is emptied first, so that a view
+# that a session failed to write can't be taken from an earlier run.
+VIEWS_DIR    := $(FINAL_DIR)/views
+VIEW_MODES   := func shift capture mbist
+VIEW_CORNERS := slow fast
+VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).def \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP).$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP).$(mode).$(corner).lib)) \
+    $(TOP).scan.def $(TOP).scan_protocol.rst
+
+# view_run MODE CORNER
+view_run = $(call stage_run,views_$(1)_$(2),flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=$(2) MODE=$(1))
+
+$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(PLACE_DIR)/scan_chains.json \
+    $(STAGE_FILES) FORCE
 	$(call stamp,Views)
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sha
-	$(call stage_run,views_slow,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow)
-	$(call stage_run,views_fast,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=fast)
-	$(call stage_run,views_shift,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=shift)
-	$(call stage_run,views_capture,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=capture)
-	$(call stage_run,views_mbist,flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=slow MODE=mbist)
+$(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
+	find $(VIEWS_DIR) -mindepth 1 ! -name views.sha -delete
+	$(call view_run,func,slow)
+	$(call view_run,func,fast)
+	$(call view_run,shift,slow)
+	$(call view_run,shift,fast)
+	$(call view_run,capture,slow)
+	$(call view_run,capture,fast)
+	$(call view_run,mbist,slow)
+	$(call view_run,mbist,fast)
 	python3 scripts/write_scan_def.py --netlist $(FINAL_DIR)/$(TOP).v --def $(FINAL_DEF) \
 	    --plan $(PLACE_DIR)/scan_chains.json --liberty $(CELL_LIBS) $(MACRO_LIBS) --design $(TOP) \
-	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst \
-	    || { rm -f $@; exit 1; }
-	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
+	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
+	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
+	    test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done && \
+	    sha256sum $(VIEW_FILES) > manifest.sha256
 
-views: $(VIEWS_DIR)/$(TOP).lef
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/manifest.sha256
 
-# The scan DEF and protocol are traced from the final netlist. A failed trace
-# removes the LEF, so that the next run makes the views again.
+views: $(VIEWS_DIR)/manifest.sha256
+
+# The scan DEF and protocol are traced from the final netlist.
 $(VIEWS_DIR)/views.sha: scripts/write_scan_def.py
 
 # ----------------------------------------------------------------------------
