@@ -236,8 +236,8 @@ VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).def \
 # view_run MODE CORNER
 view_run = $(call stage_run,views_$(1)_$(2),flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=$(2) MODE=$(1))
 
-$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(PLACE_DIR)/scan_chains.json \
-    $(STAGE_FILES) FORCE
+$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl scripts/check_abstract.py \
+    $(PLACE_DIR)/scan_chains.json $(STAGE_FILES) FORCE
 	$(call stamp,Views)
 $(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
 	find $(VIEWS_DIR) -mindepth 1 ! -name views.sha -delete
@@ -253,6 +253,8 @@ $(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
 	    --plan $(PLACE_DIR)/scan_chains.json --liberty $(CELL_LIBS) $(MACRO_LIBS) --design $(TOP) \
 	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
+	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --settings flow/settings.tcl \
+	    --def $(FINAL_DEF) --kit-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
 	    test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done && \
 	    sha256sum $(VIEW_FILES) > manifest.sha256

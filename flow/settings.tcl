@@ -142,3 +142,4 @@ set eco_forwarded_limit  12
 # Views
 # ----------------------------------------------------------------------------
 set views_corners        {slow fast}
+set views_keepout_free   {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7}

@@ -38,7 +38,69 @@ write_timing_model -library_name ${block_name}_${mode}_$corner $stage_dir/$block
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
+# Keep-out
+# The writer merges the keep-out's routing obstructions with the shapes
+# around them. Each obstruction rectangle on a layer that carries nothing
+# there loses the keep-out, so that the top level can place and wire in it.
+# The check of the views confirms those layers against the layout.
+proc cut_rectangle {rect box} {
+    lassign $rect x1 y1 x2 y2
+    lassign $box bx1 by1 bx2 by2
+    if {$x2 <= $bx1 || $bx2 <= $x1 || $y2 <= $by1 || $by2 <= $y1} { return [list $rect] }
+    set pieces {}
+    if {$x1 < $bx1} { lappend pieces [list $x1 $y1 $bx1 $y2] }
+    if {$x2 > $bx2} { lappend pieces [list $bx2 $y1 $x2 $y2] }
+    set left  [expr {max($x1, $bx1)}]
+    set right [expr {min($x2, $bx2)}]
+    if {$y1 < $by1} { lappend pieces [list $left $y1 $right $by1] }
+    if {$y2 > $by2} { lappend pieces [list $left $by2 $right $y2] }
+    return $pieces
+}
+
 # The first corner's functional session writes it.
 if {$mode eq "func" && $first_corner} {
-    write_abstract_lef $stage_dir/$block_name.lef
+    set abstract $stage_dir/$block_name.lef
+    write_abstract_lef $abstract
+
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set size [expr {round($fp_keepout * $dbu)}]
+    set keepout [list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]]
+
+    set file [open $abstract]
+    set lines [split [read $file] \n]
+    close $file
+    set out {}
+    set in_obstruction 0
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            OBS   { set in_obstruction 1 }
+            END   { set in_obstruction 0 }
+            LAYER { set layer [lindex $words 1] }
+        }
+        if {!$in_obstruction || $layer ni $views_keepout_free || [lindex $words 0] ni {RECT POLYGON}} {
+            lappend out $line
+            continue
+        }
+        if {[lindex $words 0] eq "POLYGON"} { error "abstract has a polygon on $layer, which the cut can't take" }
+        set rect [lmap value [lrange $words 1 4] { expr {round($value * $dbu)} }]
+        set pieces [cut_rectangle $rect $keepout]
+        if {$pieces eq [list $rect]} {
+            lappend out $line
+            continue
+        }
+        incr cut
+        set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+        foreach piece $pieces {
+            lappend out "${indent}RECT  [join [lmap value $piece { format %.3f [expr {double($value) / $dbu}] }]] ;"
+        }
+    }
+    set file [open $abstract w]
+    puts -nonewline $file [join $out \n]
+    close $file
+    puts "views: keep-out cut out of $cut obstruction rectangles on $views_keepout_free"
 }
