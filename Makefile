@@ -266,6 +266,29 @@ views: $(VIEWS_DIR)/manifest.sha256
 # The scan DEF and protocol are traced from the final netlist.
 $(VIEWS_DIR)/views.sha: scripts/write_scan_def.py
 
+# Timing models against the flat block, by port group, in every mode at
+# both corners
+MODEL_CHECK_DIR   := $(FINAL_DIR)/model_check
+MODEL_CHECK_MODES := $(VIEW_MODES)
+
+# model_check_run MODE CORNER SIDE
+define model_check_run
+	STAGE_DIR=$(MODEL_CHECK_DIR) STAGE_DB=$(FINAL_DIR)/$(TOP).odb VIEWS_DIR=$(VIEWS_DIR) \
+	MODE=$(1) CORNERS=$(2) SIDE=$(3) REPORT=$(MODEL_CHECK_DIR)/$(3).$(1).$(2).txt \
+	$(call pnr_run,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/$(3).$(1).$(2).log) \
+	    || { tail -20 $(MODEL_CHECK_DIR)/$(3).$(1).$(2).log; exit 1; }
+
+endef
+
+.PHONY: model-check
+model-check: $(VIEWS_DIR)/manifest.sha256 scripts/model_check.tcl scripts/model_check.py
+	rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
+	$(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat model, \
+	    $(call model_check_run,$(mode),$(corner),$(side)))))
+	python3 scripts/model_check.py --dir $(MODEL_CHECK_DIR) --modes $(MODEL_CHECK_MODES) \
+	    --corners $(VIEW_CORNERS) > $(MODEL_CHECK_DIR)/model_check.txt; \
+	    status=$$?; cat $(MODEL_CHECK_DIR)/model_check.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Picture and sign-off
 # ----------------------------------------------------------------------------
