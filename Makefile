@@ -301,7 +301,7 @@ picture: $(FINAL_DEF) scripts/layout_picture.py
 
 # The whole sign-off run, then the project's own checks on the final views.
 # Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x cell-report clock-report
+SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x bench-probes model-check cell-report clock-report
 FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(VIEWS_DIR)/$(TOP).scan.def \
     IR_DB=$(FINAL_DIR)/$(TOP).odb IR_SPEF=$(FINAL_DIR)/$(TOP).spef IR_DIR=$(FINAL_DIR)/ir
 
@@ -314,7 +314,7 @@ signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt
 	done; \
 	exit $$status
 
-.PHONY: signoff-run signoff-release signoff-timing reset-x cell-report clock-report
+.PHONY: signoff-run signoff-release signoff-timing reset-x bench-probes cell-report clock-report
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -331,6 +331,10 @@ signoff-timing:
 
 reset-x:
 	$(MAKE) -C tests/reset_x
+
+# Bench runs with the probes on macro accesses and counter clock gates
+bench-probes:
+	$(MAKE) -C tb
 
 # SLVT share and utilization of the final layout
 cell-report:

@@ -456,7 +456,7 @@ File                                   Make target      Contents
 ``sugarbird_axe.MODE.sdc``             ``make views``   constraints of one mode, with the port budgets
                                                         resolved at the built clock tree
 ``sugarbird_axe.scan.def``             ``make views``   scan DEF (SCANCHAINS) of the final netlist
-``sugarbird_axe.scan_protocol.txt``    ``make views``   scan protocol with straps, clocks, chains,
+``sugarbird_axe.scan_protocol.rst``    ``make views``   scan protocol with straps, clocks, chains,
                                                         lengths and inversion parity
 =====================================  ===============  ================================================
 
