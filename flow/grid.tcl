@@ -57,19 +57,54 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $halo \
     -orient {R0 R180 MX MY}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# M5 clear of the pin channels
+# Every macro pin is on M4 at the macro's west or east edge, and the router
+# reaches the pins beside the macro's supply bars only along M4 or from M5
+# next to the edge. An M5 strap pair 1.5 um from the pins of context bank 3
+# left violations there, so core M5 straps are kept out of the channel
+# between the rows and each pin edge while pdngen draws the grid.
+set channel_obstructions {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        break
+    }
+    # The channel is the halo, and reaches 0.1 um over the pins.
+    set halo [expr {round($fp_halo * $dbu)}]
+    set over [expr {round(0.1 * $dbu)}]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        set x1 [expr {[$box xMin] - $halo}]
+        set x2 [expr {[$box xMin] + $over}]
+    } else {
+        set x1 [expr {[$box xMax] - $over}]
+        set x2 [expr {[$box xMax] + $halo}]
+    }
+    lappend channel_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] \
+        $x1 [$box yMin] $x2 [$box yMax]]
+}
 pdngen
+foreach obstruction $channel_obstructions { odb::dbObstruction_destroy $obstruction }
 
-# M7 straps clear of the macro pin edges
+# M5 and M7 straps clear of the macro pin edges
 # Every macro pin is on M4 at the macro's edge. An M7 strap pair over a
 # register file's pin edge, with its vias down to the M6 straps, left the
 # router no room for the pins beside the macro's supply bars. The M7 offset
 # sets the pairs between the pin edges, and this check holds it.
 set m7_straps {}
+set m5_straps {}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-            lappend m7_straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            if {[$box isVia] || [$box getDX] > [$box getDY]} continue
+            set strap [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                           [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            switch [[$box getTechLayer] getName] {
+                M5 { lappend m5_straps $strap }
+                M7 { lappend m7_straps $strap }
+            }
         }
     }
 }
@@ -85,6 +120,21 @@ foreach inst [$block getInsts] {
         lassign $strap left right
         if {$edge > $left - $pg_m7_pin_clearance && $edge < $right + $pg_m7_pin_clearance} {
             error "M7 strap at x $left to $right um lies within $pg_m7_pin_clearance um of the pin edge of [$inst getName]"
+        }
+    }
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top    [expr {[$box yMax] / double($dbu)}]
+    if {$edge - [$box xMin] / double($dbu) < [$box xMax] / double($dbu) - $edge} {
+        set channel [list [expr {$edge - $fp_halo}] $edge]
+    } else {
+        set channel [list $edge [expr {$edge + $fp_halo}]]
+    }
+    foreach strap $m5_straps {
+        lassign $strap left right low high
+        if {$high <= $bottom || $low >= $top} continue
+        if {$right > [lindex $channel 0] && $left < [lindex $channel 1]} {
+            error "M5 strap at x $left to $right um lies in the pin channel of [$inst getName]"
         }
     }
 }
