@@ -14,15 +14,7 @@ global_connect
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal with fillers" }
 
-# Wires may leave the tracks at the register-file pins, which sit between M5
-# tracks. Without that, one run kept 31 violations at a bank's pin edge.
-detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
-    -top_routing_layer $dr_top_layer -spread_off_track -verbose 1
-
-set file [open $stage_dir/route_drc.rpt]
-set count [regexp -all -line {^violation type} [read $file]]
-close $file
-if {$count} { error "$count routing violations left, see $stage_dir/route_drc.rpt" }
+route_detailed $stage_dir/route_drc.rpt
 
 save_stage routed
 

@@ -28,8 +28,13 @@ write_summary ${name}_start
 # A round runs only where a few ends fail: the new and resized cells are
 # placed, their nets rerouted, and the rows filled again. Many failing ends
 # are for the placement and the tree to mend, not for an ECO.
+# Setup is repaired in the functional mode and hold in every mode to a
+# margin at the flow's extraction, which sign-off reads about 10 ps better
+# for setup and 2 ps worse for hold at FF (run r8).
 set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] : 0}]
+set setup_short   [expr {$mode eq "func" && [worst_slack -max] < $eco_setup_margin}]
 set hold_failing  [sta::endpoint_violation_count min]
+set hold_short    [expr {[worst_slack -min] < $eco_hold_margin}]
 set slew_failing  [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
 
 # The forwarded clock is data at its port, which repair_timing leaves alone.
@@ -42,7 +47,7 @@ if {$mode ne "func"} {
         if {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} { incr forwarded_failing }
     }
 }
-set failing [expr {$setup_failing + $hold_failing + $slew_failing + $forwarded_failing}]
+set failing [expr {$setup_failing + $setup_short + $hold_failing + $hold_short + $slew_failing + $forwarded_failing}]
 if {$failing == 0} {
     puts "eco: nothing to repair"
 } elseif {$failing > $eco_max_endpoints} {
@@ -63,14 +68,13 @@ if {$failing == 0} {
     # Rebuffering by the earlier repairs can leave a slew over the limit on
     # extracted wires.
     if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }
-    if {$hold_failing} { repair_timing -hold -hold_margin $eco_hold_margin }
-    if {$setup_failing} { repair_timing -setup -setup_margin $eco_setup_margin }
+    if {$hold_failing || $hold_short} { repair_timing -hold -hold_margin $eco_hold_margin }
+    if {$setup_failing || $setup_short} { repair_timing -setup -setup_margin $eco_setup_margin }
     detailed_placement -max_displacement $dp_max_displacement
     global_route -end_incremental
     filler_placement $dr_fill_cells
     global_connect
-    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $dr_bottom_layer \
-        -top_routing_layer $dr_top_layer -spread_off_track -verbose 1
+    route_detailed $stage_dir/route_drc.rpt
 
     check_placement -report_file_name $stage_dir/placement_faults.rpt
     if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }

@@ -67,6 +67,50 @@ proc expect_clean {report text patterns} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Wires may leave the tracks at the register-file pins, which sit between M5
+# tracks; without that, one run kept 31 violations at a bank's pin edge.
+#
+# The router now and then leaves a few violations at register-file pins that
+# lie level with or 24 nm from one of the macro's M4 supply bars, which can
+# be reached only along M4 from the west. Layout changes moved them from bank
+# to bank but none removed them (run r8), so a route that does not close
+# gets repair passes: the wires of the nets named in its violations are
+# taken out and routed again around the rest, each pass with another seed.
+proc route_violations {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+    }
+    return [list [regexp -all -line {^violation type} $text] $nets]
+}
+
+proc route_detailed {report} {
+    set options [list -output_drc $report -bottom_routing_layer $::dr_bottom_layer \
+        -top_routing_layer $::dr_top_layer -spread_off_track -verbose 1]
+    detailed_route {*}$options
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $::dr_repair_passes} {incr pass} {
+        lassign [route_violations $report] count nets
+        if {!$count} break
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "net $name of the router's report not found" }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "detailed route: repair pass $pass, $count violations, [llength $nets] nets routed again"
+        detailed_route {*}$options -or_seed $pass
+    }
+    lassign [route_violations $report] count nets
+    if {$count} { error "$count routing violations left, on $nets" }
+}
+
+# ----------------------------------------------------------------------------
 # Stage figures
 # ----------------------------------------------------------------------------
 # Timing by corner, and the cell counts and areas that the runs table keeps

@@ -103,7 +103,7 @@ set cts_forwarded_buffer BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------
-set cr_setup_margin      10
+set cr_setup_margin      40
 set cr_hold_margin       10
 
 # ----------------------------------------------------------------------------
@@ -120,6 +120,7 @@ set dr_fill_cells        {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_
                           FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
 set dr_bottom_layer      M2
 set dr_top_layer         M7
+set dr_repair_passes     4
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -131,8 +132,8 @@ set clock_report_interfaces {west {hit_* nxt_* hnd_*} east dp_* ahb ahb_* test t
 # ECO
 # ----------------------------------------------------------------------------
 set eco_max_endpoints    200
-set eco_setup_margin     0
-set eco_hold_margin      0
+set eco_setup_margin     45
+set eco_hold_margin      14
 set eco_slew_margin      5
 set eco_forwarded_hold   20
 set eco_forwarded_buffer BUFx2_ASAP7_75t_R
