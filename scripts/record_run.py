@@ -69,16 +69,17 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--table", default="runs/runs.csv")
+    parser.add_argument("--commit", help="commit of the layout sources, for a run made before HEAD")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
-                            text=True, check=True).stdout.strip()
+    commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                                           text=True, check=True).stdout.strip()
     # A run from edited layout sources is marked as such.
     edited = subprocess.run(["git", "status", "--porcelain", "--", "Makefile", "flow", "scripts",
                              "tools", "constraints", "rtl"],
                             capture_output=True, text=True, check=True).stdout.strip()
-    if edited:
+    if edited and not args.commit:
         commit += "-dirty"
     date = datetime.date.today().isoformat()
 
