@@ -13,7 +13,7 @@ top level places it unrotated, puts its bumps over it, times it with the
 Liberty models and tests it through the pins on its south edge.
 
 Figures measured on a layout or in a run name that run, and most of them
-stand in tables. They come from run r7, the layout that passed the whole
+stand in tables. They come from run r8, the layout that passed the whole
 sign-off.
 
 1. Outline and placement
@@ -26,7 +26,7 @@ The origin of the block is its southwest corner. Die and core coincide,
 and all pins lie on the die edge. The views are written for R0, and the
 block is placed in the chip in R0, with no rotation or mirroring. Its pin
 edges and bump pattern are described for that orientation. The table
-gives the outline (run r7).
+gives the outline (run r8).
 
 =================  ==========================================
 Item               Value
@@ -41,7 +41,7 @@ Keep-out           (134.052, 229.2) to (164.052, 259.2) um
 ----------
 
 The 12 SRAM macros are fixed in the layout. Their positions are given
-below for reference, in block coordinates in um (run r7). MY is the
+below for reference, in block coordinates in um (run r8). MY is the
 mirror about the vertical axis. The placement rules are in the
 specification, section 10.2.
 
@@ -69,7 +69,7 @@ The 1,856 signal pins lie on the west, east and south edges, and the
 north edge has none. Along each edge the pins alternate between two
 layers, and each sits on a track of its layer. Each pin is a rectangle of
 the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
-and M7. The table gives each group with its pin count per layer (run r7).
+and M7. The table gives each group with its pin count per layer (run r8).
 
 ===========  ============================  =====  ==================  ==========================  ============
 Edge         Ports                         Pins   Layers              Extent along the edge       Spacing
@@ -110,13 +110,13 @@ the square, which keep the router out and are not part of the
 abstract.
 
 Power straps cross the keep-out on M8 and M9 only. The table gives the
-block's metal inside the keep-out, read from the final DEF (run r7).
+block's metal inside the keep-out, read from the final DEF (run r8).
 
 =====================  ===============================================  ============
 Layers                 Block metal in the keep-out                      Free for top
 =====================  ===============================================  ============
 M1 to M7, V1 to V6     none                                             yes
-V7                     none, but a V7 there lands on an M8 strap        no
+V7                     none, the M8 straps lie above it                 clear of M8
 M8                     VDD and VSS straps, 5 of each                    no
 V8                     via arrays at the strap crossings, 20 per net    no
 M9                     VDD straps (4) and VSS straps (5)                no
@@ -124,11 +124,11 @@ M9                     VDD straps (4) and VSS straps (5)                no
 
 The M5, M6 and M7 straps of the block stop at the edges of the
 keep-out. The nearest is an M7 VSS strap that ends 0.072 um south of it
-(run r7), and the top's shapes along the west and south edges of the
+(run r8), and the top's shapes along the west and south edges of the
 square keep the layer's spacing from these ends.
 
-The abstract LEF leaves M1 to M7 free of pins and obstructions over the
-keep-out and covers M8 and M9 there. ``make views`` fails when a pin or
+The abstract LEF leaves M1 to M7 and V1 to V7 free of pins and
+obstructions over the keep-out, and shows the M8 and M9 straps there. ``make views`` fails when a pin or
 an obstruction of the abstract covers the keep-out on one of the free
 layers.
 
@@ -150,8 +150,8 @@ checkerboard. Bump centres lie at (25 + 50 i, 25 + 50 j) um in block
 coordinates, for all i and j whose 16 um pad fits within the block.
 The top level places the block with its origin 25 um west and 25 um
 south of a bump centre of the chip's grid, and with a VDD bump at
-(25, 25) um. The table gives the net of each bump for the outline of run
-r7, which holds three columns and five rows.
+(25, 25) um. The table gives the net of each bump for the fixed outline,
+which holds three columns and five rows.
 
 ==========  ==========  ==========  ==========
 Centre      x = 25 um   x = 75 um   x = 125 um
@@ -166,7 +166,7 @@ y = 25 um   VDD         VSS         VDD
 No bump of the pattern lies over the keep-out. Each pad feeds the M9
 straps of its net that lie wholly under it, at four points 2 um and 6 um
 either side of the bump centre along the strap. The table gives the
-straps and feed points as drawn (run r7).
+straps and feed points as drawn (run r8).
 
 ===================================  ==========================  ==========================
 Item                                 VDD                         VSS
@@ -182,19 +182,19 @@ Feed points                          96                          56
 Two workloads were measured. The functional workload is sustained
 four-table traffic at one hit per cycle, taken from the testbench run
 ``workload`` by the sign-off power analysis. The shift workload is 1,000
-cycles of scan shift with random fill on the final netlist (run r7),
+cycles of scan shift with random fill on the final netlist (run r8),
 taken by the project's shift IR run. The SRAM power rests on
 typical-only views and is an estimate in both. The functional figure
 uses the kit's Liberty power of the macros, which is above the
 specification's estimate (section 11), and the shift figure uses the
 specification's estimate. The power of a memory BIST run was not
-measured. The table gives both workloads (run r7).
+measured. The table gives both workloads (run r8).
 
 ======================  ===============  ==============  =========  ===============  =========
 Workload                Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ===============  ==============  =========  ===============  =========
-Functional traffic      sign-off power   TT, 0.70 V      11.28 mW   50.15 mW         61.43 mW
-Scan shift              shift IR run     SS, 0.63 V      4.81 mW    1.20 mW          6.01 mW
+Functional traffic      sign-off power   TT, 0.70 V      11.70 mW   50.15 mW         61.86 mW
+Scan shift              shift IR run     SS, 0.63 V      4.87 mW    1.20 mW          6.07 mW
 ======================  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -210,20 +210,20 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (run r7). Percentages are of
+and what is left for the chip on each rail (run r8). Percentages are of
 the supply of each analysis.
 
 ==========================  ====  ==========  =========  =============  =============
 Workload                    Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ==========  =========  =============  =============
-Functional, sign-off        VDD   12.0 mV     1.71%      2.14%          0.86%
-Functional, sign-off        VSS   14.0 mV     1.99%      2.49%          0.51%
-Shift, shift IR run         VDD   1.04 mV     0.17%      0.21%          2.79%
-Shift, shift IR run         VSS   1.34 mV     0.21%      0.27%          2.73%
+Functional, sign-off        VDD   10.8 mV     1.55%      1.94%          1.06%
+Functional, sign-off        VSS   13.8 mV     1.96%      2.46%          0.54%
+Shift, shift IR run         VDD   1.16 mV     0.18%      0.23%          2.77%
+Shift, shift IR run         VSS   1.17 mV     0.19%      0.24%          2.76%
 ==========================  ====  ==========  =========  =============  =============
 
 The functional drop peaks between bumps over the context band, at
-context banks 3 and 4 (run r7). The top level keeps its drop to the block's
+context bank 3 on VDD and context bank 0 on VSS (run r8). The top level keeps its drop to the block's
 bumps, at 1.25 times the workload power, within the last column, which
 is tightest for functional traffic on VSS.
 
@@ -253,18 +253,18 @@ sign-off and the views of the block.
 
 The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS
-(run r7). The Liberty models carry the insertion of each mode and
+(run r8). The Liberty models carry the insertion of each mode and
 corner in their arcs.
 
 ==============  ===========  =========  ========  ========  ========
 Clock           Interface    Registers  Min       Mean      Max
 ==============  ===========  =========  ========  ========  ========
-``core_clk``    west         1,365      295.5 ps  304.5 ps  332.3 ps
-``core_clk``    east         621        289.2 ps  292.9 ps  296.2 ps
-``core_clk``    test         1          294.7 ps  294.7 ps  294.7 ps
-``ahb_hclk``    AHB          329        188.2 ps  192.9 ps  198.1 ps
-``shift_clk0``  test         5          474.2 ps  487.1 ps  505.5 ps
-``test_clk``    test         6          42.4 ps   317.0 ps  448.7 ps
+``core_clk``    west         1,365      313.4 ps  323.9 ps  353.7 ps
+``core_clk``    east         621        308.3 ps  313.4 ps  315.9 ps
+``core_clk``    test         1          318.3 ps  318.3 ps  318.3 ps
+``ahb_hclk``    AHB          329        197.5 ps  207.9 ps  211.9 ps
+``shift_clk0``  test         5          474.9 ps  490.3 ps  500.5 ps
+``test_clk``    test         6          39.8 ps   317.5 ps  449.9 ps
 ==============  ===========  =========  ========  ========  ========
 
 6. Port timing
@@ -383,7 +383,7 @@ shift clock, with ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` on
 ``shift_clkN``. The scan outputs are gated by ``test_mode`` and stay
 constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
-protocol file (section 12). The table gives the chain figures (run r7).
+protocol file (section 12). The table gives the chain figures (run r8).
 
 ========================  ==============
 Figure                    Value
@@ -431,7 +431,7 @@ its run. A run goes as follows:
    the signature 0xE4FE18E9.
 5. Load the tables again (section 10).
 
-The netlist BIST simulation of run r7 measured this cycle count and
+The netlist BIST simulation of run r8 measured this cycle count and
 signature with START from AHB and from the test pins, read back both
 ways. A test reset leaves a run in progress to complete, and a core
 reset stops it.
@@ -458,15 +458,40 @@ File                                   Make target      Contents
 ``sugarbird_axe.scan.def``             ``make views``   scan DEF (SCANCHAINS) of the final netlist
 ``sugarbird_axe.scan_protocol.rst``    ``make views``   scan protocol with straps, clocks, chains,
                                                         lengths and inversion parity
+``sugarbird_axe.def``                  ``make views``   final DEF, for reference
+``manifest.sha256``                    ``make views``   checksums of the views above
 =====================================  ===============  ================================================
 
 The two SPEF files come from one set of extraction rules and hold the
 same wire parasitics. The SRAM timing in the models rests on the
 kit's typical-only views and is an estimate.
 
+The Liberty models time every port against the clock ports of the block.
+The arcs of the scan and test register pins refer to ``test_clk``, so the
+top level creates ``shift_clk0`` to ``shift_clk3`` on that pin as the
+block does and cuts the paths between them. The hand-off SDC names the
+block's own pins for its generated clocks and reference pins, so it
+documents the budgets and is not read at the top level as it is.
+
 ``make model-check`` reads the abstract and the Liberty model as a macro
 in a small wrapper with the block's port budgets, and compares the worst
 setup and hold slack at each port group (``hit``, ``nxt``, ``hnd``,
-``dp``, ``ahb``, ``test``) with the flat block's. It fails when a group
-differs by more than the check's tolerance without a listed reason, or
-has no timed path in either.
+``dp``, ``ahb``, ``test``, and the raw resets) with the flat block's, in
+every mode at both corners. It fails when a group differs by more than
+5 ps without a listed reason, or has no timed path in either. The
+table interpolation of the model and its lumped pin loads keep each
+group within a few ps, while an arc off by one buffer delay (10 ps or
+more) must fail. In run r8 all 112 comparisons passed, each group within
+1.9 ps. The raw resets and ``test_phase`` are the listed exceptions. The
+resets are bounded by a maximum delay that ignores clock latency, which a
+model arc can't carry, so that bound stays with the top's constraints.
+``test_phase`` forwards ``shift_clk0`` as data, and the model writes no arc
+for it, so the top times it from the flat block's figures: it rises 0.57 to
+0.65 ns after the ``test_clk`` edge at SS and 0.31 to 0.35 ns at FF (run
+r7, views check).
+
+Single ports differ more than the groups where a long port net meets a
+lumped pin load in the model. In run r8 the largest difference was 12.1 ps
+of setup and 11.8 ps of hold (the model optimistic) at
+``test_scan_in[7]`` in shift at SS, and at most 4.2 ps on the functional
+ports. The top level keeps 12 ps of hold margin on the scan inputs.

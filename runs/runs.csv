@@ -24,3 +24,19 @@ r7_dense_top_straps,2026-12-22,d341d86,global_route,34.5,0.0,10.9,130,,8978.1
 r7_dense_top_straps,2026-12-22,d341d86,detail_route,49.7,0.0,9.8,,0,8978.1
 r7_dense_top_straps,2026-12-22,d341d86,eco,49.7,0.0,10.9,,0,8995.5
 r7_dense_top_straps,2026-12-22,d341d86,final,49.7,0.0,10.9,,0,8995.5
+r8a_layer_capacity,2026-12-22,c0d9120,place,47.2,0.0,-8.0,,,8574.0
+r8a_layer_capacity,2026-12-22,c0d9120,cts,3.5,0.0,10.0,,,8886.8
+r8a_layer_capacity,2026-12-22,c0d9120,global_route,18.0,0.0,12.1,2,,9047.4
+r8a_layer_capacity,2026-12-22,c0d9120,detail_route,,,,,5,
+r8b_pin_channels,2026-12-22,203c897,place,60.9,0.0,-8.0,,,8584.5
+r8b_pin_channels,2026-12-22,203c897,cts,35.6,0.0,10.0,,,8900.2
+r8b_pin_channels,2026-12-22,203c897,global_route,20.5,0.0,9.9,1,,9063.9
+r8b_pin_channels,2026-12-22,203c897,detail_route,18.6,0.0,5.2,,0,9063.9
+r8b_pin_channels,2026-12-22,203c897,eco,18.5,0.0,9.9,,0,9076.9
+r8b_pin_channels,2026-12-22,203c897,final,18.5,0.0,9.9,,0,9076.9
+r8_release,2026-12-22,491babe,place,60.9,0.0,-8.0,,,8584.5
+r8_release,2026-12-22,491babe,cts,59.1,0.0,10.0,,,8932.4
+r8_release,2026-12-22,491babe,global_route,33.2,0.0,8.7,2,,9071.6
+r8_release,2026-12-22,491babe,detail_route,43.4,0.0,9.9,,0,9071.6
+r8_release,2026-12-22,491babe,eco,53.6,0.0,14.4,,0,9216.9
+r8_release,2026-12-22,491babe,final,53.6,0.0,14.4,,0,9216.9
