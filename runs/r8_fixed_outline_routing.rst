@@ -70,7 +70,7 @@ r7, 25% on every layer                                 130
 M6 straps cut over the context row                     104       no
 placement density 0.55                                 156       no
 padding on the exit rewrite's cells, M6 cut            363       no
-density cap of 45% north of the row, M6 cut            124       no
+padding and a 45% density cap north, M6 cut            124       no
 routability-driven placement                           130       no
 M5 to M7 at 10%, M7 pairs off the pin edges            4         yes
 placer on the router's capacities                      2         yes
