@@ -24,6 +24,9 @@
     "rtl/sugarbird_axe.sv"
   ],
   "inc": [],
+  "defines": {
+    "AXE_SET_FIELD_SLOTS": 4
+  },
   "clocks": [
     {
       "port": "core_clk",

@@ -2,7 +2,7 @@
 # load.tcl: kit views, settings and stage hand-over
 # ============================================================================
 
-source flow/settings.tcl
+foreach settings $::env(SETTINGS) { source $settings }
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 

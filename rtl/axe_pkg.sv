@@ -2,10 +2,15 @@
 // axe_pkg.sv: Sugarbird-AXE sizes, opcodes and shared types
 // ============================================================================
 
+// Set-field slots of the configuration, 4 to 8
+`ifndef AXE_SET_FIELD_SLOTS
+`define AXE_SET_FIELD_SLOTS 4
+`endif
+
 package axe_pkg;
 
   // Sizing
-  localparam int SET_FIELD_SLOTS = 4;
+  localparam int SET_FIELD_SLOTS = `AXE_SET_FIELD_SLOTS;
   localparam int SLOT_BITS       = 40;
   localparam int FIXED_BITS      = 176;
   localparam int CONTEXT_BITS    = FIXED_BITS + SLOT_BITS * SET_FIELD_SLOTS;

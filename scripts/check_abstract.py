@@ -12,9 +12,10 @@ import sys
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_settings(path):
+def read_settings(paths):
+    """Settings files in order, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -311,7 +312,7 @@ def overlap(box, other):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract LEF of the block")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", help="final DEF, to confirm that the free layers are empty")
     parser.add_argument("--kit-lef", nargs="+", default=[], help="technology and cell LEFs, with --def")
     args = parser.parse_args()

@@ -15,9 +15,10 @@ import tomllib
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_settings(path):
+def read_settings(paths):
+    """Settings files in order, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
@@ -337,7 +338,7 @@ def check_layers(report, design, settings, limits):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--scan", required=True)
     parser.add_argument("--limits", required=True)
