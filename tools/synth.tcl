@@ -22,7 +22,9 @@ set_thread_count $threads
 # ----------------------------------------------------------------------------
 # Sources and register policy
 # ----------------------------------------------------------------------------
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 
 # Registers keep their names and polarity so that the netlist pairs with the
 # RTL in equivalence checking and in the sign-off register checks.

@@ -22,14 +22,14 @@ SLVT_MAX_PCT   := 32
 # as a tree, and so are the other long single-bit chains.
 SYNTH_REBUILD  ?= choices chains
 
-# synth_run OUT_DIR: RTL in $(RTL), constraints in $(SYNTH_SDC)
+# synth_run OUT_DIR: RTL in $(RTL) with the macros $(DEFINES), constraints in $(SYNTH_SDC)
 define synth_run
 	mkdir -p $(1)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REBUILD="$(SYNTH_REBUILD)" \
-	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_RTL="$(RTL)" SYNTH_DEFINES="$(DEFINES)" SYNTH_SDC=$(SYNTH_SDC) \
 	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
 	awk '$$3 ~ /_ASAP7_75t_(L|R|SL)$$/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
 	    END { printf "SLVT %.1f%% of %d cells\n", 100 * slvt / cells, cells; \
@@ -97,6 +97,7 @@ EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS)
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    $(foreach define,$(DEFINES),-D $(define)) \
 	    --remove-port test_scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
 	    > $(1)/ref.log 2>&1
 	python3 tools/strip_ports.py $(2) $(1)/in/net.v --port test_scan_out
