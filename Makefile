@@ -14,15 +14,16 @@ MACROS := fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
 CONFIG ?= sugarbird_axe
 
 ifeq ($(CONFIG),sugarbird_axe)
-SLOTS       := 4
-BUILD       := build
-DESIGN_FILE := design.json
-SETTINGS    := flow/settings.tcl
+SLOTS        := 4
+BUILD        := build
+DESIGN_FILE  := design.json
+SETTINGS     := flow/settings.tcl
 else ifeq ($(CONFIG),sugarbird_axe_s6)
-SLOTS       := 6
-BUILD       := build/s6
-DESIGN_FILE := design_s6.json
-SETTINGS    := flow/settings.tcl flow/settings_s6.tcl
+SLOTS        := 6
+BUILD        := build/s6
+DESIGN_FILE  := design_s6.json
+SETTINGS     := flow/settings.tcl flow/settings_s6.tcl
+OUTLINE_GOAL := --no-area-goal
 else
 $(error CONFIG is sugarbird_axe or sugarbird_axe_s6, not $(CONFIG))
 endif
@@ -375,7 +376,7 @@ clock-report:
 ci-flow: place
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) \
 	    --floorplan $(FP_DIR)/floorplan.txt --scan $(PLACE_DIR)/scan_chains.json \
-	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_GOAL)
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -18,3 +18,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks shift_clk0] -to [get_
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks shift_clk0]
 set_false_path -hold -from [get_clocks shift_clk0] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks shift_clk0]
+
+# Test register port reset into START's synchronizer
+# The port reset (test_clk) only clears START ahead of the synchronizer's
+# first stage, which is a crossing like START itself: it takes the same
+# bound and no hold check, on this one path alone. Timed as a test_clk to
+# core_clk path, the hold repair put two buffers on it.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_test.port_rst*}] \
+    -to [get_pins {u_test.u_start_sync.meta*/D}]
+set_false_path -hold -from [get_cells {u_test.port_rst*}] -to [get_pins {u_test.u_start_sync.meta*/D}]

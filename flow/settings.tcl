@@ -15,6 +15,7 @@ set fp_north_row_end     130.0
 set fp_ib_channel        12.0
 set fp_ab_channel        30.0
 set fp_ctx_gap           12.0
+set fp_ctx_channel       10.0
 set fp_band_margin       10.0
 set fp_keepout           30.0
 set fp_keepout_gap       4.0

@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The first synthesis at six slots gave 21,172.9 um2 with the macros. At 48%
-# and the release's width that needs 268.9 um, rounded up to 125 steps of
-# eight rows. A seventh context bank at a 12.5 um gap keeps every pin edge
-# 0.5 um clear of the M7 strap pairs.
-set fp_die_height        270.000
+# The first synthesis at six slots has 8,239 um2 of cells and 13,170 um2 of
+# macros. At 48% and the release's width that needs 271.9 um, rounded up to
+# 126 steps of eight rows. A seventh context bank at a 12.5 um gap keeps
+# every pin edge 0.5 um clear of the M7 strap pairs.
+set fp_die_height        272.160
 set fp_ctx_gap           12.5

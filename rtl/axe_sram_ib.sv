@@ -45,8 +45,8 @@ module axe_sram_ib (
     for (int lane = 0; lane < LANES; lane++) fold ^= rdata[32*lane +: 32];
   end
 
-  // Registered compare, on the clock of register group 2 so that the four
-  // scan groups stay within 5% of each other in length
+  // Registered compare, on the clock of the register group that the top
+  // chooses, so that the four scan groups stay within 5% of each other
   always_ff @(posedge fold_clk) begin
     bist_fail <= bist.check && (bist.expected ? !(&rdata) : |rdata);
     bist_fold <= bist.check ? fold : '0;

@@ -278,6 +278,11 @@ module sugarbird_axe
   // Pipeline
   // --------------------------------------------------------------------------
 
+  // Register group of the instruction banks' BIST folds (132 flops). At six
+  // slots group 2 gains the seventh context bank's and the exit's slot
+  // registers, so the folds move to group 3 to keep the chains within 5%.
+  localparam int FOLD_GROUP = (SET_FIELD_SLOTS > 4) ? 3 : 2;
+
   logic [8:2]       live;
   logic [8:2][6:0]  handle;
   logic [3:2][1:0]  table_id;
@@ -301,7 +306,7 @@ module sugarbird_axe
 
   axe_fetch u_fetch (
     .clk          (clk[0]),
-    .fold_clk     (clk[2]),
+    .fold_clk     (clk[FOLD_GROUP]),
     .rst          (rst[0]),
     .test_en      (test_scan_en),
     .valid1       (valid1),

@@ -151,7 +151,7 @@ def layer_range(text):
     return int(low[1:]), int(high[1:])
 
 
-def check_outline(report, design, settings, floorplan, sizes, limits):
+def check_outline(report, design, settings, floorplan, sizes, limits, area_goal):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
     fixed = (settings["fp_die_width"], settings["fp_die_height"])
@@ -159,12 +159,16 @@ def check_outline(report, design, settings, floorplan, sizes, limits):
                  f"die {width:.3f} x {height:.3f} um at the origin is the fixed outline"
                  f" {fixed[0]:.3f} x {fixed[1]:.3f} um")
     goal = [entry for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"]
-    report.check(bool(goal) and all(width * height <= entry.get("max", float("inf")) for entry in goal),
-                 f"die area {width * height:.0f} um2 within the outline goal"
-                 f" ({', '.join(str(entry.get('max')) for entry in goal) or 'no goal found'})")
+    if area_goal:
+        report.check(bool(goal) and all(width * height <= entry.get("max", float("inf")) for entry in goal),
+                     f"die area {width * height:.0f} um2 within the outline goal"
+                     f" ({', '.join(str(entry.get('max')) for entry in goal) or 'no goal found'})")
+    else:
+        report.check(not goal, f"die area {width * height:.0f} um2, held by the fixed outline alone, as the"
+                               f" limits give no outline goal ({len(goal)} found)")
     aspect = height / width
-    report.check(abs(aspect - settings["fp_aspect"]) < 0.05,
-                 f"aspect {aspect:.2f} near {settings['fp_aspect']:.2f}")
+    report.check(abs(aspect / settings["fp_aspect"] - 1) <= 0.05,
+                 f"aspect {aspect:.2f} within 5% of {settings['fp_aspect']:.2f}")
     start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / (width * height)
     print(f"info  synthesized utilization {100 * start:.1f}% (outline sized at"
           f" {100 * settings['fp_utilization']:.0f}% at RTL freeze)")
@@ -262,6 +266,11 @@ def check_macros(report, design, settings):
             ib_bottom = y2 - design["sizes"][settings["fp_ib_master"]][1]
             report.check(all(ab_top < component["y"] and component["y"] + height < ib_bottom
                              for _, _, component in macros), f"{master} in the central band")
+            width = design["sizes"][master][0]
+            channels = [right[0] - (left[0] + width) for left, right in zip(macros, macros[1:])]
+            report.check(bool(channels) and min(channels) >= settings["fp_ctx_channel"] - 0.001,
+                         f"{master} pin channels at least {settings['fp_ctx_channel']:.1f} um"
+                         f" ({min(channels, default=0):.2f} to {max(channels, default=0):.2f})")
 
 
 def check_scan(report, design, settings, chains):
@@ -343,6 +352,8 @@ def main():
     parser.add_argument("--scan", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--no-area-goal", action="store_true",
+                        help="the configuration's limits carry no die-area goal")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -356,7 +367,7 @@ def main():
     limits = tomllib.load(open(args.limits, "rb"))
 
     report = Report()
-    check_outline(report, design, settings, floorplan, design["sizes"], limits)
+    check_outline(report, design, settings, floorplan, design["sizes"], limits, not args.no_area_goal)
     check_keepout(report, design, settings)
     check_pins(report, design, settings)
     check_macros(report, design, settings)
