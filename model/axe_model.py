@@ -46,17 +46,27 @@ MASK64 = (1 << 64) - 1
 COUNTER_MAX = 0xFFFF
 
 
-def package_slots(path=None):
-    """SET_FIELD_SLOTS as set in the RTL package."""
-    if path is None:
-        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-        path = os.path.join(root, "rtl", "axe_pkg.sv")
-    with open(path) as handle:
-        text = handle.read()
-    found = re.search(r"SET_FIELD_SLOTS\s*=\s*(\d+)", text)
-    if not found:
-        raise ValueError(f"no SET_FIELD_SLOTS in {path}")
-    return int(found.group(1))
+SLOTS_DEFINE = "AXE_SET_FIELD_SLOTS"
+SLOTS_RANGE = range(4, 9)
+
+
+def package_slots(override=None, path=None):
+    """SET_FIELD_SLOTS: the override if one is given, else the package's default for the define."""
+    if override is not None:
+        slots = int(override)
+    else:
+        if path is None:
+            root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+            path = os.path.join(root, "rtl", "axe_pkg.sv")
+        with open(path) as handle:
+            text = handle.read()
+        found = re.search(rf"`define\s+{SLOTS_DEFINE}\s+(\d+)", text)
+        if not found:
+            raise ValueError(f"no default for {SLOTS_DEFINE} in {path}")
+        slots = int(found.group(1))
+    if slots not in SLOTS_RANGE:
+        raise ValueError(f"{slots} set-field slots, the package takes 4 to 8")
+    return slots
 
 
 # -----------------------------------------------------------------------------
@@ -343,7 +353,7 @@ class AmbiguousHit(Exception):
 
 class Executor:
     def __init__(self, slots=None):
-        self.slots = package_slots() if slots is None else slots
+        self.slots = package_slots(slots)
         self.cfg = Config()
         self.staging = [0] * 8
         self.reset_core()

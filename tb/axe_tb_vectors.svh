@@ -92,14 +92,20 @@ task automatic vector_register_write(input logic [15:0] addr, input logic [31:0]
   else ahb_write(addr, data);
 endtask
 
+// One set of files for each slot count, named after it
 task automatic run_vectors();
   logic [87:0] op;
   int kind;
+  int seen_slots;
   int seen_traffic;
   longint deadline;
-  $readmemh("tests/cases/vectors_regs.hex", vec_regs);
-  $readmemh("tests/cases/vectors_stim.hex", vec_stim);
-  $readmemh("tests/cases/vectors_expect.hex", vec_exp);
+  string stem;
+  stem = $sformatf("tests/cases/vectors_s%0d", SET_FIELD_SLOTS);
+  for (int i = 0; i < VEC_REGS; i++) vec_regs[i] = '0;
+  $readmemh({stem, "_regs.hex"}, vec_regs);
+  $readmemh({stem, "_stim.hex"}, vec_stim);
+  $readmemh({stem, "_expect.hex"}, vec_exp);
+  seen_slots   = 0;
   seen_traffic = 0;
   vec_slipped  = 1'b0;
 
@@ -108,10 +114,13 @@ task automatic run_vectors();
     kind = int'(op[87:80]);
     case (kind)
       REG_END: break;
-      REG_SLOTS: if (int'(op[63:32]) != SET_FIELD_SLOTS) begin
-        bench_error($sformatf("vector files made for %0d set-field slots, package has %0d",
-                              op[63:32], SET_FIELD_SLOTS));
-        return;
+      REG_SLOTS: begin
+        seen_slots++;
+        if (int'(op[63:32]) != SET_FIELD_SLOTS) begin
+          bench_error($sformatf("%s_regs.hex made for %0d set-field slots, package has %0d",
+                                stem, op[63:32], SET_FIELD_SLOTS));
+          return;
+        end
       end
       REG_WRITE: vector_register_write(op[79:64], op[63:32]);
       REG_READ:  ahb_check(op[79:64], op[63:32], op[31:0], "vector read-back");
@@ -136,6 +145,7 @@ task automatic run_vectors();
       default: bench_error($sformatf("vector register file: unknown operation %0d", kind));
     endcase
   end
-  if (seen_traffic != 1) bench_error("vector register file holds no traffic step");
+  if (seen_slots != 1) bench_error($sformatf("%s_regs.hex does not name its slot count once", stem));
+  if (seen_traffic != 1) bench_error($sformatf("%s_regs.hex holds no traffic step", stem));
   $display("vectors: %0d lines replayed, %0d nxt, %0d dp", vec_line, nxt_seen, dp_seen);
 endtask
