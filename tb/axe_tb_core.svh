@@ -15,11 +15,13 @@ typedef struct {
   bit           check;
   logic [511:0] want_hdr;
   int           want_drop;
+  bit           bypass;
 } directed_t;
 
 directed_t directed_q[$];
 directed_t directed_live[128];
 int        directed_done;
+longint    nxt_cycle[128];
 
 // ----------------------------------------------------------------------------
 // Random numbers, the same sequence in every simulator
@@ -63,6 +65,7 @@ function automatic void engine_clear();
     wait_ready[h] = 0;
     pkt_kind[h]   = PKT_NONE;
     ctx_m[h]      = '0;
+    nxt_cycle[h]  = -100;
   end
   spare.delete();
   outstanding = 0;
@@ -285,6 +288,7 @@ function automatic void check_nxt(input int slot);
     end
     diff = out_diff(1'b1, e, nxt_table, nxt_meta, nxt_hdr, 1'b0, '0, '0, '0);
     if (diff != "") bench_error($sformatf("nxt of handle %0d:%s", h, diff));
+    nxt_cycle[h]  = core_cycle;
     waiting[h]    = 1'b1;
     wait_ready[h] = core_cycle + 1 + ((extra_pct > 0 && chance(extra_pct)) ? urange(1, 4) : 0);
     wait_tbl[h]   = e.tbl;
@@ -452,6 +456,13 @@ function automatic void accept_hit();
   end
   last_acc[h] = core_cycle;
   if (trace) $display("%t hit   handle %0d table %0d index %0d", $realtime, h, drv_tbl, drv_index);
+
+  // A directed packet may ask for every next hit in the cycle after its nxt,
+  // where the context can only come through the bypass
+  if (pkt_kind[h] == PKT_DIRECTED && directed_live[h].bypass && drv_tbl > 0 &&
+      core_cycle != nxt_cycle[h] + 1)
+    bench_error($sformatf("directed packet %0d: table-%0d hit %0d cycles after its nxt, not in the next cycle",
+                          directed_live[h].index[0], drv_tbl, core_cycle - nxt_cycle[h]));
   if (inject_after_hit) begin
     inject_after_hit = 1'b0;
     inject_handle    = h;

@@ -308,9 +308,16 @@ function automatic logic [511:0] with_bytes(input logic [511:0] h, input int at,
   return r;
 endfunction
 
+function automatic logic [511:0] with_word(input logic [511:0] h, input int at, input logic [31:0] value);
+  logic [511:0] r;
+  r = h;
+  r[511-8*at -: 32] = value;
+  return r;
+endfunction
+
 task automatic add_directed(input int i0, input int i1, input int i2, input int i3,
                             input bit check = 1'b0, input logic [511:0] want = '0,
-                            input int want_drop = 0);
+                            input int want_drop = 0, input bit bypass = 1'b0);
   directed_t d;
   d.hdr       = ramp_header();
   d.index[0]  = i0;
@@ -320,6 +327,7 @@ task automatic add_directed(input int i0, input int i1, input int i2, input int 
   d.check     = check;
   d.want_hdr  = want;
   d.want_drop = want_drop;
+  d.bypass    = bypass;
   directed_q.push_back(d);
 endtask
 
@@ -335,6 +343,13 @@ function automatic void check_directed(input int h);
   if (dp_drop !== 1'(d.want_drop))
     bench_error($sformatf("directed packet %0d: dp_drop %b, expected %0d", d.index[0], dp_drop,
                           d.want_drop));
+endfunction
+
+localparam logic [31:0] TOP_SLOT_VALUE   = 32'hA5C3_3C5A;
+localparam logic [31:0] CLEARED_VALUE[2] = '{32'h2468_ACE0, 32'h1357_9BDF};
+
+function automatic logic [31:0] slot_value(input int k);
+  return {8'h50 + 8'(k), 8'h60 + 8'(k), 8'h70 + 8'(k), 8'h40 + 8'(k)};
 endfunction
 
 task automatic load_directed_tables();
@@ -439,6 +454,24 @@ task automatic load_directed_tables();
     live_entries[t].delete();
     live_entries[t].push_back(1);
   end
+
+  // Every slot in use: fields 18 to 25 fill up to eight slots with four-byte
+  // values, then the top slot's field is set again and field 6 finds no slot.
+  // The other packet clears the full set and writes two fields.
+  load(3, 0, 40, alist(act(OP_SET_FIELD, 18, slot_value(0)), act(OP_SET_FIELD, 19, slot_value(1)),
+                       act(OP_SET_FIELD, 20, slot_value(2)), act(OP_SET_FIELD, 21, slot_value(3))));
+  load(3, 0, 41, alist(act(OP_SET_FIELD, 22, slot_value(4)), act(OP_SET_FIELD, 23, slot_value(5)),
+                       act(OP_SET_FIELD, 24, slot_value(6)), act(OP_SET_FIELD, 25, slot_value(7))));
+  load(3, 0, 42, alist(act(OP_SET_FIELD, 17 + SET_FIELD_SLOTS, TOP_SLOT_VALUE),
+                       act(OP_SET_FIELD, 6, 32'h000000EE), act(OP_OUTPUT, 0, 11)));
+  load(3, 0, 43, alist(act(OP_SET_FIELD, 24, CLEARED_VALUE[0]), act(OP_SET_FIELD, 19, CLEARED_VALUE[1]),
+                       act(OP_OUTPUT, 0, 12)));
+  for (int e = 40; e <= 41; e++) begin
+    load(1, 0, e, {128'd0, instr(0, 40, 0, 1, 0, 0, 1, 1)});
+    load(1, 1, e, {128'd0, instr(0, 41, 0, 1, 0, 0, 1, 2)});
+  end
+  load(1, 2, 40, {128'd0, instr(0, 42, 0, 1, 0, 0, 0, 0)});
+  load(1, 2, 41, {128'd0, instr(0, 43, 0, 1, 1, 0, 0, 0)});
 
   // Four-table chain: four new fields at every hit, dropped once the slots are full
   for (int t = 0; t < 4; t++) begin

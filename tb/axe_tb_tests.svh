@@ -213,6 +213,7 @@ task automatic test_directed();
   logic [15:0] staged;
   longint deadline;
   int slots_used;
+  int drops_before;
 
   bring_up();
 
@@ -356,6 +357,28 @@ task automatic test_directed();
   extra_pct = 0;
   check_counters("directed, TTL places and contexts from the banks");
 
+  // Every slot in use, the next hits first through the bypass, then from the
+  // banks: the top slot's field set again, a further field dropped, and a
+  // full set cleared before two new fields
+  write_config(12, 22);
+  drops_before = cnt_slot;
+  for (int round = 0; round < 2; round++) begin
+    extra_pct = (round == 0) ? 0 : 100;
+    add_directed(40, 40, 40, 0, 1'b1, full_slots_header(), 0, round == 0);
+    add_directed(41, 41, 41, 0, 1'b1, with_word(with_word(ramp_header(), 56, CLEARED_VALUE[0]), 36,
+                                                CLEARED_VALUE[1]), 0, round == 0);
+    start_traffic(TRAFFIC_DIRECTED);
+    wait_directed(directed_done + directed_q.size());
+    drain();
+  end
+  extra_pct = 0;
+  check_counters("directed, every slot in use");
+
+  // Each packet drops the fields of its table-1 hit beyond the slots, and
+  // the first one field 6 as well
+  ahb_check(ADDR_SLOT_DROP, drops_before + 2 * (2 * (8 - SET_FIELD_SLOTS) + 1), 32'hFFFF,
+            "directed, SLOT_DROP by hand with every slot in use");
+
   // Every tag offset, with the inner TTL in the tag's third byte: copied out
   // of a replaced tag, copied out and decremented in place, copied in. The
   // replaced tag is checked up to offset 55 only: at offsets 56 to 60 the
@@ -393,6 +416,15 @@ task automatic test_directed();
   take_all_handles("directed");
   check_counters("directed, every handle taken");
 endtask
+
+// Fields 18 up in every slot, the top one rewritten
+function automatic logic [511:0] full_slots_header();
+  logic [511:0] h;
+  h = ramp_header();
+  for (int k = 0; k < SET_FIELD_SLOTS; k++)
+    h = with_word(h, 32 + 4 * k, (k == SET_FIELD_SLOTS - 1) ? TOP_SLOT_VALUE : slot_value(k));
+  return h;
+endfunction
 
 // Byte i of the result holds ramp byte i - shift for i in [from, to]
 function automatic logic [511:0] ramp_shift(input int shift, input int from, input int to);
