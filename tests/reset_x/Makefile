@@ -10,9 +10,15 @@ ifndef sim_run
 $(error $(TOOLS_MK) gives no sim_run recipe, so the reset check cannot run)
 endif
 
-BUILD    ?= $(ROOT)/build/reset_x
+SLOTS    ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 KIT_SIM  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+ifeq ($(SLOTS),4)
+BUILD ?= $(ROOT)/build/reset_x
+else
+BUILD ?= $(ROOT)/build/s$(SLOTS)/reset_x
+endif
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -39,15 +45,15 @@ all: $(BUILD)/core_first.log $(BUILD)/test_first.log
 
 $(BUILD)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL) $(MODELS) $(CELLS) $(BENCH) > $@
+	@printf '%s\n' +define+AXE_SET_FIELD_SLOTS=$(SLOTS) $(RTL) $(MODELS) $(CELLS) $(BENCH) > $@
 
 $(BUILD)/core_first.log: $(BUILD)/files.f FORCE
-	$(call sim_run,$<,tb_reset_x,,$@)
-	@grep -q '^RESET-X PASS' $@
+	$(call sim_run,$<,tb_reset_x,+slots=$(SLOTS),$@)
+	@grep '^RESET-X PASS' $@
 
 $(BUILD)/test_first.log: $(BUILD)/files.f FORCE
-	$(call sim_run,$<,tb_reset_x,+reverse,$@)
-	@grep -q '^RESET-X PASS' $@
+	$(call sim_run,$<,tb_reset_x,+slots=$(SLOTS) +reverse,$@)
+	@grep '^RESET-X PASS' $@
 
 FORCE:
 

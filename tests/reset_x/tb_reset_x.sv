@@ -154,6 +154,8 @@ module tb_reset_x;
   // Stimulus
   // ==========================================================================
 
+  logic [31:0] last_read;
+
   task automatic ahb_single(input bit write, input logic [15:0] addr, input logic [31:0] data);
     int waits;
     @(posedge ahb_hclk);
@@ -172,6 +174,7 @@ module tb_reset_x;
       @(posedge ahb_hclk);
       waits++;
     end while (ahb_hreadyout !== 1'b1 && waits < 200);
+    last_read = ahb_hrdata;
     if (waits >= 200) report($sformatf("AHB transfer to %h hangs", addr));
   endtask
 
@@ -210,6 +213,7 @@ module tb_reset_x;
   // Release order after power-up: core first, or test first with +reverse
   initial begin
     bit reverse;
+    int slots;
 
     errors       = 0;
     check_core   = 1'b0;
@@ -226,6 +230,7 @@ module tb_reset_x;
     test_tdr_sel = 1'b0;
     test_tdr_in  = 1'b0;
     reverse      = $test$plusargs("reverse");
+    if (!$value$plusargs("slots=%d", slots)) slots = 4;
 
     // Power-up with every reset asserted
     repeat (4) @(posedge core_clk);
@@ -252,8 +257,10 @@ module tb_reset_x;
       repeat (12) @(posedge core_clk);
     end
 
-    // Normal operation
+    // Normal operation, in the configuration that the run was built for
     ahb_single(1'b0, 16'h0000, '0);
+    if (last_read[11:8] !== 4'(slots))
+      report($sformatf("ID gives %0d set-field slots, the run was built for %0d", last_read[11:8], slots));
     ahb_single(1'b0, 16'h0004, '0);
     ahb_single(1'b1, 16'h0004, 32'h0000_1608);
     tdr_read();
@@ -278,7 +285,7 @@ module tb_reset_x;
     ahb_single(1'b0, 16'h0020, '0);
 
     if (errors == 0) begin
-      $display("RESET-X PASS");
+      $display("RESET-X PASS at %0d set-field slots", slots);
     end else begin
       $display("RESET-X FAIL: %0d errors", errors);
       $error("control outputs unknown or wrong around a reset");
