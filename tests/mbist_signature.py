@@ -18,7 +18,11 @@ of the group.
 
 import argparse
 import pathlib
-import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+from axe_model import package_slots  # noqa: E402
 
 DRAIN_CYCLES = 10
 WAIT_CYCLES = 4
@@ -30,13 +34,16 @@ TAIL_CYCLES = 3
 MISR_TAPS = (1 << 22) | (1 << 2) | (1 << 1) | 1
 MASK32 = 0xFFFF_FFFF
 
-# Context banks follow SET_FIELD_SLOTS: 176 fixed bits and 40 per slot
-PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "axe_pkg.sv"
-SLOTS = int(re.search(r"SET_FIELD_SLOTS\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
-CONTEXT_BANKS = (176 + 40 * SLOTS + 63) // 64
 
-# (group, count, depth, width)
-MACROS = [("ib", 4, 256, 128), ("ab", 2, 256, 256), ("ctx", CONTEXT_BANKS, 128, 64)]
+def context_banks(slots):
+    """176 fixed bits and 40 per set-field slot, in 64-bit banks."""
+    return (176 + 40 * slots + 63) // 64
+
+
+def macro_groups(slots):
+    """(group, count, depth, width) of every macro group."""
+    return [("ib", 4, 256, 128), ("ab", 2, 256, 256), ("ctx", context_banks(slots), 128, 64)]
+
 
 # March C- as (descending, operations), each operation (write, bit)
 MARCH_C_MINUS = [
@@ -81,8 +88,8 @@ def misr_step(state, data):
     return (((state << 1) & MASK32) ^ feedback ^ data) & MASK32
 
 
-def run(faults):
-    macros = [Macro(g, i, d, w, faults) for g, n, d, w in MACROS for i in range(n)]
+def run(faults, slots):
+    macros = [Macro(g, i, d, w, faults) for g, n, d, w in macro_groups(slots) for i in range(n)]
     misr = 0
     fail = False
     operations = 0
@@ -113,12 +120,17 @@ def parse_fault(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--slots", type=int, default=None,
+                        help="SET_FIELD_SLOTS (default: the package's default)")
     parser.add_argument("--stuck", action="append", default=[], type=parse_fault,
                         metavar="MACRO:ADDRESS:BIT:VALUE")
     args = parser.parse_args()
 
-    operations, signature, fail = run(args.stuck)
+    slots = package_slots(args.slots)
+    operations, signature, fail = run(args.stuck, slots)
     cycles = DRAIN_CYCLES + WAIT_CYCLES + operations + TAIL_CYCLES
+    print(f"set-field slots   {slots}")
+    print(f"macros            {sum(count for _, count, _, _ in macro_groups(slots))}")
     print(f"march operations  {operations}")
     print(f"run cycles        {cycles}")
     print(f"fail              {int(fail)}")

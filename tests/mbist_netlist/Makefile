@@ -15,6 +15,7 @@ from_root = $(abspath $(if $(filter /%,$(1)),$(1),$(ROOT)/$(1)))
 
 NETLIST ?= build/place/sugarbird_axe.v
 BUILD   ?= build/dft/mbist
+SLOTS   ?= 4
 
 NETLIST_FILE := $(call from_root,$(NETLIST))
 OUT          := $(call from_root,$(BUILD))
@@ -42,9 +43,10 @@ endef
 # ----------------------------------------------------------------------------
 # Runs from AHB and from the test pins
 # ----------------------------------------------------------------------------
-$(OUT)/expected.txt: $(REFERENCE)
+# The reference at the netlist's slot count, which the bench reads back from ID
+$(OUT)/expected.txt: $(REFERENCE) FORCE
 	@mkdir -p $(@D)
-	python3 $(REFERENCE) > $@
+	python3 $(REFERENCE) --slots $(SLOTS) > $@
 
 $(OUT)/files.f: $(CELL_LIST) FORCE
 	$(call files_list,$@,$(MACRO_MODELS))
@@ -60,7 +62,8 @@ $(OUT)/mbist.log: $(OUT)/files.f $(OUT)/expected.txt FORCE
 # ----------------------------------------------------------------------------
 # The runs must fail against the fault-free result, and match the reference
 # model given the same fault. A fault in every context bank reaches the
-# signature, because seven equal errors do not cancel in the fold.
+# signature only with an odd number of banks (seven at six slots). The six
+# equal errors at four slots cancel in the fold, and FAIL alone shows them.
 STUCK_MODEL   ?= fakeregfile_128x64
 STUCK_GROUP   ?= ctx
 STUCK_ADDRESS ?= 37
@@ -78,8 +81,8 @@ $(STUCK_COPY): $(STUCK_SOURCE) FORCE
 
 stuck: $(STUCK_COPY) $(CELL_LIST)
 	$(call files_list,$(STUCK_DIR)/files.f,$(filter-out $(STUCK_SOURCE),$(MACRO_MODELS)) $(STUCK_COPY))
-	python3 $(REFERENCE) > $(STUCK_DIR)/fault_free.txt
-	python3 $(REFERENCE) --stuck $(STUCK_GROUP):$(STUCK_ADDRESS):$(STUCK_BIT):$(STUCK_VALUE) \
+	python3 $(REFERENCE) --slots $(SLOTS) > $(STUCK_DIR)/fault_free.txt
+	python3 $(REFERENCE) --slots $(SLOTS) --stuck $(STUCK_GROUP):$(STUCK_ADDRESS):$(STUCK_BIT):$(STUCK_VALUE) \
 	    > $(STUCK_DIR)/faulty.txt
 	@if $(MAKE) --no-print-directory stuck-run STUCK_EXPECT=fault_free; then \
 	    echo "the BIST check passed a macro with a stuck bit"; exit 1; fi

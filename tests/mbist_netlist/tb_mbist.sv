@@ -92,9 +92,11 @@ module tb_mbist;
   // Expected results
   // ==========================================================================
 
+  localparam logic [15:0] ID      = 16'h0000;
   localparam logic [15:0] TR_CTRL = 16'h0020;
   localparam logic [15:0] TR_SIG  = 16'h0024;
 
+  int          expected_slots;
   int          expected_cycles;
   bit          expected_fail;
   logic [31:0] expected_signature;
@@ -105,7 +107,7 @@ module tb_mbist;
     if (errors <= 20) $display("ERROR at %0.2f ns: %s", $realtime, what);
   endtask
 
-  // The reference model's own report: run cycles, fail and signature
+  // The reference model's own report: slot count, run cycles, fail and signature
   task automatic read_expected(input string path);
     int    file;
     int    found;
@@ -114,12 +116,13 @@ module tb_mbist;
     if (file == 0) $fatal(1, "cannot read %s", path);
     found = 0;
     while ($fgets(line, file)) begin
+      found += $sscanf(line, "set-field slots %d", expected_slots);
       found += $sscanf(line, "run cycles %d", expected_cycles);
       found += $sscanf(line, "fail %d", expected_fail);
       found += $sscanf(line, "signature 0x%h", expected_signature);
     end
     $fclose(file);
-    if (found != 3) $fatal(1, "%s gives %0d of the 3 expected results", path, found);
+    if (found != 4) $fatal(1, "%s gives %0d of the 4 expected results", path, found);
   endtask
 
   // ==========================================================================
@@ -251,7 +254,8 @@ module tb_mbist;
   // ==========================================================================
 
   initial begin
-    string expected_path;
+    string       expected_path;
+    logic [31:0] data;
 
     if (!$value$plusargs("expected=%s", expected_path)) $fatal(1, "no +expected file");
     read_expected(expected_path);
@@ -278,6 +282,12 @@ module tb_mbist;
     repeat (16) @(posedge test_clk);
     if (hit_ready !== 1'b1) report("hit_ready not high before the first run");
 
+    // The reference must be the one for the netlist's slot count
+    ahb_transfer(1'b0, ID, '0, data);
+    if (data[11:8] !== 4'(expected_slots))
+      report($sformatf("ID gives %0d set-field slots, the reference was made for %0d", data[11:8],
+                       expected_slots));
+
     run_bist("AHB");
     run_bist("test pins");
 
@@ -291,7 +301,8 @@ module tb_mbist;
                expected_cycles, "test port", runs[index].port_status[3], runs[index].port_status[2],
                runs[index].port_status[1], runs[index].port_signature);
     end
-    $display("reference: %0d cycles, FAIL %b, signature %h", expected_cycles, expected_fail, expected_signature);
+    $display("reference: %0d set-field slots, %0d cycles, FAIL %b, signature %h", expected_slots,
+             expected_cycles, expected_fail, expected_signature);
     $display("");
 
     if (errors == 0) begin
