@@ -223,6 +223,107 @@ foreach entry $hung {
 close $file
 
 # ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival of a clock's registers, and
+# sign-off holds every register on a port path within 50 ps of it. The tree
+# builder left a few of them, placed mid-die by their fanout, on leaves 60 to
+# 90 ps late. Each ungated port register that lies more than cts_port_window
+# off its root's mean moves to the register leaf of the same root, within
+# cts_port_reach, whose arrival lies nearest the mean.
+proc is_register {inst} {
+    regexp $::cts_sequential [[$inst getMaster] getName]
+}
+
+# Registers reached from the ports through logic, in either direction
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set matched 0
+    foreach pattern $cts_port_patterns { if {[string match $pattern $port]} { set matched 1 } }
+    if {!$matched || $port in $cts_port_exclude} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $net]
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[is_register $inst]} {
+                    if {[string match $cts_register_pattern [[$inst getMaster] getName]]} {
+                        dict set port_registers [$inst getName] $port
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+}
+
+# Register leaves of each root, with their arrival
+set register_leaves {}
+foreach candidate $tree_nets {
+    lassign $candidate root x y net leaf
+    if {!$leaf} continue
+    set arrival [late_arrival "[[driver_of $net] getName]/Y"]
+    lappend register_leaves [list $root $x $y $net $arrival]
+}
+
+set moved {}
+set reach [expr {round($cts_port_reach * $dbu)}]
+dict for {name port} $port_registers {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set root [tree_root $net]
+    if {![dict exists $target $root]} continue
+    set mean [dict get $target $root]
+    set before [late_arrival "$name/CLK"]
+    if {abs($before - $mean) <= $cts_port_window} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $register_leaves {
+        lassign $leaf leaf_root leaf_x leaf_y leaf_net arrival
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $reach} continue
+        set off [expr {abs($arrival - $mean)}]
+        if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $leaf_net] }
+    }
+    if {$best eq "" || [lindex $best 0] >= $cts_port_window} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    lappend moved [list $name $port $mean $before [[lindex $best 1] getName]]
+}
+
+estimate_parasitics -placement
+set file [open $stage_dir/port_registers.txt w]
+puts $file "[dict size $port_registers] port registers, [llength $moved] moved"
+foreach entry $moved {
+    lassign $entry name port mean before leaf
+    puts $file [format "%-40s %-16s mean %6.1f ps, %6.1f before, %6.1f after on %s" $name $port $mean $before \
+        [late_arrival "$name/CLK"] $leaf]
+}
+close $file
+puts "cts: [llength $moved] of [dict size $port_registers] port registers moved to leaves near the mean"
+
+# ----------------------------------------------------------------------------
 # Checks and hand-over
 # ----------------------------------------------------------------------------
 report_clock_skew -digits 1 > $stage_dir/clock_skew.rpt

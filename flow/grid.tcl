@@ -53,6 +53,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pg_cut_pitch_m8_m9
 # ----------------------------------------------------------------------------
 # The SRAM supply pins run on M4 and are joined by the M5 straps above them.
 set halo [lrepeat 4 $pg_macro_halo]
+
+# Context banks
+# Where pg_ctx_m5 is set, the context banks take M5 straps of their own,
+# denser than the core's, because both rails peak at their supply bars. The
+# first pair stands clear of the pin edge.
+if {[llength $pg_ctx_m5]} {
+    define_pdn_grid -name context -voltage_domains CORE -macro -cells $fp_ctx_master -halo $halo \
+        -orient {R0}
+    add_pdn_stripe -grid context -layer M5 -width [dict get $pg_ctx_m5 width] \
+        -spacing [dict get $pg_ctx_m5 spacing] -pitch [dict get $pg_ctx_m5 pitch] \
+        -offset [dict get $pg_ctx_m5 offset]
+    add_pdn_connect -grid context -layers {M4 M5}
+    add_pdn_connect -grid context -layers {M5 M6}
+}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $halo \
     -orient {R0 R180 MX MY}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -54,6 +54,7 @@ set pg_feed_points       {-6.0 -2.0 2.0 6.0}
 set pg_cut_pitch_m6_m7   {0.078 0.078}
 set pg_cut_pitch_m8_m9   {0.114 0.114}
 set pg_macro_halo        2.0
+set pg_ctx_m5            {}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -100,6 +101,11 @@ set cts_hang_trials      8
 set cts_hang_passes      2
 set cts_forwarded_hold   25
 set cts_forwarded_buffer BUFx4_ASAP7_75t_R
+set cts_sequential       {^(SDF|DFF|DHL|DLL|ICG)}
+set cts_port_patterns    {hit_* nxt_* hnd_* dp_* ahb_*}
+set cts_port_exclude     {ahb_hclk}
+set cts_port_window      30
+set cts_port_reach       60
 
 # ----------------------------------------------------------------------------
 # Post-tree repair

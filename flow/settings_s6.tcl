@@ -11,3 +11,9 @@
 # every pin edge 0.5 um clear of the M7 strap pairs.
 set fp_die_height        272.160
 set fp_ctx_gap           12.5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Four M5 strap pairs over each context bank instead of one or two
+set pg_ctx_m5            {width 0.12 spacing 0.072 pitch 2.16 offset 1.2}
