@@ -104,7 +104,7 @@ set cts_forwarded_buffer BUFx4_ASAP7_75t_R
 set cts_sequential       {^(SDF|DFF|DHL|DLL|ICG)}
 set cts_port_patterns    {hit_* nxt_* hnd_* dp_* ahb_*}
 set cts_port_exclude     {ahb_hclk}
-set cts_port_window      30
+set cts_port_window      20
 set cts_port_reach       60
 
 # ----------------------------------------------------------------------------
