@@ -13,7 +13,8 @@ The plan was reviewed against the requirements alone by working concrete
 cases through it: ordinary traffic, errors, resets and mode changes, and
 the area, pin and timing budgets. Each finding below was shown by a
 failing case, and the plan was changed as stated. A second reading of the
-plan added the findings S1 to S6. The last column names the testbench run
+plan added the findings S1 to S6, and a review of the six-slot derivative
+the findings D1 to D5. The last column names the testbench run
 (``+test=NAME``), script or sign-off check that covers the finding.
 
 2. Findings of the first review
@@ -94,4 +95,38 @@ S5    The tester could not know the phase of      minor     ``test_phase`` forwa
 S6    The first AHB write after an AHB reset      serious   Address-phase registers have no reset. A    ``ahb_reset`` (write in the
       could be lost with an OKAY response.                  transfer seen while the reset releases is   first cycle after release
                                                             held and performed after release.           with ``ahb_hready`` high)
+====  ==========================================  ========  ==========================================  ==============================
+
+4. Findings on the six-slot derivative
+======================================
+
+The derivative's plan was read against the requirements, the released
+specification and the release's run records, where its parts meet. The
+findings are listed below, and the runs are those of the run record D1.
+
+====  ==========================================  ========  ==========================================  ==============================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+D1    Six slots add about 726 registers, most     serious   The register group of the instruction       floorplan and scan target
+      in group 2, so its chains grew to 715                 banks' BIST compare registers depends on    check of each configuration's
+      against 648 elsewhere (10.3%).                        the slot count (group 3 above four          placed design (653 to 682 and
+                                                            slots).                                     613 to 642), scan shift
+                                                                                                        simulation of each final
+                                                                                                        netlist
+D2    The seventh context bank adds about 5.5     serious   The derivative's context banks take four    sign-off IR check of the
+      mW where both rails peak, so the chip's               M5 strap pairs each; its drop and chip      derivative, drop table of the
+      share of the 3% shrinks.                              share stand in the Integration Notes.       Integration Notes
+D3    The release's outline puts the             serious   The derivative keeps the width and takes    floorplan target check (fixed
+      derivative at about 50% starting                      its height from its first synthesis at      outline, failed on the
+      utilization.                                          48%, rounded to eight-row steps, then       derivative's layout against
+                                                            fixed (164.052 x 272.160 um).               release 1.0's outline), global
+                                                                                                        route read before detailed
+                                                                                                        routing (no overflow)
+D4    A seventh bank at a gap of 10.0 to 12.16    minor     The derivative's banks stand 12.5 um        grid stage's strap check, pin
+      um puts a pin edge on or beside an M7                 apart.                                      channel check of the target
+      strap pair.                                                                                       check (12.47 to 12.52 um)
+D5    The stages after c4 are full, so a path     minor     A path is restructured inside its stage,    placed timing at SS with scan,
+      that misses at six slots has no free                  or work moves by a stated plan, never by    clock gates, OCV and
+      stage to move into.                                   an added cycle.                             uncertainty, sign-off slack,
+                                                                                                        the bench's latency figure
 ====  ==========================================  ========  ==========================================  ==============================

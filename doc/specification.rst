@@ -18,9 +18,11 @@ set and writes the metadata under a mask. The packet then either returns to
 the match engines for a later table (Goto-Table) or leaves for the deparser
 after the action set has run in the OpenFlow order.
 
-The block is flat, in ASAP7, with about 53,000 standard cells and 12 SRAM
-macros. A three-table packet runs at 333 Mpps, above 200 Gb/s at minimum
-packet size.
+The block is flat, in ASAP7. It is built in two configurations from the
+same RTL: ``sugarbird_axe`` with four set-field slots, about 53,000
+standard cells and 12 SRAM macros, and ``sugarbird_axe_s6`` with six slots,
+about 59,000 cells and 13 macros. A three-table packet runs at 333 Mpps,
+above 200 Gb/s at minimum packet size.
 
 The port list, the register map and the ordering rules are in the Interface
 Specification. Integration rules for the match side, the deparser and the
@@ -29,18 +31,23 @@ tester are in the Integration Notes.
 2. Parameters
 =============
 
-The table below gives the design parameters. ``SET_FIELD_SLOTS`` is set in
-the package ``axe_pkg`` and is the only sizing parameter. Its accepted range
-is 4 to 8, and it is set to 4, the value that brings the block nearest the
-planned 50,000 cells: the first synthesis gave 52,599 cells with 4 slots,
-60,060 with 6 and 66,011 with 8 (see the run records).
+The table below gives the design parameters. ``SET_FIELD_SLOTS`` is the
+only sizing parameter. It is set in the package ``axe_pkg`` through the
+macro ``AXE_SET_FIELD_SLOTS`` (default 4), which each configuration's
+design file defines, and its accepted range is 4 to 8. Four slots bring the
+block nearest the planned 50,000 cells and make release 1.0's
+configuration. Six slots, the planned value, make the derivative
+``sugarbird_axe_s6``, whose first synthesis (commit b8559f4) gave 59,327
+cells with 8,239 um2 of cell area; that figure replaces the earlier
+estimates of 58,931 and 60,060 cells. Eight slots gave 66,011 cells in an
+early synthesis.
 
 =======================  ========  ==========================================
 Parameter                Value     Notes
 =======================  ========  ==========================================
-``SET_FIELD_SLOTS``      4         accepted range 4 to 8
-Context width            336 bits  176 fixed + 40 per slot
-Context banks            6         context width / 64, rounded up
+``SET_FIELD_SLOTS``      4 or 6    accepted range 4 to 8
+Context width            336, 416  176 fixed + 40 per slot
+Context banks            6, 7      context width / 64, rounded up
 Packet handles           128       7-bit handle
 Tables                   4         one instruction bank each
 Entries per table        256       8-bit entry index
@@ -48,6 +55,28 @@ Actions per list         4         one 256-bit action-list word
 Field-offset entries     64        field id 0 means no field
 Header vector            512 bits  64 bytes
 =======================  ========  ==========================================
+
+The two configurations differ as given below. The figures come from the
+runs named in the last row, which the run records keep.
+
+=========================  ======================  ======================
+Item                       ``sugarbird_axe``       ``sugarbird_axe_s6``
+=========================  ======================  ======================
+Set-field slots            4                       6
+Context width              336 bits                416 bits (32 spare)
+Context banks              6                       7
+SRAM macros                12 (12,889 um2)         13 (13,170 um2)
+Synthesized cells          53,185                  59,120
+Outline (um)               164.052 x 259.200       164.052 x 272.160
+Die area                   42,522 um2              44,648 um2
+Utilization at floorplan   47.7%                   47.9%
+Scan chain lengths         613 to 642              653 to 682
+BIST cycles, signature     2,577, 0xE4FE18E9       2,577, 0xE4FE18E9
+Run                        r10                     d1
+=========================  ======================  ======================
+
+The fault-free BIST signature does not depend on the number of context
+banks, because every solid background folds to zero (section 8).
 
 3. Data formats
 ===============
@@ -286,7 +315,15 @@ c8     commit, handle freed           context write             ``dp`` output re
 =====  =============================  ========================  ==================
 
 The latency from the hit handshake to ``nxt_valid`` is 6 cycles, and to
-``dp_valid`` 8 cycles, against the limit of 10.
+``dp_valid`` 8 cycles, against the limit of 10, in both configurations.
+
+The paths that grow with the slot count are the merge and bypass pick at
+c4, the exit's slot lookup at c5 and the set-field stage at c7. The stages
+after c4 are full, so a path that misses at a larger slot count is
+restructured inside its stage, or work moves between stages by a plan
+stated here and checked against release 1.0's worst paths, and no cycle is
+added. At six slots every stage met timing with its release 1.0 content,
+so no work was moved (run record D1).
 
 ``hit_ready`` is a register. It is low for one cycle for each bank access
 from the configuration port (a bubble), for 10 cycles before a memory BIST
@@ -356,6 +393,14 @@ phase falls between the release and the end of the reset is held
 (``ahb_hreadyout`` low) and performed after the release. Masters keep
 HTRANS idle while ``ahb_hresetn`` is low, as AHB-Lite requires.
 
+The crossings are the AHB request and acknowledge handshake, START from
+the test register port into the core, the BIST status and signature back
+to the port, and the three reset synchronizers. Each is bounded to 1.0 ns
+with no hold check. The port reset of the test register, on ``test_clk``,
+gates START ahead of its synchronizer's first stage, so that one path takes
+the same bound and no hold check; timed as a ``test_clk`` path it had drawn
+two hold buffers.
+
 A test reset alone resets the divider first and releases the test register
 port two ``shift_clk0`` edges after the divider, so that the port sees its
 reset with a running clock. ``test_clk`` must run while ``test_rst_n`` is
@@ -374,7 +419,7 @@ Group                Macro                   Count  Size (um)  Ports
 ===================  ======================  =====  =========  ==========
 instruction banks    ``fakeram_256x128``     4      16.72x84   1RW
 action-list banks    ``fakeram7_256x256``    2      33.25x84   1RW
-context banks        ``fakeregfile_128x64``  6      8.36x33.6  1R1W
+context banks        ``fakeregfile_128x64``  6 or 7 8.36x33.6  1R1W
 ===================  ======================  =====  =========  ==========
 
 The simulation models are the project's own, written from the Liberty pins:
@@ -384,7 +429,7 @@ word on a read and a write of one address in the same cycle.
 8. Memory BIST
 ==============
 
-A BIST run executes March C- on all 12 macros at once at 1.0 GHz:
+A BIST run executes March C- on all macros (12 or 13) at once at 1.0 GHz:
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, over
 addresses 0 to 255 (the context banks take part for 0 to 127 only). Each
 read word is compared with the expected background, and a mismatch sets
@@ -408,7 +453,10 @@ again after it.
 
 Full scan uses 16 chains, four per shift clock, balanced within 5%.
 ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` belong to
-``shift_clkN``. The scan outputs are gated by ``test_mode``, so they are
+``shift_clkN``. A register's group is fixed in the RTL. Six slots add
+726 registers, most of them in group 2, so at more than four slots the
+instruction banks' BIST compare registers (132) move from group 2 to
+group 3, and both configurations keep their chains within 5%. The scan outputs are gated by ``test_mode``, so they are
 constant in the functional modes. Clock gates (ICG cells with SE tied to
 ``test_scan_en``) sit in front of every register bank that has an enable.
 
@@ -433,6 +481,14 @@ it is fixed from RTL freeze on. Its width and height are inputs of the
 floorplan, which reports the utilization that the netlist gives inside them
 (47.7% at RTL freeze). The die area must stay at or below 42,600 um2.
 
+The derivative keeps the same width, pin edges, keep-out and north and
+south rows, and the extra height goes to the header band. Its first
+synthesis gave 8,239 um2 of cells and 13,170 um2 of macros, so the core
+needs (8,239 + 13,170) / 0.48 = 44,602 um2, or 271.9 um at the same width,
+rounded up to 126 steps of eight rows. Its outline is 164.052 um by
+272.160 um (44,648 um2, aspect 1.66), fixed from then on. The outline is
+taller than release 1.0's, so the derivative does not replace it in place.
+
 10.2 Macro placement
 --------------------
 
@@ -442,8 +498,12 @@ x = 35 um to about 130 um, paired so that each pair's pins face a shared
 northeast corner, which holds the chip's thermal sensor and process
 monitor and carries no cells and no signal wiring (M1 to M7). The two
 action-list banks stand flush with the south edge, facing a 30 um channel
-that also holds the action decode. The six context banks stand in the
-central header band next to the merge logic. Macros keep R0 or MY, so
+that also holds the action decode. The context banks (six, or seven in the
+derivative) stand in a row across the middle of the header band, next to
+the merge logic, pins west. The gap between banks is 12 um, and 12.5 um in
+the derivative, so that every pin edge faces a channel of at least 10 um
+and lies at least 0.5 um from the M7 strap pairs (gaps of 10.0 to 12.16 um
+put a seventh bank's pin edge on a strap pair). Macros keep R0 or MY, so
 every pin edge faces a channel.
 
 The instruction word's action-list addresses use its lowest bits, whose
@@ -470,7 +530,10 @@ Supply comes from bumps at a 50 um pitch over the whole block, with VDD and
 VSS alternating. The grid has M1 and M2 rails, M5 to M7 straps, and M8 and
 M9 straps 2 um wide (the layers' widest) with VDD and VSS alternating
 every 3.125 um, so that straps of each net pass under every bump and the
-two top layers spread the current between bumps. The requirement is 3% static drop
+two top layers spread the current between bumps. Both rails peak at
+the context banks' supply bars, and the derivative's seventh bank adds
+about 5.5 mW there (kit Liberty), so the derivative's context banks take
+four M5 strap pairs each (2.16 um pitch) in place of the core's one or two. The requirement is 3% static drop
 per rail at 1.25 times the workload power. Static drop scales with
 current, so the limit at the simulated power is 3% / 1.25 = 2.4%.
 
@@ -478,7 +541,7 @@ The two workloads are sustained four-table traffic at one hit per cycle
 (testbench run ``workload``) and scan shift with random fill on the final
 netlist. The SRAM power figures for analysis are estimates: 2.0 mW for a
 256 x 128 bank, 3.5 mW for a 256 x 256 bank and 1.2 mW for a 128 x 64 bank
-at 1.0 GHz (22.2 mW for all 12), and 0.1 mW each in shift.
+at 1.0 GHz (22.2 mW for release 1.0's 12 and 23.4 mW for the derivative's 13), and 0.1 mW each in shift.
 
 12. RTL freeze
 ==============
@@ -486,3 +549,8 @@ at 1.0 GHz (22.2 mW for all 12), and 0.1 mW each in shift.
 The RTL is frozen at commit d0f28a5. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and
 the line and branch coverage of the testbench is checked on every landing.
+Two changes since then serve the derivative, each with its reason in its
+commit: the slot count is set through the macro ``AXE_SET_FIELD_SLOTS``,
+and the instruction banks' BIST compare registers join register group 3 at
+more than four slots, because the scan target check gave chains of 648 to
+715 registers (10.3%) at six slots.
