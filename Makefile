@@ -18,12 +18,14 @@ SLOTS        := 4
 BUILD        := build
 DESIGN_FILE  := design.json
 SETTINGS     := flow/settings.tcl
+PICTURE      := doc/layout.png
 else ifeq ($(CONFIG),sugarbird_axe_s6)
 SLOTS        := 6
 BUILD        := build/s6
 DESIGN_FILE  := design_s6.json
 SETTINGS     := flow/settings.tcl flow/settings_s6.tcl
 OUTLINE_GOAL := --no-area-goal
+PICTURE      := doc/layout_s6.png
 else
 $(error CONFIG is sugarbird_axe or sugarbird_axe_s6, not $(CONFIG))
 endif
@@ -318,7 +320,7 @@ model-check: $(VIEWS_DIR)/manifest.sha256 scripts/model_check.tcl scripts/model_
 # ----------------------------------------------------------------------------
 # The floorplan is drawn by the open tools, without the wiring.
 picture: $(FINAL_DEF) scripts/layout_picture.py
-	DESIGN_DEF=$(FINAL_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=600 \
+	DESIGN_DEF=$(FINAL_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=600 \
 	    klayout -zz -r scripts/layout_picture.py > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/picture.log

@@ -139,7 +139,7 @@ set clock_report_interfaces {west {hit_* nxt_* hnd_*} east dp_* ahb ahb_* test t
 # ECO
 # ----------------------------------------------------------------------------
 set eco_max_endpoints    200
-set eco_setup_margin     45
+set eco_setup_margin     60
 set eco_hold_margin      14
 set eco_slew_margin      5
 set eco_forwarded_hold   20
