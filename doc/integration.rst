@@ -12,9 +12,16 @@ and process monitor, and a bump pattern that its power grid expects. The
 top level places it unrotated, puts its bumps over it, times it with the
 Liberty models and tests it through the pins on its south edge.
 
-Figures measured on a layout or in a run name that run, and most of them
-stand in tables. They come from run r8, the layout that passed the whole
-sign-off.
+The block is built in two configurations from the same RTL. Release 1.0's
+configuration ``sugarbird_axe`` has four set-field slots and 12 SRAM
+macros. The derivative ``sugarbird_axe_s6`` has six slots and 13 macros
+and is 12.96 um taller. Ports, pin edges, clocks, constraints and test
+access are the same in both, and where a figure differs the derivative's
+is given beside release 1.0's.
+
+Figures measured on a layout or in a run name that run. Release 1.0's
+come from run r10 and the derivative's from run d1, and each of the two
+layouts passed the whole sign-off and every project check.
 
 1. Outline and placement
 ========================
@@ -26,24 +33,35 @@ The origin of the block is its southwest corner. Die and core coincide,
 and all pins lie on the die edge. The views are written for R0, and the
 block is placed in the chip in R0, with no rotation or mirroring. Its pin
 edges and bump pattern are described for that orientation. The table
-gives the outline (run r8).
+gives the outline of each configuration (runs r10 and d1).
 
-=================  ==========================================
-Item               Value
-=================  ==========================================
-Die                (0, 0) to (164.052, 259.2) um
-Area               42,522 um2
-Orientation        R0
-Keep-out           (134.052, 229.2) to (164.052, 259.2) um
-=================  ==========================================
+=================  ==========================================  ==========================================
+Item               ``sugarbird_axe`` (r10)                     ``sugarbird_axe_s6`` (d1)
+=================  ==========================================  ==========================================
+Set-field slots    4                                           6
+SRAM macros        12                                          13
+Die                (0, 0) to (164.052, 259.2) um               (0, 0) to (164.052, 272.16) um
+Area               42,522 um2                                  44,648 um2
+Orientation        R0                                          R0
+Keep-out           (134.052, 229.2) to (164.052, 259.2) um     (134.052, 242.16) to (164.052, 272.16) um
+Cell name          ``sugarbird_axe``                           ``sugarbird_axe``
+=================  ==========================================  ==========================================
+
+The views of both configurations carry the cell name ``sugarbird_axe``,
+so a chip can hold only one of them. The derivative is not a drop-in
+replacement for release 1.0's block. It needs a slot 12.96 um taller, its
+keep-out and north macro row lie 12.96 um higher, and its west and east
+pins sit at other positions along the edge (section 2). The top level's
+floorplan and its routing to the block are therefore redone when the chip
+changes configuration.
 
 1.2 Macros
 ----------
 
-The 12 SRAM macros are fixed in the layout. Their positions are given
-below for reference, in block coordinates in um (run r8). MY is the
-mirror about the vertical axis. The placement rules are in the
-specification, section 10.2.
+The SRAM macros are fixed in the layout. Their positions are given below
+for reference, in block coordinates in um. MY is the mirror about the
+vertical axis. The placement rules are in the specification, section
+10.2. The table gives release 1.0's 12 macros (run r10).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
@@ -62,6 +80,30 @@ Instance                                  Macro                   Orient  Lower 
 ``u_context.g_bank[5].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (129.240, 112.320)    (137.600, 145.920)
 ========================================  ======================  ======  ====================  ====================
 
+The derivative keeps the x positions and orientations of the north and
+south rows. Its north row stands 12.96 um higher, flush with its own
+north edge, and its south row is unchanged. Its seven context banks
+stand about 12.5 um apart, 6.48 um higher than release 1.0's six. The
+table gives the derivative's 13 macros (run d1).
+
+========================================  ======================  ======  ====================  ====================
+Instance                                  Macro                   Orient  Lower left            Upper right
+========================================  ======================  ======  ====================  ====================
+``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 188.160)     (51.744, 272.160)
+``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 188.160)     (80.440, 272.160)
+``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 188.160)     (101.280, 272.160)
+``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 188.160)    (130.024, 272.160)
+``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0)           (68.256, 84.000)
+``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0)           (131.482, 84.000)
+``u_context.g_bank[0].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (15.720, 118.800)     (24.080, 152.400)
+``u_context.g_bank[1].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (36.600, 118.800)     (44.960, 152.400)
+``u_context.g_bank[2].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (57.480, 118.800)     (65.840, 152.400)
+``u_context.g_bank[3].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (78.312, 118.800)     (86.672, 152.400)
+``u_context.g_bank[4].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (99.192, 118.800)     (107.552, 152.400)
+``u_context.g_bank[5].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (120.024, 118.800)    (128.384, 152.400)
+``u_context.g_bank[6].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (140.904, 118.800)    (149.264, 152.400)
+========================================  ======================  ======  ====================  ====================
+
 2. Pins
 =======
 
@@ -69,20 +111,35 @@ The 1,856 signal pins lie on the west, east and south edges, and the
 north edge has none. Along each edge the pins alternate between two
 layers, and each sits on a track of its layer. Each pin is a rectangle of
 the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
-and M7. The table gives each group with its pin count per layer (run r8).
+and M7. Groups, counts and layers are the same in both configurations.
+The table gives each group with its pin count per layer (runs r10 and
+d1).
 
-===========  ============================  =====  ==================  ==========================  ============
-Edge         Ports                         Pins   Layers              Extent along the edge       Spacing
-===========  ============================  =====  ==================  ==========================  ============
-West         ``hit``, ``nxt``, ``hnd``     1,094  M4 (547), M6 (547)  y = 1.116 to 258.064 um     0.43 to 0.51
-East         ``dp``                        621    M4 (311), M6 (310)  y = 1.164 to 228.012 um     0.70 to 0.77
-South, west  test, clocks and resets       44     M5 (22), M7 (22)    x = 2.064 to 32.656 um      1.34 to 2.75
-South, east  AHB, except clock and reset   97     M5 (49), M7 (48)    x = 133.644 to 162.876 um   0.58 to 0.64
-===========  ============================  =====  ==================  ==========================  ============
+===========  ============================  =====  ==================
+Edge         Ports                         Pins   Layers
+===========  ============================  =====  ==================
+West         ``hit``, ``nxt``, ``hnd``     1,094  M4 (547), M6 (547)
+East         ``dp``                        621    M4 (311), M6 (310)
+South, west  test, clocks and resets       44     M5 (22), M7 (22)
+South, east  AHB, except clock and reset   97     M5 (49), M7 (48)
+===========  ============================  =====  ==================
 
-Spacing is the distance in um between neighbouring pins on one layer.
+The west and east pins spread over the height of their edge, so in the
+taller derivative they lie farther apart and reach higher. The south pins
+have the same positions in both. The table gives the extent along the
+edge and the spacing, which is the distance in um between neighbouring
+pins on one layer (runs r10 and d1).
 
-The pins follow these ordering rules:
+===========  ==========================  ============  ==========================  ============
+Edge         Extent, r10                 Spacing, r10  Extent, d1                  Spacing, d1
+===========  ==========================  ============  ==========================  ============
+West         y = 1.116 to 258.064 um     0.43 to 0.51  y = 1.116 to 271.056 um     0.45 to 0.53
+East         y = 1.164 to 228.012 um     0.70 to 0.77  y = 1.212 to 240.972 um     0.77 to 0.83
+South, west  x = 2.064 to 32.656 um      1.34 to 2.75  x = 2.064 to 32.656 um      1.34 to 2.75
+South, east  x = 133.644 to 162.876 um   0.58 to 0.64  x = 133.644 to 162.876 um   0.58 to 0.64
+===========  ==========================  ============  ==========================  ============
+
+The pins follow these ordering rules in both configurations:
 
 - On the west edge, header bits 0 to 255 come first from the south, then
   the controls of ``hit``, ``nxt`` and ``hnd``, then header bits 256 to
@@ -104,13 +161,14 @@ The pins follow these ordering rules:
 
 The 30 x 30 um square at the northeast corner is left to the chip for
 its thermal sensor and process monitor, which the top level places and
-wires there. The block has no cells, rows, taps or fill in it and no
-signal wiring. Its layout holds routing obstructions on M1 to M7 over
-the square, which keep the router out and are not part of the
-abstract.
+wires there. Its corners are given in section 1.1 for each configuration.
+The block has no cells, rows, taps or fill in it and no signal wiring.
+Its layout holds routing obstructions on M1 to M7 over the square, which
+keep the router out and are not part of the abstract.
 
 Power straps cross the keep-out on M8 and M9 only. The table gives the
-block's metal inside the keep-out, read from the final DEF (run r8).
+block's metal inside the keep-out, read from the final DEF of each run,
+which is the same in r10 and d1.
 
 =====================  ===============================================  ============
 Layers                 Block metal in the keep-out                      Free for top
@@ -123,14 +181,15 @@ M9                     VDD straps (4) and VSS straps (5)                no
 =====================  ===============================================  ============
 
 The M5, M6 and M7 straps of the block stop at the edges of the
-keep-out. The nearest is an M7 VSS strap that ends 0.072 um south of it
-(run r8), and the top's shapes along the west and south edges of the
-square keep the layer's spacing from these ends.
+keep-out. The nearest are M7 VSS straps that end 0.072 um south of it
+(runs r10 and d1), and the top's shapes along the west and south edges
+of the square keep the layer's spacing from these ends.
 
 The abstract LEF leaves M1 to M7 and V1 to V7 free of pins and
-obstructions over the keep-out, and shows the M8 and M9 straps there. ``make views`` fails when a pin or
-an obstruction of the abstract covers the keep-out on one of the free
-layers.
+obstructions over the keep-out, and shows the M8 and M9 straps there.
+``make views`` fails when a pin or an obstruction of the abstract covers
+the keep-out on one of the free layers, and it passed on the views of
+both runs.
 
 4. Power
 ========
@@ -150,8 +209,10 @@ checkerboard. Bump centres lie at (25 + 50 i, 25 + 50 j) um in block
 coordinates, for all i and j whose 16 um pad fits within the block.
 The top level places the block with its origin 25 um west and 25 um
 south of a bump centre of the chip's grid, and with a VDD bump at
-(25, 25) um. The table gives the net of each bump for the fixed outline,
-which holds three columns and five rows.
+(25, 25) um. Both outlines hold three columns and five rows, because a
+sixth row at y = 275 um would not fit in the derivative either. The
+table gives the net of each bump, which is the same in both
+configurations.
 
 ==========  ==========  ==========  ==========
 Centre      x = 25 um   x = 75 um   x = 125 um
@@ -165,16 +226,29 @@ y = 25 um   VDD         VSS         VDD
 
 No bump of the pattern lies over the keep-out. Each pad feeds the M9
 straps of its net that lie wholly under it, at four points 2 um and 6 um
-either side of the bump centre along the strap. The table gives the
-straps and feed points as drawn (run r8).
+either side of the bump centre along the strap. The derivative's extra
+height lies north of the top bump row and adds two M8 straps per net but
+no feed point. The table gives the straps and feed points as drawn
+(runs r10 and d1).
 
 ===================================  ==========================  ==========================
 Item                                 VDD                         VSS
 ===================================  ==========================  ==========================
 Strap centres on M8 (y), M9 (x)      6.813 + 6.25 k um           3.688 + 6.25 k um
+M8 straps, r10 and d1                41 and 43                   41 and 43
+M9 straps, both                      25                          26
 Straps under each pad                3                           2
-Feed points                          96                          56
+Feed points, both                    96                          56
 ===================================  ==========================  ==========================
+
+Apart from its height, the derivative's grid differs from release 1.0's
+at the context banks. Each of its context banks takes four M5 strap pairs
+at a 2.16 um pitch over the height of the bank, in place of the one or
+two pairs of the core's 5.4 um pitch that cross each bank in release 1.0.
+Release 1.0's drop peaks at the context banks (section 4.3), and the
+seventh bank adds about 5.5 mW there. The straps are set in the
+derivative's own layout settings (``flow/settings_s6.tcl``) and change
+nothing that the top level sees.
 
 4.2 Power by workload
 ---------------------
@@ -182,20 +256,22 @@ Feed points                          96                          56
 Two workloads were measured. The functional workload is sustained
 four-table traffic at one hit per cycle, taken from the testbench run
 ``workload`` by the sign-off power analysis. The shift workload is 1,000
-cycles of scan shift with random fill on the final netlist (run r8),
-taken by the project's shift IR run. The SRAM power rests on
-typical-only views and is an estimate in both. The functional figure
-uses the kit's Liberty power of the macros, which is above the
-specification's estimate (section 11), and the shift figure uses the
-specification's estimate. The power of a memory BIST run was not
-measured. The table gives both workloads (run r8).
+cycles of scan shift with random fill on the final netlist, taken by the
+project's shift IR run. The SRAM power rests on typical-only views and is
+an estimate in both. The functional figure uses the kit's Liberty power
+of the macros, which is above the specification's estimate (section 11),
+and the shift figure uses the specification's estimate of 0.1 mW per
+macro. The power of a memory BIST run was not measured. The table gives
+both workloads in each configuration (runs r10 and d1).
 
-======================  ===============  ==============  =========  ===============  =========
-Workload                Analysis         Corner, supply  Cells      SRAMs, estimate  Total
-======================  ===============  ==============  =========  ===============  =========
-Functional traffic      sign-off power   TT, 0.70 V      11.70 mW   50.15 mW         61.86 mW
-Scan shift              shift IR run     SS, 0.63 V      4.87 mW    1.20 mW          6.07 mW
-======================  ===============  ==============  =========  ===============  =========
+======================  ====  ===============  ==============  =========  ===============  =========
+Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
+======================  ====  ===============  ==============  =========  ===============  =========
+Functional traffic      r10   sign-off power   TT, 0.70 V      11.38 mW   50.15 mW         61.53 mW
+Functional traffic      d1    sign-off power   TT, 0.70 V      12.22 mW   55.68 mW         67.89 mW
+Scan shift              r10   shift IR run     SS, 0.63 V      4.88 mW    1.20 mW          6.08 mW
+Scan shift              d1    shift IR run     SS, 0.63 V      5.35 mW    1.30 mW          6.65 mW
+======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
 ------------------
@@ -210,28 +286,44 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (run r8). Percentages are of
-the supply of each analysis.
+and what is left for the chip on each rail (runs r10 and d1). Percentages
+are of the supply of each analysis.
 
-==========================  ====  ==========  =========  =============  =============
-Workload                    Rail  Drop        Of supply  At 1.25 times  Left for chip
-==========================  ====  ==========  =========  =============  =============
-Functional, sign-off        VDD   10.8 mV     1.55%      1.94%          1.06%
-Functional, sign-off        VSS   13.8 mV     1.96%      2.46%          0.54%
-Shift, shift IR run         VDD   1.16 mV     0.18%      0.23%          2.77%
-Shift, shift IR run         VSS   1.17 mV     0.19%      0.24%          2.76%
-==========================  ====  ==========  =========  =============  =============
+==========================  ====  ====  ==========  =========  =============  =============
+Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
+==========================  ====  ====  ==========  =========  =============  =============
+Functional, sign-off        r10   VDD   10.8 mV     1.55%      1.93%          1.07%
+Functional, sign-off        r10   VSS   13.7 mV     1.96%      2.45%          0.55%
+Functional, sign-off        d1    VDD   9.26 mV     1.32%      1.65%          1.35%
+Functional, sign-off        d1    VSS   9.93 mV     1.42%      1.77%          1.23%
+Shift, shift IR run         r10   VDD   1.08 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         r10   VSS   1.28 mV     0.20%      0.25%          2.75%
+Shift, shift IR run         d1    VDD   1.16 mV     0.18%      0.23%          2.77%
+Shift, shift IR run         d1    VSS   1.36 mV     0.22%      0.27%          2.73%
+==========================  ====  ====  ==========  =========  =============  =============
 
-The functional drop peaks between bumps over the context band, at
-context bank 3 on VDD and context bank 0 on VSS (run r8). The top level keeps its drop to the block's
-bumps, at 1.25 times the workload power, within the last column, which
-is tightest for functional traffic on VSS.
+Release 1.0 leaves the chip 1.07% on VDD and 0.55% on VSS (run r10).
+That is slightly more than the 1.06% and 0.54% of run r8, so a chip
+budget drawn from r8 still holds. The derivative leaves the chip 1.35% on
+VDD and 1.23% on VSS (run d1). The chip's share with the derivative is
+therefore smaller than release 1.0's on neither rail, and larger on both.
+
+In release 1.0 the functional drop peaks between bumps over the context
+band, at context bank 3 on VDD and context bank 0 on VSS (run r10). The
+derivative's context banks carry the denser M5 straps of section 4.1, and
+both of its rails peak at a clock buffer between context banks 3 and 4,
+at (96.7, 150.4) um (run d1). Its drop is lower than release 1.0's on
+both rails, although its functional power is 6.4 mW higher. The top
+level keeps its drop to the block's bumps, at 1.25 times the workload
+power, within the last column for the configuration it uses, which is
+tightest for functional traffic on VSS in both.
 
 5. Clocks
 =========
 
 The block has three clock inputs on the south edge and makes four shift
-clocks from ``test_clk``. The table gives the clocks as constrained.
+clocks from ``test_clk``. Both configurations have the same clocks and
+constraints. The table gives the clocks as constrained.
 
 ================  ========================  ==========  ================================
 Clock             Source                    Period      Registers
@@ -252,20 +344,23 @@ uncertainty of 30 ps for setup and 8 ps for hold in the constraints, the
 sign-off and the views of the block.
 
 The clock report gives the insertion delay from each clock port to the
-registers behind each interface's pins, in the functional mode at SS
-(run r8). The Liberty models carry the insertion of each mode and
-corner in their arcs.
+registers behind each interface's pins, in the functional mode at SS.
+The Liberty models carry the insertion of each mode and corner in their
+arcs. The mean insertion of the two configurations differs by up to
+37 ps (``shift_clk0``), so the top level takes the figures of the
+configuration it uses. The table gives the insertion in ps of both
+(runs r10 and d1).
 
-==============  ===========  =========  ========  ========  ========
-Clock           Interface    Registers  Min       Mean      Max
-==============  ===========  =========  ========  ========  ========
-``core_clk``    west         1,365      313.4 ps  323.9 ps  353.7 ps
-``core_clk``    east         621        308.3 ps  313.4 ps  315.9 ps
-``core_clk``    test         1          318.3 ps  318.3 ps  318.3 ps
-``ahb_hclk``    AHB          329        197.5 ps  207.9 ps  211.9 ps
-``shift_clk0``  test         5          474.9 ps  490.3 ps  500.5 ps
-``test_clk``    test         6          39.8 ps   317.5 ps  449.9 ps
-==============  ===========  =========  ========  ========  ========
+==============  ===========  =========  =========  ===============  =========  ===============
+Clock           Interface    Registers  Mean, r10  Range, r10       Mean, d1   Range, d1
+==============  ===========  =========  =========  ===============  =========  ===============
+``core_clk``    west         1,365      321.0      312.6 to 331.7   335.3      322.0 to 343.9
+``core_clk``    east         621        317.0      311.9 to 319.2   325.5      320.3 to 327.9
+``core_clk``    test         1          321.4      321.4            325.3      325.3
+``ahb_hclk``    AHB          329        177.5      174.3 to 181.8   175.1      171.8 to 176.9
+``shift_clk0``  test         5          460.9      451.0 to 466.7   497.9      485.4 to 506.3
+``test_clk``    test         6          300.8      42.8 to 425.8    324.2      41.3 to 459.5
+==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
 ==============
@@ -278,8 +373,9 @@ these interfaces with the insertion of section 5 and fits its paths
 within the delays below. The maximum input delay is the time the top
 level may take from its clock edge to the pin, and the maximum output
 delay is the time it may take from the pin to its capturing register.
-The minimum delay is 0 on all ports. The table gives the budgets by
-interface and mode.
+The minimum delay is 0 on all ports. The budgets are the same in both
+configurations, and the sign-off of each run met them in every mode at
+SS, TT and FF. The table gives the budgets by interface and mode.
 
 =======================================  ==============  ==============  ==========  ===========
 Ports                                    Modes           Clock           Input, max  Output, max
@@ -383,14 +479,17 @@ shift clock, with ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` on
 ``shift_clkN``. The scan outputs are gated by ``test_mode`` and stay
 constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
-protocol file (section 12). The table gives the chain figures (run r8).
+protocol file (section 12), and the tester takes them from the views of
+the configuration in the chip. The table gives the chain figures (runs
+r10 and d1).
 
-========================  ==============
-Figure                    Value
-========================  ==============
-Scan flip-flops           10,004
-Chain length              613 to 642
-========================  ==============
+========================  ==============  ==============
+Figure                    r10             d1
+========================  ==============  ==============
+Scan flip-flops           10,004          10,730
+Chain length              613 to 642      653 to 682
+Inverting chains          8               6
+========================  ==============  ==============
 
 11.2 Shift and capture
 ----------------------
@@ -424,24 +523,37 @@ its run. A run goes as follows:
    pipeline. Hits accepted before the drain complete normally, and no hit
    is accepted until the run ends. AHB bank accesses during the run end
    with ERROR.
-3. The march runs on all 12 macros at once and sets DONE 2,577
+3. The march runs on all macros at once and sets DONE a fixed number of
    ``core_clk`` cycles after START.
 4. Read DONE and FAIL in TR_CTRL and the signature in TR_SIG, from AHB
    or through the test register port. A fault-free run has FAIL low and
-   the signature 0xE4FE18E9.
+   the signature of the table below.
 5. Load the tables again (section 10).
 
-The netlist BIST simulation of run r8 measured this cycle count and
+The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. A test reset leaves a run in progress to complete, and a core
-reset stops it.
+ways. The table gives the figures (runs r10 and d1).
+
+========================  ==============  ==============
+Figure                    r10             d1
+========================  ==============  ==============
+Macros in the march       12              13
+START to DONE             2,577 cycles    2,577 cycles
+Fault-free signature      0xE4FE18E9      0xE4FE18E9
+========================  ==============  ==============
+
+The two configurations give the same cycle count and signature. A test
+reset leaves a run in progress to complete, and a core reset stops it.
 
 12. Views
 =========
 
 ``make views`` writes the hand-off views from the final database of one
-build into ``build/final/views``. The table lists them. MODE is one of
-func, shift, capture and mbist, and CORNER is slow (SS) or fast (FF).
+build, into ``build/final/views`` for release 1.0's configuration and,
+with ``CONFIG=sugarbird_axe_s6``, into ``build/s6/final/views`` for the
+derivative. Both sets have the same file names and the same cell name.
+The table lists them. MODE is one of func, shift, capture and mbist, and
+CORNER is slow (SS) or fast (FF).
 
 =====================================  ===============  ================================================
 File                                   Make target      Contents
@@ -462,6 +574,11 @@ File                                   Make target      Contents
 ``manifest.sha256``                    ``make views``   checksums of the views above
 =====================================  ===============  ================================================
 
+A set of views is used only with the other files of its own
+configuration. The abstract's size tells the two apart (164.052 by
+259.2 um or 164.052 by 272.16 um), and the manifest of each set holds
+its checksums.
+
 The two SPEF files come from one set of extraction rules and hold the
 same wire parasitics. The SRAM timing in the models rests on the
 kit's typical-only views and is an estimate.
@@ -481,17 +598,29 @@ every mode at both corners. It fails when a group differs by more than
 5 ps without a listed reason, or has no timed path in either. The
 table interpolation of the model and its lumped pin loads keep each
 group within a few ps, while an arc off by one buffer delay (10 ps or
-more) must fail. In run r8 all 112 comparisons passed, each group within
-1.9 ps. The raw resets and ``test_phase`` are the listed exceptions. The
-resets are bounded by a maximum delay that ignores clock latency, which a
-model arc can't carry, so that bound stays with the top's constraints.
-``test_phase`` forwards ``shift_clk0`` as data, and the model writes no arc
-for it, so the top times it from the flat block's figures: it rises 0.57 to
-0.65 ns after the ``test_clk`` edge at SS and 0.31 to 0.35 ns at FF (run
-r7, views check).
+more) must fail. The raw resets and ``test_phase`` are the listed
+exceptions. The resets are bounded by a maximum delay that ignores clock
+latency, which a model arc can't carry, so that bound stays with the
+top's constraints. ``test_phase`` forwards ``shift_clk0`` as data, and
+the model writes no arc for it, so the top times it from the flat
+block's figures. It rises 0.57 to 0.65 ns after the ``test_clk`` edge at
+SS and 0.31 to 0.35 ns at FF (run r7, views check).
 
 Single ports differ more than the groups where a long port net meets a
-lumped pin load in the model. In run r8 the largest difference was 12.1 ps
-of setup and 11.8 ps of hold (the model optimistic) at
-``test_scan_in[7]`` in shift at SS, and at most 4.2 ps on the functional
-ports. The top level keeps 12 ps of hold margin on the scan inputs.
+lumped pin load in the model. The table gives the results of both runs.
+
+=============================  ====================================  ====================================
+Figure                         r10                                   d1
+=============================  ====================================  ====================================
+Comparisons passed             112 of 112, 96 within 5 ps and        112 of 112, 96 within 5 ps and
+                               16 excepted                           16 excepted
+Largest group difference       4.6 ps, ``ahb`` hold, func at SS      2.2 ps, ``hit`` hold, func at SS
+Largest port difference        10.2 ps setup, 9.3 ps hold, at        8.0 ps setup (FF), 7.8 ps hold (SS),
+                               ``test_scan_in[14]``, shift at SS     at ``test_scan_in[13]``, shift
+Largest on functional ports    6.3 ps setup, 6.0 ps hold, at         5.7 ps setup, 6.0 ps hold, at
+                               ``ahb_hwdata[18]``, func at FF        ``hit_hdr[400]``, func at FF
+=============================  ====================================  ====================================
+
+At the largest differences the model is optimistic in hold and
+pessimistic in setup. The top level keeps 12 ps of hold margin on the
+scan inputs.
