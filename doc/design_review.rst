@@ -102,7 +102,8 @@ S6    The first AHB write after an AHB reset      serious   Address-phase regist
 
 The derivative's plan was read against the requirements, the released
 specification and the release's run records, where its parts meet. The
-findings are listed below, and the runs are those of the run record D1.
+findings are listed below, with the runs of run record d1 and the release
+record of release 1.1.
 
 ====  ==========================================  ========  ==========================================  ==============================
 No.   Failing case                                Severity  Fix                                         Covered by

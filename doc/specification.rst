@@ -72,7 +72,7 @@ Die area                   42,522 um2              44,648 um2
 Utilization at floorplan   47.7%                   47.9%
 Scan chain lengths         613 to 642              653 to 682
 BIST cycles, signature     2,577, 0xE4FE18E9       2,577, 0xE4FE18E9
-Run                        r10                     d1
+Run                        r11                     d2
 =========================  ======================  ======================
 
 The fault-free BIST signature does not depend on the number of context
@@ -323,7 +323,7 @@ after c4 are full, so a path that misses at a larger slot count is
 restructured inside its stage, or work moves between stages by a plan
 stated here and checked against release 1.0's worst paths, and no cycle is
 added. At six slots every stage met timing with its release 1.0 content,
-so no work was moved (run record D1).
+so no work was moved (run record d1).
 
 ``hit_ready`` is a register. It is low for one cycle for each bank access
 from the configuration port (a bubble), for 10 cycles before a memory BIST

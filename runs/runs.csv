@@ -40,3 +40,20 @@ r8_release,2026-12-22,491babe,global_route,33.2,0.0,8.7,2,,9071.6
 r8_release,2026-12-22,491babe,detail_route,43.4,0.0,9.9,,0,9071.6
 r8_release,2026-12-22,491babe,eco,53.6,0.0,14.4,,0,9216.9
 r8_release,2026-12-22,491babe,final,53.6,0.0,14.4,,0,9216.9
+r10_release,2026-12-23,ece2dfd,place,6.8,0.0,-8.0,,,8578.1
+r10_release,2026-12-23,ece2dfd,cts,75.4,0.0,10.0,,,8871.4
+r10_release,2026-12-23,ece2dfd,global_route,27.2,0.0,3.3,1,,9020.1
+r10_release,2026-12-23,ece2dfd,detail_route,26.6,0.0,3.4,,0,9020.1
+r10_release,2026-12-23,ece2dfd,eco,46.9,0.0,16.4,,0,9195.3
+r10_release,2026-12-23,ece2dfd,final,46.9,0.0,16.4,,0,9195.3
+d1_derivative,2026-12-23,ece2dfd,place,42.5,0.0,-8.0,,,9513.0
+d1_derivative,2026-12-23,ece2dfd,cts,59.0,0.0,10.0,,,9875.7
+d1_derivative,2026-12-23,ece2dfd,global_route,19.4,0.0,9.2,0,,10044.5
+d1_derivative,2026-12-23,ece2dfd,detail_route,27.3,0.0,5.7,,0,10044.5
+d1_derivative,2026-12-23,ece2dfd,signoff,44.0,0.0,15.0,,0,10347.1
+r11_release,2026-12-23,b1405ff,place,6.8,0.0,-8.0,,,8578.1
+r11_release,2026-12-23,b1405ff,cts,75.4,0.0,10.0,,,8871.4
+r11_release,2026-12-23,b1405ff,global_route,27.2,0.0,3.3,1,,9020.1
+r11_release,2026-12-23,b1405ff,detail_route,26.6,0.0,3.4,,0,9020.1
+r11_release,2026-12-23,b1405ff,eco,59.9,0.0,16.4,,0,9195.8
+r11_release,2026-12-23,b1405ff,final,59.9,0.0,16.4,,0,9195.8
