@@ -20,7 +20,7 @@ access are the same in both, and where a figure differs the derivative's
 is given beside release 1.0's.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r10 and the derivative's from run d1, and each of the two
+come from run r11 and the derivative's from run d2, and each of the two
 layouts passed the whole sign-off and every project check.
 
 1. Outline and placement
@@ -33,10 +33,10 @@ The origin of the block is its southwest corner. Die and core coincide,
 and all pins lie on the die edge. The views are written for R0, and the
 block is placed in the chip in R0, with no rotation or mirroring. Its pin
 edges and bump pattern are described for that orientation. The table
-gives the outline of each configuration (runs r10 and d1).
+gives the outline of each configuration (runs r11 and d2).
 
 =================  ==========================================  ==========================================
-Item               ``sugarbird_axe`` (r10)                     ``sugarbird_axe_s6`` (d1)
+Item               ``sugarbird_axe`` (r11)                     ``sugarbird_axe_s6`` (d2)
 =================  ==========================================  ==========================================
 Set-field slots    4                                           6
 SRAM macros        12                                          13
@@ -61,7 +61,7 @@ changes configuration.
 The SRAM macros are fixed in the layout. Their positions are given below
 for reference, in block coordinates in um. MY is the mirror about the
 vertical axis. The placement rules are in the specification, section
-10.2. The table gives release 1.0's 12 macros (run r10).
+10.2. The table gives release 1.0's 12 macros (run r11).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
@@ -84,7 +84,7 @@ The derivative keeps the x positions and orientations of the north and
 south rows. Its north row stands 12.96 um higher, flush with its own
 north edge, and its south row is unchanged. Its seven context banks
 stand about 12.5 um apart, 6.48 um higher than release 1.0's six. The
-table gives the derivative's 13 macros (run d1).
+table gives the derivative's 13 macros (run d2).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
@@ -112,8 +112,8 @@ north edge has none. Along each edge the pins alternate between two
 layers, and each sits on a track of its layer. Each pin is a rectangle of
 the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
 and M7. Groups, counts and layers are the same in both configurations.
-The table gives each group with its pin count per layer (runs r10 and
-d1).
+The table gives each group with its pin count per layer (runs r11 and
+d2).
 
 ===========  ============================  =====  ==================
 Edge         Ports                         Pins   Layers
@@ -128,10 +128,10 @@ The west and east pins spread over the height of their edge, so in the
 taller derivative they lie farther apart and reach higher. The south pins
 have the same positions in both. The table gives the extent along the
 edge and the spacing, which is the distance in um between neighbouring
-pins on one layer (runs r10 and d1).
+pins on one layer (runs r11 and d2).
 
 ===========  ==========================  ============  ==========================  ============
-Edge         Extent, r10                 Spacing, r10  Extent, d1                  Spacing, d1
+Edge         Extent, r11                 Spacing, r11  Extent, d2                  Spacing, d2
 ===========  ==========================  ============  ==========================  ============
 West         y = 1.116 to 258.064 um     0.43 to 0.51  y = 1.116 to 271.056 um     0.45 to 0.53
 East         y = 1.164 to 228.012 um     0.70 to 0.77  y = 1.212 to 240.972 um     0.77 to 0.83
@@ -168,7 +168,7 @@ keep the router out and are not part of the abstract.
 
 Power straps cross the keep-out on M8 and M9 only. The table gives the
 block's metal inside the keep-out, read from the final DEF of each run,
-which is the same in r10 and d1.
+which is the same in r11 and d2.
 
 =====================  ===============================================  ============
 Layers                 Block metal in the keep-out                      Free for top
@@ -182,7 +182,7 @@ M9                     VDD straps (4) and VSS straps (5)                no
 
 The M5, M6 and M7 straps of the block stop at the edges of the
 keep-out. The nearest are M7 VSS straps that end 0.072 um south of it
-(runs r10 and d1), and the top's shapes along the west and south edges
+(runs r11 and d2), and the top's shapes along the west and south edges
 of the square keep the layer's spacing from these ends.
 
 The abstract LEF leaves M1 to M7 and V1 to V7 free of pins and
@@ -229,13 +229,13 @@ straps of its net that lie wholly under it, at four points 2 um and 6 um
 either side of the bump centre along the strap. The derivative's extra
 height lies north of the top bump row and adds two M8 straps per net but
 no feed point. The table gives the straps and feed points as drawn
-(runs r10 and d1).
+(runs r11 and d2).
 
 ===================================  ==========================  ==========================
 Item                                 VDD                         VSS
 ===================================  ==========================  ==========================
 Strap centres on M8 (y), M9 (x)      6.813 + 6.25 k um           3.688 + 6.25 k um
-M8 straps, r10 and d1                41 and 43                   41 and 43
+M8 straps, r11 and d2                41 and 43                   41 and 43
 M9 straps, both                      25                          26
 Straps under each pad                3                           2
 Feed points, both                    96                          56
@@ -262,15 +262,15 @@ an estimate in both. The functional figure uses the kit's Liberty power
 of the macros, which is above the specification's estimate (section 11),
 and the shift figure uses the specification's estimate of 0.1 mW per
 macro. The power of a memory BIST run was not measured. The table gives
-both workloads in each configuration (runs r10 and d1).
+both workloads in each configuration (runs r11 and d2).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r10   sign-off power   TT, 0.70 V      11.38 mW   50.15 mW         61.53 mW
-Functional traffic      d1    sign-off power   TT, 0.70 V      12.22 mW   55.68 mW         67.89 mW
-Scan shift              r10   shift IR run     SS, 0.63 V      4.88 mW    1.20 mW          6.08 mW
-Scan shift              d1    shift IR run     SS, 0.63 V      5.35 mW    1.30 mW          6.65 mW
+Functional traffic      r11   sign-off power   TT, 0.70 V      11.38 mW   50.15 mW         61.54 mW
+Functional traffic      d2    sign-off power   TT, 0.70 V      12.22 mW   55.68 mW         67.90 mW
+Scan shift              r11   shift IR run     SS, 0.63 V      4.88 mW    1.20 mW          6.08 mW
+Scan shift              d2    shift IR run     SS, 0.63 V      5.36 mW    1.30 mW          6.66 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -286,33 +286,33 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r10 and d1). Percentages
+and what is left for the chip on each rail (runs r11 and d2). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r10   VDD   10.8 mV     1.55%      1.93%          1.07%
-Functional, sign-off        r10   VSS   13.7 mV     1.96%      2.45%          0.55%
-Functional, sign-off        d1    VDD   9.26 mV     1.32%      1.65%          1.35%
-Functional, sign-off        d1    VSS   9.93 mV     1.42%      1.77%          1.23%
-Shift, shift IR run         r10   VDD   1.08 mV     0.17%      0.21%          2.79%
-Shift, shift IR run         r10   VSS   1.28 mV     0.20%      0.25%          2.75%
-Shift, shift IR run         d1    VDD   1.16 mV     0.18%      0.23%          2.77%
-Shift, shift IR run         d1    VSS   1.36 mV     0.22%      0.27%          2.73%
+Functional, sign-off        r11   VDD   10.8 mV     1.55%      1.93%          1.07%
+Functional, sign-off        r11   VSS   13.7 mV     1.96%      2.45%          0.55%
+Functional, sign-off        d2    VDD   9.26 mV     1.32%      1.65%          1.35%
+Functional, sign-off        d2    VSS   9.93 mV     1.42%      1.77%          1.23%
+Shift, shift IR run         r11   VDD   1.08 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         r11   VSS   1.28 mV     0.20%      0.25%          2.75%
+Shift, shift IR run         d2    VDD   1.16 mV     0.18%      0.23%          2.77%
+Shift, shift IR run         d2    VSS   1.36 mV     0.22%      0.27%          2.73%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 1.07% on VDD and 0.55% on VSS (run r10).
+Release 1.0 leaves the chip 1.07% on VDD and 0.55% on VSS (run r11).
 That is slightly more than the 1.06% and 0.54% of run r8, so a chip
 budget drawn from r8 still holds. The derivative leaves the chip 1.35% on
-VDD and 1.23% on VSS (run d1). The chip's share with the derivative is
+VDD and 1.23% on VSS (run d2). The chip's share with the derivative is
 therefore smaller than release 1.0's on neither rail, and larger on both.
 
 In release 1.0 the functional drop peaks between bumps over the context
-band, at context bank 3 on VDD and context bank 0 on VSS (run r10). The
+band, at context bank 3 on VDD and context bank 0 on VSS (run r11). The
 derivative's context banks carry the denser M5 straps of section 4.1, and
 both of its rails peak at a clock buffer between context banks 3 and 4,
-at (96.7, 150.4) um (run d1). Its drop is lower than release 1.0's on
+at (96.7, 150.4) um (run d2). Its drop is lower than release 1.0's on
 both rails, although its functional power is 6.4 mW higher. The top
 level keeps its drop to the block's bumps, at 1.25 times the workload
 power, within the last column for the configuration it uses, which is
@@ -349,10 +349,10 @@ The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
 37 ps (``shift_clk0``), so the top level takes the figures of the
 configuration it uses. The table gives the insertion in ps of both
-(runs r10 and d1).
+(runs r11 and d2).
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r10  Range, r10       Mean, d1   Range, d1
+Clock           Interface    Registers  Mean, r11  Range, r11       Mean, d2   Range, d2
 ==============  ===========  =========  =========  ===============  =========  ===============
 ``core_clk``    west         1,365      321.0      312.6 to 331.7   335.3      322.0 to 343.9
 ``core_clk``    east         621        317.0      311.9 to 319.2   325.5      320.3 to 327.9
@@ -481,10 +481,10 @@ constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
 the configuration in the chip. The table gives the chain figures (runs
-r10 and d1).
+r11 and d2).
 
 ========================  ==============  ==============
-Figure                    r10             d1
+Figure                    r11             d2
 ========================  ==============  ==============
 Scan flip-flops           10,004          10,730
 Chain length              613 to 642      653 to 682
@@ -532,10 +532,10 @@ its run. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r10 and d1).
+ways. The table gives the figures (runs r11 and d2).
 
 ========================  ==============  ==============
-Figure                    r10             d1
+Figure                    r11             d2
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -591,36 +591,47 @@ block's own pins for its generated clocks and reference pins, so it
 documents the budgets and is not read at the top level as it is.
 
 ``make model-check`` reads the abstract and the Liberty model as a macro
-in a small wrapper with the block's port budgets, and compares the worst
-setup and hold slack at each port group (``hit``, ``nxt``, ``hnd``,
-``dp``, ``ahb``, ``test``, and the raw resets) with the flat block's, in
-every mode at both corners. It fails when a group differs by more than
-5 ps without a listed reason, or has no timed path in either. The
-table interpolation of the model and its lumped pin loads keep each
-group within a few ps, while an arc off by one buffer delay (10 ps or
-more) must fail. The raw resets and ``test_phase`` are the listed
-exceptions. The resets are bounded by a maximum delay that ignores clock
-latency, which a model arc can't carry, so that bound stays with the
-top's constraints. ``test_phase`` forwards ``shift_clk0`` as data, and
-the model writes no arc for it, so the top times it from the flat
-block's figures. It rises 0.57 to 0.65 ns after the ``test_clk`` edge at
-SS and 0.31 to 0.35 ns at FF (run r7, views check).
+in a small wrapper with the block's port budgets, and times it against
+the flat block in every mode at both corners. The check compares port
+groups, not single ports. For each group (``hit``, ``nxt``, ``hnd``,
+``dp``, ``ahb``, ``test``, and the raw resets) it takes the worst setup
+and the worst hold slack of the model and of the flat block, and it fails
+when the two differ by more than 5 ps without a listed reason, or when the
+group has no timed path in either. The table interpolation of the model
+and its lumped pin loads keep each group within a few ps, while an arc off
+by one buffer delay (10 ps or more) must fail. The raw resets and
+``test_phase`` are the listed exceptions. The resets are bounded by a
+maximum delay that ignores clock latency, which a model arc can't carry,
+so that bound stays with the top's constraints. ``test_phase`` forwards
+``shift_clk0`` as data, and the model writes no arc for it, so the top
+times it from the flat block's figures. It rises 0.57 to 0.65 ns after the
+``test_clk`` edge at SS and 0.31 to 0.35 ns at FF (run r7, views check).
 
-Single ports differ more than the groups where a long port net meets a
-lumped pin load in the model. The table gives the results of both runs.
+A single port is not held to the 5 ps, and it can differ more than its
+group where a long port net meets a lumped pin load in the model. The
+table gives the results of both runs, with the largest difference of a
+single functional port (``hit``, ``nxt``, ``hnd``, ``dp`` and ``ahb``)
+and of a single scan port (``test_scan_in`` and ``test_scan_out``) over
+all modes and both corners.
 
-=============================  ====================================  ====================================
-Figure                         r10                                   d1
-=============================  ====================================  ====================================
-Comparisons passed             112 of 112, 96 within 5 ps and        112 of 112, 96 within 5 ps and
-                               16 excepted                           16 excepted
-Largest group difference       4.6 ps, ``ahb`` hold, func at SS      2.2 ps, ``hit`` hold, func at SS
-Largest port difference        10.2 ps setup, 9.3 ps hold, at        8.0 ps setup (FF), 7.8 ps hold (SS),
-                               ``test_scan_in[14]``, shift at SS     at ``test_scan_in[13]``, shift
-Largest on functional ports    6.3 ps setup, 6.0 ps hold, at         5.7 ps setup, 6.0 ps hold, at
-                               ``ahb_hwdata[18]``, func at FF        ``hit_hdr[400]``, func at FF
-=============================  ====================================  ====================================
+====================================  ======================================  ======================================
+Figure                                r11                                     d2
+====================================  ======================================  ======================================
+Group comparisons passed              112 of 112, 96 within 5 ps and          112 of 112, 96 within 5 ps and
+                                      16 excepted                             16 excepted
+Largest group difference              4.6 ps, ``ahb`` hold, func at SS        2.2 ps, ``hit`` hold, func at SS
+Largest functional port difference    6.3 ps setup, 6.0 ps hold, at           5.7 ps setup, 6.0 ps hold, at
+                                      ``ahb_hwdata[18]``, func and mbist      ``hit_hdr[400]``, func and mbist
+                                      at FF                                   at FF
+Largest scan port difference          10.2 ps setup, 9.3 ps hold, at          8.0 ps setup (FF), 7.8 ps hold (SS),
+                                      ``test_scan_in[14]``, shift and         at ``test_scan_in[13]``, shift and
+                                      capture at SS                           capture
+====================================  ======================================  ======================================
 
-At the largest differences the model is optimistic in hold and
-pessimistic in setup. The top level keeps 12 ps of hold margin on the
-scan inputs.
+The other test ports, apart from ``test_phase``, stay within 1.2 ps in
+run r11 and 1.8 ps in run d2. At the largest differences the model is
+optimistic in hold and pessimistic in setup. On the functional, scan and
+other test ports its setup slack lies at most 0.6 ps above the flat
+block's, and its hold slack at most 6.0 ps above on a functional port and
+9.3 ps (r11) or 7.8 ps (d2) above on a scan input. The top level keeps
+12 ps of hold margin on the scan inputs.
