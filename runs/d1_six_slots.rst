@@ -22,9 +22,9 @@ checkout while these ran (section 6), so the model check, cell report and
 clock report that came last ran on a layout that make rebuilt from the ECO
 stage; they passed, but they are not figures of d1, and the ECO stage's
 summaries of d1 were overwritten (the runs table gives d1's sign-off
-figures instead). Run d2 repeats every check. Its setup slack at SS was +44.0 ps, below the +50 ps that
-the derivative must keep, so run d1 is not the release. Section 6 gives
-the fix and run d2, which is.
+figures instead). Run d2 repeats every check. The setup slack of d1 at SS
+was +44.0 ps, below the +50 ps that the derivative must keep, so run d1 is
+not the release. Sections 6 and 9 give the fix and run d2, which is.
 
 2. First synthesis and outline
 ==============================
@@ -99,22 +99,59 @@ the apply-list bank into the apply stage's action registers:
 
 Release 1.0's run r10 had its worst path on the same stage (+50.4 ps). The
 paths that grow with the slot count were not the limit. Their worst slack
-at SS (the flow's timer on the final layout, func mode) is given below.
+at SS (the flow's timer on the final layouts, func mode) is given below for
+the release layouts of both configurations, r11 and d2, and for r10. The
+same query on d1's build ran after that build had been rebuilt from the
+ECO stage (section 1), so d1 has no column.
 
-==========================================  ============  ============
-Stage                                       r10           d1
-==========================================  ============  ============
-c4 merge and bypass pick (into c5 context)  +86.5 ps      +71.7 ps
-c5 slot lookup (into the exit's slots)      +60.5 ps      +59.7 ps
-c7 set-field slots (into ``dp``)            +58.5 ps      +60.5 ps
-==========================================  ============  ============
+==========================================  ==========  ==========  ==========
+Stage                                       r10         r11         d2
+==========================================  ==========  ==========  ==========
+c4 merge and bypass pick (into c5 context)  +86.5 ps    +86.5 ps    +71.7 ps
+c5 slot lookup (into the exit's slots)      +60.5 ps    +59.9 ps    +59.7 ps
+c7 set-field slots (into ``dp``)            +58.5 ps    +60.8 ps    +60.5 ps
+==========================================  ==========  ==========  ==========
 
 No work moved between stages. The ECO aimed at 45 ps of setup by the
 flow's timer, which it reached (45.0 ps), and the sign-off timer read
 44.0 ps. Aiming at 60 ps changed 0.7 um2 of cells on the derivative's
 layout and gave +60.3 ps in a sign-off slack run on that experimental
 layout (hold +14.5 ps at FF), so the ECO now aims at 60 ps in both
-configurations.
+configurations (commit b1405ff).
+
+9. Run d2 and before and after
+==============================
+
+Run d2 is the derivative at commit b1405ff, built by ``make signoff
+CONFIG=sugarbird_axe_s6 SIGNOFF_FLAGS=--record`` from an empty build folder
+in a clean checkout. It gave ``SIGNOFF PASS sugarbird_axe_s6: 28 passed``,
+and every project check passed on its final views. Its worst setup path at
+SS is the same c3 path, now at +60.3 ps (``u_fetch.u_apply_bank`` to
+``u_apply.u_op4.q[181]``), in ``func`` and ``mbist``. The table compares the
+derivative's first layout, run d1 and run d2 with release 1.0's release
+layout, run r11.
+
+============================  ==================  ==================  ==================  ==================
+Figure                        first layout        d1                  d2                  r11 (4 slots)
+============================  ==================  ==================  ==================  ==================
+Commit                        db455e0             ece2dfd             b1405ff             b1405ff
+Synthesized cells             59,120              59,120              59,120              53,185
+Scan chains                   653 to 682          653 to 682          653 to 682          613 to 642
+Global route overflow         0                   0                   0                   1 track
+Routing repair passes         none                none                none                2
+Setup slack, SS               not signed off      +44.0 ps            +60.3 ps            +67.5 ps
+Hold slack, FF                not signed off      +15.0 ps            +14.5 ps            +16.1 ps
+Port skew at SS               not signed off      19.2 ps             19.2 ps             16.5 ps
+Static drop VDD / VSS         1.69% / 1.86%       1.32% / 1.42%       1.32% / 1.42%       1.55% / 1.96%
+Chip's share VDD / VSS        0.89% / 0.68%       1.35% / 1.23%       1.35% / 1.23%       1.07% / 0.55%
+Power, func                   not measured        67.9 mW             67.9 mW             61.5 mW
+Placed cells                  not measured        79,887              79,887              70,113
+============================  ==================  ==================  ==================  ==================
+
+The chip's share is 3% less 1.25 times the block's drop. The first
+layout's drop was measured by the sign-off IR check alone, and its other
+figures by the flow. The SRAMs' power comes from the kit Liberty (55.7 mW
+of the derivative's 67.9 mW) and is an estimate.
 
 7. Clock tree
 =============

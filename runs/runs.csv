@@ -57,3 +57,9 @@ r11_release,2026-12-23,b1405ff,global_route,27.2,0.0,3.3,1,,9020.1
 r11_release,2026-12-23,b1405ff,detail_route,26.6,0.0,3.4,,0,9020.1
 r11_release,2026-12-23,b1405ff,eco,59.9,0.0,16.4,,0,9195.8
 r11_release,2026-12-23,b1405ff,final,59.9,0.0,16.4,,0,9195.8
+d2_derivative,2026-12-23,b1405ff,place,42.5,0.0,-8.0,,,9513.0
+d2_derivative,2026-12-23,b1405ff,cts,59.0,0.0,10.0,,,9875.7
+d2_derivative,2026-12-23,b1405ff,global_route,19.4,0.0,9.2,0,,10044.5
+d2_derivative,2026-12-23,b1405ff,detail_route,27.3,0.0,5.7,,0,10044.5
+d2_derivative,2026-12-23,b1405ff,eco,59.7,0.0,14.6,,0,10347.8
+d2_derivative,2026-12-23,b1405ff,final,59.7,0.0,14.6,,0,10347.8
