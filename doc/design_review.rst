@@ -117,7 +117,7 @@ D1    Six slots add about 726 registers, most     serious   The register group o
 D2    The seventh context bank adds about 5.5     serious   The derivative's context banks take four    sign-off IR check of the
       mW where both rails peak, so the chip's               M5 strap pairs each; its drop and chip      derivative, drop table of the
       share of the 3% shrinks.                              share stand in the Integration Notes.       Integration Notes
-D3    The release's outline puts the             serious   The derivative keeps the width and takes    floorplan target check (fixed
+D3    The release's outline puts the              serious   The derivative keeps the width and takes    floorplan target check (fixed
       derivative at about 50% starting                      its height from its first synthesis at      outline, failed on the
       utilization.                                          48%, rounded to eight-row steps, then       derivative's layout against
                                                             fixed (164.052 x 272.160 um).               release 1.0's outline), global

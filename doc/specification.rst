@@ -414,13 +414,13 @@ Every macro sits behind a wrapper that holds its BIST multiplexer. The
 platform's abstract SRAMs have a single typical timing view, so sign-off
 derates them by 10%, and every figure that rests on them is an estimate.
 
-===================  ======================  =====  =========  ==========
-Group                Macro                   Count  Size (um)  Ports
-===================  ======================  =====  =========  ==========
-instruction banks    ``fakeram_256x128``     4      16.72x84   1RW
-action-list banks    ``fakeram7_256x256``    2      33.25x84   1RW
-context banks        ``fakeregfile_128x64``  6 or 7 8.36x33.6  1R1W
-===================  ======================  =====  =========  ==========
+===================  ======================  ======  =========  ==========
+Group                Macro                   Count   Size (um)  Ports
+===================  ======================  ======  =========  ==========
+instruction banks    ``fakeram_256x128``     4       16.72x84   1RW
+action-list banks    ``fakeram7_256x256``    2       33.25x84   1RW
+context banks        ``fakeregfile_128x64``  6 or 7  8.36x33.6  1R1W
+===================  ======================  ======  =========  ==========
 
 The simulation models are the project's own, written from the Liberty pins:
 plain overwrite, the register file's write mask and two clocks, and the old
