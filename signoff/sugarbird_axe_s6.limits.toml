@@ -99,3 +99,8 @@ min = 99.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline: 164.052 x 272.160 um, fixed from the derivative's first synthesis at a 48% start
+[[goal]]
+figure = "die_area_um2"
+max = 44700
