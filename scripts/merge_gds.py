@@ -29,6 +29,9 @@ lefdef = options.lefdef_config
 # the absolute paths given here; a missing LEF would cost the vias silently.
 lefdef.lef_files = lefs.split()
 lefdef.read_lef_with_def = False
+# Placement blockages are the placer's, not layout, and the map has no layer
+# for them.
+lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
