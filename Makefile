@@ -24,7 +24,6 @@ SLOTS        := 6
 BUILD        := build/s6
 DESIGN_FILE  := design_s6.json
 SETTINGS     := flow/settings.tcl flow/settings_s6.tcl
-OUTLINE_GOAL := --no-area-goal
 PICTURE      := doc/layout_s6.png
 else
 $(error CONFIG is sugarbird_axe or sugarbird_axe_s6, not $(CONFIG))
@@ -148,7 +147,7 @@ $(PLACE_DIR)/stitch.sha: $(PLACE_DIR)/global.def flow/scan_stitch.tcl $(STAGE_FI
 $(PLACE_DIR)/stitched.def: $(PLACE_DIR)/stitch.sha
 	$(call stage_run,stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/global.odb)
 
-$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/stitched.def flow/detail_place.tcl $(STAGE_FILES) FORCE
+$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/stitched.def flow/detail_place.tcl flow/spares.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Placement)
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/detail.sha
 	$(call stage_run,detail,flow/detail_place.tcl,$(PLACE_DIR)/stitched.odb)
@@ -196,7 +195,7 @@ $(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def flow/global_route.tcl $(STAGE_F
 # The overflow that detailed routing starts from, for the runs table
 $(ROUTE_DIR)/global.def: $(ROUTE_DIR)/global.sha
 	$(call stage_run,global,flow/global_route.tcl,$(CTS_DIR)/repaired.odb,$(BOTH_CORNERS))
-	$(call pnr_overflow,$(@D)/global.log,global route: routes after repair,$(@D)/overflow.txt)
+	$(call pnr_overflow,$(@D)/global.log,global route: every net routed again after repair,$(@D)/overflow.txt)
 	@cat $(@D)/overflow.txt
 
 $(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def flow/detail_route.tcl $(STAGE_FILES) FORCE
@@ -257,7 +256,7 @@ VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).def \
     $(foreach corner,$(VIEW_CORNERS),$(TOP).$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP).$(mode).$(corner).lib)) \
-    $(TOP).scan.def $(TOP).scan_protocol.rst
+    $(TOP).scan.def $(TOP).scan_protocol.rst $(TOP).spares.csv
 
 # view_run MODE CORNER
 view_run = $(call stage_run,views_$(1)_$(2),flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=$(2) MODE=$(1))
@@ -277,10 +276,13 @@ $(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
 	$(call view_run,mbist,fast)
 	python3 scripts/write_scan_def.py --netlist $(FINAL_DIR)/$(TOP).v --def $(FINAL_DEF) \
 	    --plan $(PLACE_DIR)/scan_chains.json --liberty $(CELL_LIBS) $(MACRO_LIBS) --design $(TOP) \
-	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst
+	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst \
+	    --unstitched 'spare_*'
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --settings $(SETTINGS) \
 	    --def $(FINAL_DEF) --kit-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/check_boundary.py --lef $(VIEWS_DIR)/$(TOP).lef --gds $(VIEWS_DIR)/$(TOP).gds \
+	    --settings $(SETTINGS) --def $(FINAL_DEF)
 	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
 	    test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done && \
 	    sha256sum $(VIEW_FILES) > manifest.sha256
@@ -289,8 +291,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/manifest.sha256
 
 views: $(VIEWS_DIR)/manifest.sha256
 
-# The scan DEF and protocol are traced from the final netlist.
-$(VIEWS_DIR)/views.sha: scripts/write_scan_def.py
+# The scan DEF and protocol are traced from the final netlist, and every
+# shape of the abstract and the GDS is held inside the die's edge margins.
+$(VIEWS_DIR)/views.sha: scripts/write_scan_def.py scripts/check_boundary.py
 
 # Timing models against the flat block, by port group, in every mode at
 # both corners
@@ -324,6 +327,24 @@ picture: $(FINAL_DEF) scripts/layout_picture.py
 	    klayout -zz -r scripts/layout_picture.py > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/picture.log
+
+# Gcell usage of the global route that detailed routing starts from, drawn
+# over the floorplan, with the band between the macro rows summed up.
+# CONGESTION_WINDOWS adds windows to the summary, such as
+# --window NAME X1 Y1 X2 Y2 or --unit NAME 'u_exit\.u_header7'.
+CONGESTION_PICTURE := $(patsubst doc/layout%,doc/congestion%,$(PICTURE))
+CONGESTION_WINDOWS ?=
+
+$(ROUTE_DIR)/congestion.csv: $(ROUTE_DIR)/global.def scripts/congestion_map.tcl
+	$(call stage_run,congestion_map,scripts/congestion_map.tcl,$(ROUTE_DIR)/global.odb,CONGESTION_MAP=$@)
+	@sed -n '/^congestion map:/,$$p' $(@D)/congestion_map.log
+
+.PHONY: congestion
+congestion: $(ROUTE_DIR)/congestion.csv scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --map $< --def $(ROUTE_DIR)/global.def \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --band $(CONGESTION_WINDOWS) --out $(CONGESTION_PICTURE) \
+	    > $(ROUTE_DIR)/congestion.txt
+	@cat $(ROUTE_DIR)/congestion.txt
 
 # The whole sign-off run, then the project's own checks on the final views.
 # Every step runs, and the target fails if any of them failed.
@@ -378,7 +399,7 @@ clock-report:
 ci-flow: place
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) \
 	    --floorplan $(FP_DIR)/floorplan.txt --scan $(PLACE_DIR)/scan_chains.json \
-	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_GOAL)
+	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
 # Equivalence

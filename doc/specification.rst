@@ -489,22 +489,42 @@ rounded up to 126 steps of eight rows. Its outline is 164.052 um by
 272.160 um (44,648 um2, aspect 1.66), fixed from then on. The outline is
 taller than release 1.0's, so the derivative does not replace it in place.
 
+The core is inset from the die by 0.54 um on every side, so that the edge
+rows' cells and rails, the tap cells, the straps and the wire ends at the
+pins stay inside the die by the margins of section 10.4. The M8 and M9
+straps set the inset. They are 2 um wide, the deck asks 1 um from an edge of
+1 um or more to any other shape, and they end at the core's edge, so the core
+must be at least 0.5 um inside the die. The next whole step is 0.54 um,
+which is ten placement sites and two rows, and keeps the cells on their
+tracks in both directions. The table gives the cores that follow, and the
+starting utilization of the synthesized cells and the macros in them
+(runs r12 and d3).
+
+=================  =====================  ==============  ===========
+Configuration      Core (um)              Core (um2)      Utilization
+=================  =====================  ==============  ===========
+``sugarbird_axe``  162.972 x 258.120      42,066          48.3%
+Derivative         162.972 x 271.080      44,178          48.4%
+=================  =====================  ==============  ===========
+
 10.2 Macro placement
 --------------------
 
-The four instruction banks stand in a row flush with the north edge, from
+The four instruction banks stand in a row along the north edge, from
 x = 35 um to about 130 um, paired so that each pair's pins face a shared
 12 um channel. The row ends short of the 30 x 30 um keep-out in the
 northeast corner, which holds the chip's thermal sensor and process
 monitor and carries no cells and no signal wiring (M1 to M7). The two
-action-list banks stand flush with the south edge, facing a 30 um channel
+action-list banks stand along the south edge, facing a 30 um channel
 that also holds the action decode. The context banks (six, or seven in the
 derivative) stand in a row across the middle of the header band, next to
 the merge logic, pins west. The gap between banks is 12 um, and 12.5 um in
 the derivative, so that every pin edge faces a channel of at least 10 um
 and lies at least 0.5 um from the M7 strap pairs (gaps of 10.0 to 12.16 um
 put a seventh bank's pin edge on a strap pair). Macros keep R0 or MY, so
-every pin edge faces a channel.
+every pin edge faces a channel. The north and south rows stand 0.576 um
+inside the die edge, the least whole number of M4 pitches (12 x 0.048 um)
+inside the core, so that the SRAM pins stay on the M4 tracks.
 
 The instruction word's action-list addresses use its lowest bits, whose
 pins are nearest the band. The path from the lowest read-data pins of the
@@ -521,7 +541,98 @@ height of the west edge on M4 and M6, with ``hit_hdr[i]`` beside
 ``nxt_hdr[i]``, about 0.48 um per pin on each layer. The 621 ``dp`` pins
 spread over the 232 um of the east edge below the keep-out. The AHB, test,
 clock and reset pins use the south edge on either side of the action-bank
-row.
+row. Every pin stands 0.048 um inside the die edge, so that the router's
+wire ends at the pins stay inside the die by their layer's margin. A top
+level reaches the pins across that gap.
+
+10.4 Edge margins
+-----------------
+
+Every shape of the layout and of the abstract stays inside the die by at
+least half the largest spacing that the flow's KLayout deck asks between
+two shapes of its layer, so that a block abutted at the edge keeps the
+rule with its own half. The table gives the margins. Layers for which the
+deck has no spacing rule (selects, threshold implants, the cell outline)
+stay inside the die. The views step fails on any shape of the abstract or
+of the GDS's top cell outside its margin.
+
+========================================  ===========  ==========================
+Layers                                    Margin (um)  Deck rule (nm)
+========================================  ===========  ==========================
+N-well                                    0.054        108, well to well
+Gate                                      0.050        100, gate pitch check
+Active                                    0.046        92, source and drain
+Fin, gate cut                             0.0175       35
+LIG, LISD, SDT                            0.0155       31, 27 and 30
+V0 to V3                                  0.015        30
+M1 to M3                                  0.0155       31
+M4 to M7                                  0.020        40, tip to tip
+V4, V5                                    0.0165       33
+V6, V7                                    0.0225       45
+V8, V9                                    0.0285       57
+M8, M9                                    0.500        1,000, edges of 1 um or more
+========================================  ===========  ==========================
+
+With the insets of sections 10.1 to 10.3, the rows, rails, taps, straps and
+macros stand at least 0.54 um inside the die and the pins 0.048 um.
+
+10.5 Spare cells
+----------------
+
+Both configurations carry clusters of spare cells for the block's own later
+fixes, so that a change found after the base layers are frozen needs new
+metal and via masks only. The spares carry no function until an ECO
+connects them. Each cluster holds the gates that a late fix most often
+needs, listed in the table, with every input tied low through tie cells of
+its own (at most 12 inputs to a tie cell) and every output open. The kit
+has no multiplexer cell, so an AO22 and a spare inverter make a 2:1
+multiplexer.
+
+==================  =====  ============================================
+Cell                Count  Use
+==================  =====  ============================================
+``INVx2``           2      inversion, multiplexer select
+``BUFx2``           1      buffering
+``BUFx4``           1      repair of a long or loaded net
+``NAND2x1``         1      gating, decode
+``NOR2x1``          1      gating, decode
+``AOI21x1``         1      and-or logic
+``OAI21x1``         1      or-and logic
+``AOI22x1``         1      and-or logic
+``OAI22x1``         1      or-and logic
+``AO22x1``          1      2:1 multiplexer with an inverter
+``XOR2x1``          1      parity, inversion under control
+``SDFHx1``          1      a register
+``TIEHIx1``         1      a constant one
+``TIELOx1``         1      a constant zero
+==================  =====  ============================================
+
+With the three tie cells that hold the inputs, a cluster is 18 cells. The
+clusters stand on a regular grid at a 30 um pitch over the core, where a
+grid point that falls on a macro moves off it by up to 10 um or is dropped,
+and two more stand beside each of the units where late fixes are
+likeliest: the exit rewrite (``u_exit``), the action-set merge
+(``u_aset``), the handle map (``u_goto``) and the AHB register block
+(``u_config``). Each such unit's cells are split at their middle in x,
+and each half gets a cluster at its centre. That gives 43 clusters and 774
+cells in both configurations, about 1% of the placed cells, and every
+register has a cluster within 45 um (Manhattan distance to the cluster's
+centre). The target check holds the count (0.8% to 1.5% of the cells at
+placement), the full mix in every cluster, the ties and open outputs, and
+the distance.
+
+The spare registers take the clock of the nearest register that is
+clocked straight from its group's clock multiplexer, so that the clock tree
+already reaches them and an ECO that uses one needs no clock wiring. They
+stay out of the scan chains, because they hold no state of the function, and
+an ECO that puts one to use stitches it into the chain beside it. The
+chains keep their lengths, and the scan definition lists the spares as
+left out. Spare cells are named ``spare_CLUSTER_KIND_COPY`` (for example
+``spare_07_nand2x1_0``), their tie nets ``spare_CLUSTER_low_N``, and both
+are marked do-not-touch, so that later repair neither resizes nor removes
+them. They are inserted after synthesis, so the synthesized cell count and
+the netlist's logic leave them out, and sign-off power and drop include
+them. The spare-cell list is a hand-off view.
 
 11. Power
 =========

@@ -35,6 +35,11 @@ foreach port [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $rp_setup_margin
+
+# ----------------------------------------------------------------------------
+# Spare cells and legalization
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
 detailed_placement -max_displacement $dp_max_displacement
 optimize_mirroring
 
@@ -54,7 +59,7 @@ foreach inst [$block getInsts] {
 # Cell figures
 # ----------------------------------------------------------------------------
 set dbu [$block getDefUnits]
-set counts [dict create cells 0 cell_area 0.0 taps 0 macros 0 macro_area 0.0 L 0 R 0 SL 0]
+set counts [dict create cells 0 cell_area 0.0 taps 0 spares 0 spare_area 0.0 macros 0 macro_area 0.0 L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -63,6 +68,9 @@ foreach inst [$block getInsts] {
         dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
         dict incr counts taps
+    } elseif {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+        dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
     } else {
         dict incr counts cells
         dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
@@ -72,11 +80,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set file [open $stage_dir/cells.txt w]
-puts $file [format "cells %d\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\ntaps %d" \
+puts $file [format "cells %d\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\ntaps %d\nspare_cells %d\nspare_area_um2 %.1f" \
     [dict get $counts cells] [dict get $counts cell_area] [dict get $counts macros] \
-    [dict get $counts macro_area] [dict get $counts taps]]
+    [dict get $counts macro_area] [dict get $counts taps] [dict get $counts spares] [dict get $counts spare_area]]
 puts $file [format "core_area_um2 %.1f\nutilization_pct %.1f" $core_area \
-    [expr {100 * ([dict get $counts cell_area] + [dict get $counts macro_area]) / $core_area}]]
+    [expr {100 * ([dict get $counts cell_area] + [dict get $counts spare_area] + [dict get $counts macro_area]) / $core_area}]]
 foreach vt {L R SL} {
     puts $file [format "cells_%s_pct %.1f" $vt [expr {100.0 * [dict get $counts $vt] / [dict get $counts cells]}]]
 }

@@ -57,12 +57,23 @@ if {$width < $min_width || $height < $min_height} {
     error "outline $width x $height um is smaller than the macro rows need ($min_width x $min_height um)"
 }
 
-set utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
+# The core is inset from the die on every side, by whole sites and whole
+# pairs of rows, so that the cells keep their tracks and every shape of the
+# edge rows, rails, straps and pins stays inside the die.
+set inset $fp_core_inset
+foreach step [list $site_w [expr {2 * $row_h}]] {
+    if {abs($inset / $step - round($inset / $step)) > 1e-6} {
+        error "core inset $inset um is off the grid of $step um"
+    }
+}
+set core_width  [expr {$width - 2 * $inset}]
+set core_height [expr {$height - 2 * $inset}]
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-          $cell_area $macro_area $width $height $utilization]
+          $cell_area $macro_area $core_width $core_height $utilization]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
-    -site $fp_site
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]] -site $fp_site
 source $::env(KIT)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -76,20 +87,30 @@ proc instances_of {master} {
     return [lsort -dictionary $names]
 }
 
-# Instruction banks: two pairs, each facing a shared pin channel, flush north
+# The macro rows stand a little inside the core edge, by whole M4 pitches,
+# so that the SRAM pins stay on the M4 tracks.
+set m4_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_pitch [expr {([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / double($dbu)}]
+if {abs($fp_macro_inset / $m4_pitch - round($fp_macro_inset / $m4_pitch)) > 1e-6 || $fp_macro_inset < $inset} {
+    error "macro inset $fp_macro_inset um is off the M4 pitch or outside the core"
+}
+set north_y [expr {$height - $fp_macro_inset - $ib_h}]
+set south_y $fp_macro_inset
+
+# Instruction banks: two pairs, each facing a shared pin channel, north
 set ib_names [instances_of $fp_ib_master]
 set pair_gap [expr {$fp_north_row_end - $fp_west_field - 4 * $ib_w - 2 * $fp_ib_channel}]
 set x $fp_west_field
 foreach name $ib_names orient {MY R0 MY R0} step [list $fp_ib_channel $pair_gap $fp_ib_channel 0] {
-    place_macro -macro_name $name -location [list $x [expr {$height - $ib_h}]] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $north_y] -orientation $orient -exact
     set x [expr {$x + $ib_w + $step}]
 }
 
-# Action banks: one pair facing the decode channel, flush south
+# Action banks: one pair facing the decode channel, south
 set ab_names [instances_of $fp_ab_master]
 set x $fp_west_field
 foreach name $ab_names orient {MY R0} {
-    place_macro -macro_name $name -location [list $x 0] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $south_y] -orientation $orient -exact
     set x [expr {$x + $ab_w + $fp_ab_channel}]
 }
 
@@ -98,8 +119,11 @@ set ctx_names [instances_of $fp_ctx_master]
 set ctx_pitch [expr {$ctx_w + $fp_ctx_gap}]
 set ctx_span  [expr {[llength $ctx_names] * $ctx_pitch - $fp_ctx_gap}]
 set x [expr {$fp_west_field + ($fp_north_row_end - $fp_west_field - $ctx_span) / 2}]
-set y [expr {($ab_h + $height - $ib_h - $ctx_h) / 2}]
-set y [expr {round($y / $macro_step) * $macro_step}]
+set y [expr {($south_y + $ab_h + $north_y - $ctx_h) / 2}]
+set y [expr {round($y / $macro_step) * $macro_step + $fp_ctx_shift}]
+if {abs($fp_ctx_shift / $macro_step - round($fp_ctx_shift / $macro_step)) > 1e-6} {
+    error "context row shift $fp_ctx_shift um is off the grid of $macro_step um"
+}
 foreach name $ctx_names {
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     set x [expr {$x + $ctx_pitch}]
@@ -128,14 +152,14 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x + $midway - $center}] $y
 }
 
-# Macros inside the die, apart and fixed
+# Macros inside the core, apart and fixed
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-set die [$block getDieArea]
+set die [$block getCoreArea]
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
         || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-        error "macro [$inst getName] lies outside the die"
+        error "macro [$inst getName] lies outside the core"
     }
     foreach other $macros {
         if {$other eq $inst} continue
@@ -175,7 +199,6 @@ foreach row [$block getRows] {
 }
 
 # Soft blockages keep the placer's first spread out of the pin channels.
-set north_y [expr {$height - $ib_h}]
 foreach pair {0 2} {
     set left [lindex $ib_names $pair]
     set x1 [expr {[[[$block findInst $left] getBBox] xMax] / double($dbu)}]
@@ -183,8 +206,8 @@ foreach pair {0 2} {
         [expr {$x1 + $fp_ib_channel}] $height]
 }
 set x1 [expr {[[[$block findInst [lindex $ab_names 0]] getBBox] xMax] / double($dbu)}]
-create_blockage -soft -region [list $x1 [expr {$ab_h - $fp_mouth_depth}] \
-    [expr {$x1 + $fp_ab_channel}] [expr {$ab_h + $fp_mouth_depth}]]
+create_blockage -soft -region [list $x1 [expr {$south_y + $ab_h - $fp_mouth_depth}] \
+    [expr {$x1 + $fp_ab_channel}] [expr {$south_y + $ab_h + $fp_mouth_depth}]]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -225,6 +248,41 @@ proc place_edge {names edge from to layers} {
     }
 }
 
+# Pins step in from the die edge, far enough that the layer's spacing to the
+# router's edge strip of section Detailed routing in load.tcl is kept.
+proc inset_pins {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDefUnits]
+    set step [expr {round($::fp_pin_inset * $dbu)}]
+    foreach entry $::fp_edge_margin {
+        lassign $entry name number margin
+        if {$name ni [concat $::fp_pin_layers_we $::fp_pin_layers_sn]} continue
+        set spacing [[[[ord::get_db] getTech] findLayer $name] getSpacing]
+        if {$step < round($margin * $dbu) + $spacing} {
+            error "pin inset $::fp_pin_inset um leaves less than the $name spacing to its edge strip"
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set dx 0
+                set dy 0
+                if {[$box xMin] <= [$die xMin]} { set dx $step }
+                if {[$box xMax] >= [$die xMax]} { set dx [expr {-$step}] }
+                if {[$box yMin] <= [$die yMin]} { set dy $step }
+                if {[$box yMax] >= [$die yMax]} { set dy [expr {-$step}] }
+                if {$dx == 0 && $dy == 0} { error "pin [$bterm getName] is not on the die edge" }
+                set corners [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                 [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $bpin $layer {*}$corners
+            }
+        }
+    }
+}
+
 # West: hit_hdr[i] beside nxt_hdr[i], controls in the middle
 set west_header {}
 foreach bit [lsort -integer [lmap name [port_bits hit_hdr*] { scan $name {hit_hdr[%d]} }]] {
@@ -250,6 +308,7 @@ set south_east [lsearch -all -inline -not -regexp [port_bits ahb_*] {^ahb_(hclk|
 set ab_east [expr {[[[$block findInst [lindex $ab_names end]] getBBox] xMax] / double($dbu)}]
 place_edge $south_west south $fp_pin_margin [expr {$fp_west_field - $fp_halo}] $fp_pin_layers_sn
 place_edge $south_east south [expr {$ab_east + $fp_halo}] [expr {$width - $fp_pin_margin}] $fp_pin_layers_sn
+inset_pins
 
 # ----------------------------------------------------------------------------
 # Taps, halos and routing layers
@@ -263,7 +322,7 @@ set_routing_layers -signal $fp_signal_layers -clock $fp_clock_layers
 # ----------------------------------------------------------------------------
 set file [open $stage_dir/floorplan.txt w]
 puts $file [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization_pct %.2f" \
-                $cell_area $macro_area $width $height $utilization]
+                $cell_area $macro_area $core_width $core_height $utilization]
 close $file
 
 save_stage floorplan

@@ -30,6 +30,12 @@ detailed_placement -max_displacement $dp_max_displacement
 puts "global route: routes after repair"
 global_route -end_incremental
 
+# The incremental router takes three passes at most, which can leave
+# overflow beside the repair's buffers, so every net is routed again with
+# the congestion iterations of the first route.
+puts "global route: every net routed again after repair"
+global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt
+
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after repair" }
 

@@ -23,12 +23,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
+# Strap offsets are set from the die's origin and counted by pdngen from the
+# core's edge, which is inset. Straps keep their places on the die.
+set core_origin [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+if {[[$block getCoreArea] yMin] != [[$block getCoreArea] xMin]} { error "core inset differs in x and y" }
+proc from_core {offset pitch} {
+    return [expr {fmod(fmod($offset - $::core_origin, $pitch) + $pitch, $pitch)}]
+}
+
 add_pdn_stripe -grid core -layer M1 -width $pg_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pg_rail_width -followpins
 foreach layer {M5 M6 M7} {
     set strap [set pg_[string tolower $layer]]
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
-        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+        -offset [from_core [dict get $strap offset] [dict get $strap pitch]]
 }
 
 # Bump straps: VDD and VSS alternate on M8 and M9 at an eighth of the bump
@@ -38,7 +47,7 @@ set bump_offset [expr {fmod($pg_bump_pitch / 2 - $pg_strap_offset - $pg_strap_wi
 set bump_spacing [expr {2 * $pg_strap_offset - $pg_strap_width}]
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $pg_strap_width -spacing $bump_spacing \
-        -pitch $pg_strap_pitch -offset $bump_offset
+        -pitch $pg_strap_pitch -offset [from_core $bump_offset $pg_strap_pitch]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -89,7 +89,39 @@ proc route_violations {report} {
     return [list [regexp -all -line {^violation type} $text] $nets]
 }
 
+# Edge strips
+# The router would run wires and pin patches on the last tracks between the
+# pins and the die edge. While it routes, each of its layers carries an
+# obstruction as wide as the layer's edge margin along every edge, so that
+# every wire and via stays that far inside the die. The pins stand far
+# enough inside for the layer's spacing to the strip. The strips are taken
+# away again, so that the abstract does not carry them.
+proc edge_strips {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set die [$block getDieArea]
+    set low  [[$tech findLayer $::dr_bottom_layer] getRoutingLevel]
+    set high [[$tech findLayer $::dr_top_layer] getRoutingLevel]
+    set strips {}
+    foreach entry $::fp_edge_margin {
+        lassign $entry name number margin
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} continue
+        set width [expr {round($margin * [$block getDefUnits])}]
+        set x1 [$die xMin]
+        set y1 [$die yMin]
+        set x2 [$die xMax]
+        set y2 [$die yMax]
+        foreach box [list [list $x1 $y1 [expr {$x1 + $width}] $y2] [list $x1 $y1 $x2 [expr {$y1 + $width}]] \
+                         [list [expr {$x2 - $width}] $y1 $x2 $y2] [list $x1 [expr {$y2 - $width}] $x2 $y2]] {
+            lappend strips [odb::dbObstruction_create $block $layer {*}$box]
+        }
+    }
+    return $strips
+}
+
 proc route_detailed {report} {
+    set strips [edge_strips]
     set options [list -output_drc $report -bottom_routing_layer $::dr_bottom_layer \
         -top_routing_layer $::dr_top_layer -spread_off_track -verbose 1]
     detailed_route {*}$options
@@ -108,6 +140,7 @@ proc route_detailed {report} {
     }
     lassign [route_violations $report] count nets
     if {$count} { error "$count routing violations left, on $nets" }
+    foreach strip $strips { odb::dbObstruction_destroy $strip }
 }
 
 # ----------------------------------------------------------------------------
@@ -132,11 +165,15 @@ proc write_summary {name} {
     set cells 0
     set cell_area 0.0
     set macro_area 0.0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            incr spares
+            set cell_area [expr {$cell_area + $area}]
         } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
@@ -144,7 +181,7 @@ proc write_summary {name} {
     }
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-    lappend lines "cells $cells" [format "cell_area_um2 %.1f" $cell_area] \
+    lappend lines "cells $cells" "spare_cells $spares" [format "cell_area_um2 %.1f" $cell_area] \
         [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
     set file [open $::stage_dir/summary_$name.txt w]

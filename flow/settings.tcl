@@ -10,12 +10,19 @@ set fp_die_height        259.200
 set fp_utilization       0.48
 set fp_aspect            1.6
 set fp_site              asap7sc7p5t
+set fp_core_inset        0.540
+set fp_macro_inset       0.576
+set fp_pin_inset         0.060
 set fp_west_field        35.0
 set fp_north_row_end     130.0
 set fp_ib_channel        12.0
 set fp_ab_channel        30.0
 set fp_ctx_gap           12.0
 set fp_ctx_channel       10.0
+# The context row stands one eight-row step south of the band's middle:
+# the band's north half, with the exit's tag shifter, was the fuller one
+# in every global route, and its last tracks of overflow lay there.
+set fp_ctx_shift         -2.16
 set fp_band_margin       10.0
 set fp_keepout           30.0
 set fp_keepout_gap       4.0
@@ -32,6 +39,54 @@ set fp_signal_layers     M2-M7
 set fp_layer_adjustment  {M2-M4 0.25 M5-M7 0.10}
 set fp_clock_layers      M4-M7
 set fp_keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
+
+# Shapes keep half the KLayout deck's largest same-layer spacing from the
+# die edge, so an abutted block keeps the rule (0 where the deck has none)
+set fp_edge_margin       {
+    {nwell       1  0.0540}
+    {fin         2  0.0175}
+    {gate        7  0.0500}
+    {dummy       8  0.0000}
+    {gcut       10  0.0175}
+    {active     11  0.0460}
+    {nselect    12  0.0000}
+    {pselect    13  0.0000}
+    {lig        16  0.0155}
+    {lisd       17  0.0135}
+    {sdt        88  0.0150}
+    {slvt       97  0.0000}
+    {lvt        98  0.0000}
+    {sramdrc    99  0.0000}
+    {sramvt    110  0.0000}
+    {LVTN        -  0.0000}
+    {LVTP        -  0.0000}
+    {RVTN        -  0.0000}
+    {RVTP        -  0.0000}
+    {SLVTN       -  0.0000}
+    {SLVTP       -  0.0000}
+    {V0         18  0.0150}
+    {M1         19  0.0155}
+    {V1         21  0.0150}
+    {M2         20  0.0155}
+    {V2         25  0.0150}
+    {M3         30  0.0155}
+    {V3         35  0.0150}
+    {M4         40  0.0200}
+    {V4         45  0.0165}
+    {M5         50  0.0200}
+    {V5         55  0.0165}
+    {M6         60  0.0200}
+    {V6         65  0.0225}
+    {M7         70  0.0200}
+    {V7         75  0.0225}
+    {M8         80  0.5000}
+    {V8         85  0.0285}
+    {M9         90  0.5000}
+    {V9         95  0.0285}
+    {Pad        96  0.0000}
+    {BOUNDARY  100  0.0000}
+    {DIEAREA   235  0.0000}
+}
 
 set fp_ib_master         fakeram_256x128
 set fp_ab_master         fakeram7_256x256
@@ -79,6 +134,26 @@ set gp_seed              1
 set dp_max_displacement  {40 10}
 set rp_setup_margin      0
 set port_buffer          BUFx2_ASAP7_75t_R
+
+# Spare cells: one cluster every spare_pitch um, and more beside the units
+# that late fixes are likeliest to touch
+set spare_pitch          30.0
+set spare_clearance      3.0
+set spare_bin            2.0
+set spare_grid_reach     4
+set spare_unit_reach     10
+set spare_unit_apart     10.0
+set spare_units          {u_exit u_aset u_goto u_config}
+set spare_unit_clusters  2
+set spare_tie_cell       TIELOx1_ASAP7_75t_R
+set spare_tie_fanout     12
+set spare_reach          45.0
+set spare_share_min      0.008
+set spare_share_max      0.015
+set spare_cells          {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+                          AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+                          AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+                          TIELOx1_ASAP7_75t_R 1}
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -11,6 +11,8 @@
 # every pin edge 0.5 um clear of the M7 strap pairs.
 set fp_die_height        272.160
 set fp_ctx_gap           12.5
+# The taller band routes without overflow with the row in its middle.
+set fp_ctx_shift         0.0
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -104,3 +104,29 @@ if {$mode eq "func" && $first_corner} {
     close $file
     puts "views: keep-out cut out of $cut obstruction rectangles on $views_keepout_free"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The list that an ECO starts from: each spare's cell, lower-left corner and
+# orientation, and the clock net of the spare flip-flops.
+if {$mode eq "func" && $first_corner} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set clock ""
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set clock [[$pin getNet] getName] }
+        lappend spares [list [$inst getName] [[$inst getMaster] getName] \
+            [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] $clock]
+    }
+    if {![llength $spares]} { error "views: no spare cells in the layout" }
+    set file [open $stage_dir/$block_name.spares.csv w]
+    puts $file "instance,cell,x_um,y_um,orientation,clock_net"
+    foreach spare [lsort -dictionary -index 0 $spares] { puts $file [join $spare ,] }
+    close $file
+    puts "views: [llength $spares] spare cells listed"
+}

@@ -16,32 +16,59 @@ import tomllib
 # Readers
 # ----------------------------------------------------------------------------
 def read_settings(paths):
-    """Settings files in order, a later file overriding an earlier one."""
+    """Settings files in order, a later file overriding an earlier one.
+
+    A braced value may run over several lines, so a set command is read
+    until its braces balance.
+    """
     settings = {}
-    for line in (line for path in paths for line in open(path)):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if not match:
-            continue
-        name, value = match.groups()
-        value = value.strip("{}")
-        try:
-            settings[name] = float(value)
-        except ValueError:
-            settings[name] = value
+    for path in paths:
+        command = ""
+        for line in open(path):
+            if not command and not re.match(r"\s*set\s", line):
+                continue
+            command += line
+            if command.count("{") > command.count("}"):
+                continue
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", command, re.S)
+            command = ""
+            if not match:
+                continue
+            name, value = match.groups()
+            value = " ".join(value.strip("{}").split())
+            try:
+                settings[name] = float(value)
+            except ValueError:
+                settings[name] = value
+        if command:
+            raise ValueError(f"{path}: braces of a set command are not closed")
     return settings
 
 
 def read_lef_sizes(paths):
+    """Cell sizes, the names of block macros, and the core site's height."""
     sizes = {}
+    blocks = set()
+    site_height = None
     for path in paths:
         macro = None
+        site = False
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
+            elif len(words) >= 2 and words[0] == "SITE" and macro is None:
+                site = True
+            elif site and len(words) >= 4 and words[0] == "SIZE":
+                site_height = float(words[3])
+                site = False
+            elif macro and len(words) >= 2 and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(macro)
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+    if site_height is None:
+        raise ValueError("no SITE with a SIZE in the LEF files")
+    return sizes, blocks, site_height
 
 
 def def_statements(text, section):
@@ -76,12 +103,28 @@ def read_def(path):
     design["components"] = components
 
     pins = {}
+    pin_boxes = {}
     for item in def_statements(text, "PINS"):
-        match = re.match(r"- (\S+) .*?\+ LAYER (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        match = re.match(r"- (\S+) .*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                         r" .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", item)
         if match and not re.search(r"\+ USE (POWER|GROUND)", item):
-            name, layer, x, y = match.groups()
-            pins[name.replace("\\", "")] = (layer, int(x) / units, int(y) / units)
+            name, layer, x1, y1, x2, y2, x, y, orient = match.groups()
+            if orient != "N":
+                raise ValueError(f"pin {name} in orientation {orient}")
+            name = name.replace("\\", "")
+            pins[name] = (layer, int(x) / units, int(y) / units)
+            pin_boxes[name] = [(int(x) + int(x1)) / units, (int(y) + int(y1)) / units,
+                               (int(x) + int(x2)) / units, (int(y) + int(y2)) / units]
     design["pins"] = pins
+    design["pin_boxes"] = pin_boxes
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count_x * step_x) / units))
+    if not rows:
+        raise ValueError("DEF has no rows")
+    design["rows"] = rows
 
     blockages = []
     for item in def_statements(text, "BLOCKAGES"):
@@ -151,7 +194,7 @@ def layer_range(text):
     return int(low[1:]), int(high[1:])
 
 
-def check_outline(report, design, settings, floorplan, sizes, limits, area_goal):
+def check_outline(report, design, settings, floorplan, sizes, limits):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
     fixed = (settings["fp_die_width"], settings["fp_die_height"])
@@ -159,25 +202,34 @@ def check_outline(report, design, settings, floorplan, sizes, limits, area_goal)
                  f"die {width:.3f} x {height:.3f} um at the origin is the fixed outline"
                  f" {fixed[0]:.3f} x {fixed[1]:.3f} um")
     goal = [entry for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"]
-    if area_goal:
-        report.check(bool(goal) and all(width * height <= entry.get("max", float("inf")) for entry in goal),
-                     f"die area {width * height:.0f} um2 within the outline goal"
-                     f" ({', '.join(str(entry.get('max')) for entry in goal) or 'no goal found'})")
-    else:
-        report.check(not goal, f"die area {width * height:.0f} um2, held by the fixed outline alone, as the"
-                               f" limits give no outline goal ({len(goal)} found)")
+    report.check(bool(goal) and all(width * height <= entry.get("max", float("inf")) for entry in goal),
+                 f"die area {width * height:.0f} um2 within the outline goal"
+                 f" ({', '.join(str(entry.get('max')) for entry in goal) or 'no goal found'})")
     aspect = height / width
     report.check(abs(aspect / settings["fp_aspect"] - 1) <= 0.05,
                  f"aspect {aspect:.2f} within 5% of {settings['fp_aspect']:.2f}")
-    start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / (width * height)
-    print(f"info  synthesized utilization {100 * start:.1f}% (outline sized at"
-          f" {100 * settings['fp_utilization']:.0f}% at RTL freeze)")
+
+    # Core inset on every side, rows inside it
+    inset = settings["fp_core_inset"]
+    core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + design["row_height"]]
+    wanted = [x1 + inset, y1 + inset, x2 - inset, y2 - inset]
+    report.check(all(abs(a - b) < 0.001 for a, b in zip(core, wanted)),
+                 f"rows span the core {core[0]:.3f} {core[1]:.3f} to {core[2]:.3f} {core[3]:.3f} um,"
+                 f" {inset:.3f} um inside the die")
+    core_area = (wanted[2] - wanted[0]) * (wanted[3] - wanted[1])
+    report.check(abs(floorplan["core_width_um"] * floorplan["core_height_um"] - core_area) < 0.01,
+                 f"floorplan core {floorplan['core_width_um']:.3f} x {floorplan['core_height_um']:.3f} um"
+                 f" is the rows' core")
+    start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / core_area
+    print(f"info  synthesized utilization {100 * start:.1f}% of the core's {core_area:.0f} um2 (outline sized"
+          f" at {100 * settings['fp_utilization']:.0f}% at RTL freeze)")
     placed = 0.0
     for component in design["components"].values():
         size = sizes.get(component["master"])
         if size:
             placed += size[0] * size[1]
-    print(f"info  placed utilization {100 * placed / (width * height):.1f}% of {width * height:.0f} um2")
+    print(f"info  placed utilization {100 * placed / core_area:.1f}% of the core's {core_area:.0f} um2")
 
 
 def check_keepout(report, design, settings):
@@ -223,6 +275,13 @@ def check_pins(report, design, settings):
         wrong = [name for name, layer, *_ in sides[side] if layer not in layers.split()]
         report.check(not wrong, f"{side} pins on {layers} ({wrong[:3]})")
     report.check(not sides["north"], f"no pin on the north edge ({len(sides['north'])})")
+    inset = settings["fp_pin_inset"]
+    gaps = {}
+    for name, box in design["pin_boxes"].items():
+        gaps[name] = min(box[0] - x1, box[1] - y1, x2 - box[2], y2 - box[3])
+    off = [name for name, gap in gaps.items() if abs(gap - inset) > 0.0005]
+    report.check(not off, f"pins {inset:.3f} um inside the die edge ({off[:3]}"
+                          f"{', gaps ' + str(sorted({round(gaps[name], 3) for name in off})[:5]) if off else ''})")
     keepout_y = y2 - settings["fp_keepout"]
     high = [name for name, layer, x, y in sides["east"] if y > keepout_y]
     report.check(not high, "east pins below the keep-out")
@@ -251,19 +310,20 @@ def check_macros(report, design, settings):
         else:
             report.check(all(component["orient"] == "N" for _, _, component in macros),
                          f"{master} in R0")
+        inset = settings["fp_macro_inset"]
         if row == "north":
-            report.check(all(abs(component["y"] + height - y2) < 0.01 for _, _, component in macros),
-                         f"{master} flush with the north edge")
+            report.check(all(abs(component["y"] + height - (y2 - inset)) < 0.01 for _, _, component in macros),
+                         f"{master} {inset:.3f} um inside the north edge")
             span = (macros[0][0], macros[-1][0] + design["sizes"][master][0])
             report.check(abs(span[0] - settings["fp_west_field"]) < SNAP_UM
                          and abs(span[1] - settings["fp_north_row_end"]) < SNAP_UM,
                          f"north row spans x {span[0]:.1f} to {span[1]:.1f}")
         elif row == "south":
-            report.check(all(abs(component["y"] - y1) < 0.01 for _, _, component in macros),
-                         f"{master} flush with the south edge")
+            report.check(all(abs(component["y"] - (y1 + inset)) < 0.01 for _, _, component in macros),
+                         f"{master} {inset:.3f} um inside the south edge")
         else:
-            ab_top = design["sizes"][settings["fp_ab_master"]][1]
-            ib_bottom = y2 - design["sizes"][settings["fp_ib_master"]][1]
+            ab_top = y1 + inset + design["sizes"][settings["fp_ab_master"]][1]
+            ib_bottom = y2 - inset - design["sizes"][settings["fp_ib_master"]][1]
             report.check(all(ab_top < component["y"] and component["y"] + height < ib_bottom
                              for _, _, component in macros), f"{master} in the central band")
             width = design["sizes"][master][0]
@@ -326,8 +386,66 @@ def check_scan(report, design, settings, chains):
             broken.append(chain["gate"])
     report.check(not broken, f"chains connected in the DEF as written ({broken[:3]})")
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("SDFH")}
-    report.check(scan_flops == flops, f"{len(flops)} flops in chains, {len(scan_flops)} scan flops placed")
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_")}
+    report.check(scan_flops == flops, f"{len(flops)} flops in chains, {len(scan_flops)} scan flops placed"
+                                      f" besides the spares")
+
+
+def check_spares(report, design, settings):
+    spares = {name: component for name, component in design["components"].items() if name.startswith("spare_")}
+    cells = [name for name, component in design["components"].items()
+             if component["master"] not in design["macros"] and not component["master"].startswith("TAPCELL")
+             and not name.startswith("spare_")]
+    share = len(spares) / max(len(cells), 1)
+    report.check(settings["spare_share_min"] <= share <= settings["spare_share_max"],
+                 f"{len(spares)} spare cells, {100 * share:.2f}% of {len(cells)} placed cells"
+                 f" (wanted {100 * settings['spare_share_min']:.1f} to {100 * settings['spare_share_max']:.1f}%)")
+
+    # Every kind of the mix in every cluster
+    words = settings["spare_cells"].split()
+    kinds = {word.split("_")[0].lower(): int(count) for word, count in zip(words[0::2], words[1::2])}
+    clusters = {}
+    for name, component in spares.items():
+        match = re.match(r"(spare_\d+)_(\w+?)_(\d+)$", name)
+        if not match:
+            report.check(False, f"spare cell {name} named as spare_CLUSTER_KIND_COPY")
+            continue
+        clusters.setdefault(match.group(1), []).append((match.group(2), component))
+    short = [cluster for cluster, members in clusters.items()
+             if any(sum(1 for kind, _ in members if kind == wanted) != count for wanted, count in kinds.items())]
+    report.check(clusters and not short, f"{len(clusters)} spare clusters, each with the full mix ({short[:3]})")
+
+    # Inputs on tie cells of their own cluster, outputs open
+    wrong = []
+    for net, pins in design["nets"].items():
+        spare_pins = [(inst, pin) for inst, pin in pins if inst.startswith("spare_")]
+        if not spare_pins:
+            continue
+        if net.startswith("spare_"):
+            drivers = [inst for inst, pin in pins if inst.startswith("spare_") and "_tie_" in inst]
+            others = [inst for inst, pin in pins if not inst.startswith("spare_")]
+            if len(drivers) != 1 or others:
+                wrong.append(net)
+        elif any(pin != "CLK" for inst, pin in spare_pins):
+            wrong.append(net)
+    report.check(not wrong, f"spare inputs on their own tie cells, outputs open, flops on a clock ({wrong[:3]})")
+
+    # Reach from every register to the nearest cluster
+    centres = []
+    for members in clusters.values():
+        centres.append((sum(component["x"] for _, component in members) / len(members),
+                        sum(component["y"] for _, component in members) / len(members)))
+    reach = 0.0
+    farthest = None
+    for name, component in design["components"].items():
+        if not component["master"].startswith("SDFH") or name.startswith("spare_"):
+            continue
+        distance = min((abs(component["x"] - x) + abs(component["y"] - y) for x, y in centres), default=1e9)
+        if distance > reach:
+            reach, farthest = distance, name
+    report.check(reach <= settings["spare_reach"],
+                 f"every register within {settings['spare_reach']:.0f} um of a spare cluster"
+                 f" (farthest {reach:.1f} um, {farthest})")
 
 
 def check_layers(report, design, settings, limits):
@@ -352,26 +470,25 @@ def main():
     parser.add_argument("--scan", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--no-area-goal", action="store_true",
-                        help="the configuration's limits carry no die-area goal")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     floorplan = {key: float(value) for key, value in
                  (line.split() for line in open(args.floorplan) if line.strip())}
     design = read_def(args.def_file)
-    design["sizes"] = read_lef_sizes(args.lef)
+    design["sizes"], design["macros"], design["row_height"] = read_lef_sizes(args.lef)
     chains = json.load(open(args.scan))
     for chain in chains:
         chain["flops"] = [name.replace("\\", "") for name in chain["flops"]]
     limits = tomllib.load(open(args.limits, "rb"))
 
     report = Report()
-    check_outline(report, design, settings, floorplan, design["sizes"], limits, not args.no_area_goal)
+    check_outline(report, design, settings, floorplan, design["sizes"], limits)
     check_keepout(report, design, settings)
     check_pins(report, design, settings)
     check_macros(report, design, settings)
     check_scan(report, design, settings, chains)
+    check_spares(report, design, settings)
     check_layers(report, design, settings, limits)
     # Open misses stand in the pending list under keys without a colon
     pending = {}

@@ -5,6 +5,7 @@
 """Trace the scan chains of a netlist and write its scan DEF and protocol."""
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -676,7 +677,7 @@ def heading(text, rule):
     return [text, rule * len(text), ""]
 
 
-def write_protocol(path, design, chains, clocks, source, scan_def):
+def write_protocol(path, design, chains, clocks, source, scan_def, unstitched):
     rows = []
     for chain in chains:
         cells = len(path_cells(chain))
@@ -743,6 +744,11 @@ def write_protocol(path, design, chains, clocks, source, scan_def):
     lines += paragraph(f"""
         The chains hold {min(lengths)} to {max(lengths)} flip-flops, so a full load takes
         {max(lengths)} shift cycles.""")
+    if unstitched:
+        lines += paragraph(f"""
+            {len(unstitched)} scan flip-flops are spare cells, which stay out of the chains and
+            hold no state of the function until an ECO connects them
+            ({SPECIFICATION}, section 10.5 Spare cells).""")
     path.write_text("\n".join(lines).rstrip() + "\n")
 
 
@@ -758,6 +764,8 @@ def main():
     parser.add_argument("--design", default="sugarbird_axe")
     parser.add_argument("--scan-def", required=True, help="scan DEF to write")
     parser.add_argument("--protocol", help="scan protocol to write")
+    parser.add_argument("--unstitched", nargs="*", default=[],
+                        help="name patterns of scan flops that stay out of the chains (spares)")
     args = parser.parse_args()
 
     outputs = [pathlib.Path(path) for path in (args.scan_def, args.protocol) if path]
@@ -789,6 +797,9 @@ def main():
                         if cell["ff"] is not None and "SI" in cell["pins"]}
         loose = sorted(name for name, (master, _) in netlist.instances.items()
                        if master in scan_masters and name not in tracer.visited)
+        unstitched = [name for name in loose
+                      if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unstitched)]
+        loose = [name for name in loose if name not in unstitched]
         if len(chains) == len(numbers):
             faults += [f"scan flop {name} is in no chain" for name in loose]
         for chain in chains:
@@ -822,7 +833,8 @@ def main():
     scan_def = pathlib.Path(args.scan_def)
     write_scan_def(scan_def, args.design, chains, clocks, source)
     if args.protocol:
-        write_protocol(pathlib.Path(args.protocol), args.design, chains, clocks, source, scan_def.name)
+        write_protocol(pathlib.Path(args.protocol), args.design, chains, clocks, source, scan_def.name,
+                       unstitched)
 
     buffered = sum(len(path_cells(chain)) for chain in chains)
     inverting = sum(chain["parity"] for chain in chains)

@@ -58,6 +58,10 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "a sequential transfer is served as a non-sequential one, so only the top bit of the transfer type is read"
 
+# The spare cells (spare_*) need no entry. Their inputs are tied low and their
+# outputs are open, so the structure check finds no constant output there,
+# and an entry that matches no finding fails the check.
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
