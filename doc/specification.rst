@@ -517,8 +517,12 @@ northeast corner, which holds the chip's thermal sensor and process
 monitor and carries no cells and no signal wiring (M1 to M7). The two
 action-list banks stand along the south edge, facing a 30 um channel
 that also holds the action decode. The context banks (six, or seven in the
-derivative) stand in a row across the middle of the header band, next to
-the merge logic, pins west. The gap between banks is 12 um, and 12.5 um in
+derivative) stand in a row across the header band, next to the merge
+logic, pins west. In the derivative the row is in the band's middle. In
+release 1.0's configuration it stands one eight-row step (2.16 um) south
+of the middle, because the band's north half, with the exit rewrite's tag
+shifter, was the fuller one in every global route and held the last
+tracks of overflow (run record r12). The gap between banks is 12 um, and 12.5 um in
 the derivative, so that every pin edge faces a channel of at least 10 um
 and lies at least 0.5 um from the M7 strap pairs (gaps of 10.0 to 12.16 um
 put a seventh bank's pin edge on a strap pair). Macros keep R0 or MY, so

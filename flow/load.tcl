@@ -78,13 +78,36 @@ proc expect_clean {report text patterns} {
 # to bank but none removed them (run r8), so a route that does not close
 # gets repair passes: the wires of the nets named in its violations are
 # taken out and routed again around the rest, each pass with another seed.
-proc route_violations {report} {
+#
+# From the second pass on, the nets of the macro's pins within a micron of
+# each violation are taken out too, so that a pin beside a supply bar gets
+# room: one run kept the same three violations at a register file's pin
+# through four passes of its own net alone (run d3).
+proc route_violations {report {widen 0}} {
     set file [open $report]
     set text [read $file]
     close $file
     set nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+    }
+    if {$widen} {
+        set block [ord::get_db_block]
+        set dbu [$block getDefUnits]
+        set reach [expr {round(1.0 * $dbu)}]
+        set pattern {inst:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+        foreach {match name x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+            set inst [$block findInst [string map {\\ {}} $name]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set box [$iterm getBBox]
+                if {[$box yMax] < round($y1 * $dbu) - $reach || [$box yMin] > round($y2 * $dbu) + $reach} continue
+                if {[$box xMax] < round($x1 * $dbu) - $reach || [$box xMin] > round($x2 * $dbu) + $reach} continue
+                if {[$net getName] ni $nets} { lappend nets [$net getName] }
+            }
+        }
     }
     return [list [regexp -all -line {^violation type} $text] $nets]
 }
@@ -127,7 +150,7 @@ proc route_detailed {report} {
     detailed_route {*}$options
     set block [ord::get_db_block]
     for {set pass 1} {$pass <= $::dr_repair_passes} {incr pass} {
-        lassign [route_violations $report] count nets
+        lassign [route_violations $report [expr {$pass > 1}]] count nets
         if {!$count} break
         foreach name $nets {
             set net [$block findNet $name]
