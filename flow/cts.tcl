@@ -149,7 +149,7 @@ dict for {name pins} $hangers {
     set best ""
     foreach leaf $leaves {
         lassign $leaf leaf_root leaf_x leaf_y feed
-        if {$leaf_root ne $root} continue
+        if {$leaf_root ne $root || [dict get $sinks [$leaf_net getName]] >= $cts_port_leaf_sinks} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $feed] }
     }
@@ -283,6 +283,15 @@ foreach candidate $tree_nets {
     lappend register_leaves [list $root $x $y $net $arrival]
 }
 
+# A leaf takes moved registers only up to cts_port_leaf_sinks sinks: run r12's
+# first build moved 53 registers onto one leaf, whose clock slew then reached
+# 78 ps at TT against sign-off's 60 ps.
+set sinks [dict create]
+foreach leaf $register_leaves {
+    set leaf_net [lindex $leaf 3]
+    dict set sinks [$leaf_net getName] [expr {[llength [$leaf_net getITerms]] - 1}]
+}
+
 set moved {}
 set reach [expr {round($cts_port_reach * $dbu)}]
 dict for {name port} $port_registers {
@@ -300,7 +309,7 @@ dict for {name port} $port_registers {
     set best ""
     foreach leaf $register_leaves {
         lassign $leaf leaf_root leaf_x leaf_y leaf_net arrival
-        if {$leaf_root ne $root} continue
+        if {$leaf_root ne $root || [dict get $sinks [$leaf_net getName]] >= $cts_port_leaf_sinks} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance > $reach} continue
         set off [expr {abs($arrival - $mean)}]
@@ -309,6 +318,7 @@ dict for {name port} $port_registers {
     if {$best eq "" || [lindex $best 0] >= $cts_port_window} continue
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
+    dict incr sinks [[lindex $best 1] getName]
     lappend moved [list $name $port $mean $before [[lindex $best 1] getName]]
 }
 

@@ -181,6 +181,7 @@ set cts_port_patterns    {hit_* nxt_* hnd_* dp_* ahb_*}
 set cts_port_exclude     {ahb_hclk}
 set cts_port_window      20
 set cts_port_reach       60
+set cts_port_leaf_sinks  32
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
