@@ -149,7 +149,7 @@ dict for {name pins} $hangers {
     set best ""
     foreach leaf $leaves {
         lassign $leaf leaf_root leaf_x leaf_y feed
-        if {$leaf_root ne $root || [dict get $sinks [$leaf_net getName]] >= $cts_port_leaf_sinks} continue
+        if {$leaf_root ne $root} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $feed] }
     }
