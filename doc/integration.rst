@@ -20,8 +20,13 @@ access are the same in both, and where a figure differs the derivative's
 is given beside release 1.0's.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r11 and the derivative's from run d2, and each of the two
-layouts passed the whole sign-off and every project check.
+come from run r12 and the derivative's from run d3, and each of the two
+layouts passed the whole sign-off and every project check. Release 1.0's
+figures in sections 1 to 11 were measured on its first build at commit
+b8a1ddb. The released build (commit 4c553f5) has the same floorplan, pins
+and grid and differs from the clock tree on (run record r12). Its drop
+(10.9 mV VDD, 13.8 mV VSS) and power (61.77 mW) are the same, while its
+clock arrivals can differ by a few ps.
 
 1. Outline and placement
 ========================
@@ -29,19 +34,23 @@ layouts passed the whole sign-off and every project check.
 1.1 Outline
 -----------
 
-The origin of the block is its southwest corner. Die and core coincide,
-and all pins lie on the die edge. The views are written for R0, and the
-block is placed in the chip in R0, with no rotation or mirroring. Its pin
-edges and bump pattern are described for that orientation. The table
-gives the outline of each configuration (runs r11 and d2).
+The origin of the block is its southwest corner. The core, which holds the
+rows and cells, is inset 0.54 um from the die on every side, and the pins
+stand 0.060 um inside the die edge (section 1.3). The views are written
+for R0, and the block is placed in the chip in R0, with no rotation or
+mirroring. Its pin edges and bump pattern are described for that
+orientation. The table gives the outline of each configuration (runs r12
+and d3).
 
 =================  ==========================================  ==========================================
-Item               ``sugarbird_axe`` (r11)                     ``sugarbird_axe_s6`` (d2)
+Item               ``sugarbird_axe`` (r12)                     ``sugarbird_axe_s6`` (d3)
 =================  ==========================================  ==========================================
 Set-field slots    4                                           6
 SRAM macros        12                                          13
 Die                (0, 0) to (164.052, 259.2) um               (0, 0) to (164.052, 272.16) um
-Area               42,522 um2                                  44,648 um2
+Die area           42,522 um2                                  44,648 um2
+Core               (0.54, 0.54) to (163.512, 258.66) um        (0.54, 0.54) to (163.512, 271.62) um
+Core size          162.972 x 258.120 um, 42,066 um2            162.972 x 271.080 um, 44,178 um2
 Orientation        R0                                          R0
 Keep-out           (134.052, 229.2) to (164.052, 259.2) um     (134.052, 242.16) to (164.052, 272.16) um
 Cell name          ``sugarbird_axe``                           ``sugarbird_axe``
@@ -60,41 +69,44 @@ changes configuration.
 
 The SRAM macros are fixed in the layout. Their positions are given below
 for reference, in block coordinates in um. MY is the mirror about the
-vertical axis. The placement rules are in the specification, section
-10.2. The table gives release 1.0's 12 macros (run r11).
+vertical axis. The north and south rows stand 0.576 um inside the die
+edge. Release 1.0's context row stands one eight-row step (2.16 um) south
+of the middle of the header band, and the derivative's stands in its
+middle. The placement rules are in the specification, section 10.2. The
+table gives release 1.0's 12 macros (run r12).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
 ========================================  ======================  ======  ====================  ====================
-``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 175.200)     (51.744, 259.200)
-``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 175.200)     (80.440, 259.200)
-``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 175.200)     (101.280, 259.200)
-``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 175.200)    (130.024, 259.200)
-``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0)           (68.256, 84.000)
-``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0)           (131.482, 84.000)
-``u_context.g_bank[0].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (27.432, 112.320)     (35.792, 145.920)
-``u_context.g_bank[1].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (47.784, 112.320)     (56.144, 145.920)
-``u_context.g_bank[2].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (68.136, 112.320)     (76.496, 145.920)
-``u_context.g_bank[3].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (88.488, 112.320)     (96.848, 145.920)
-``u_context.g_bank[4].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (108.840, 112.320)    (117.200, 145.920)
-``u_context.g_bank[5].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (129.240, 112.320)    (137.600, 145.920)
+``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 174.624)     (51.744, 258.624)
+``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 174.624)     (80.440, 258.624)
+``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 174.624)     (101.280, 258.624)
+``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 174.624)    (130.024, 258.624)
+``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0.576)       (68.256, 84.576)
+``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0.576)       (131.482, 84.576)
+``u_context.g_bank[0].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (27.432, 110.160)     (35.792, 143.760)
+``u_context.g_bank[1].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (47.784, 110.160)     (56.144, 143.760)
+``u_context.g_bank[2].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (68.136, 110.160)     (76.496, 143.760)
+``u_context.g_bank[3].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (88.488, 110.160)     (96.848, 143.760)
+``u_context.g_bank[4].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (108.840, 110.160)    (117.200, 143.760)
+``u_context.g_bank[5].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (129.240, 110.160)    (137.600, 143.760)
 ========================================  ======================  ======  ====================  ====================
 
 The derivative keeps the x positions and orientations of the north and
-south rows. Its north row stands 12.96 um higher, flush with its own
-north edge, and its south row is unchanged. Its seven context banks
-stand about 12.5 um apart, 6.48 um higher than release 1.0's six. The
-table gives the derivative's 13 macros (run d2).
+south rows. Its north row stands 12.96 um higher, 0.576 um inside its own
+north edge, and its south row is unchanged. Its seven context banks stand
+about 12.5 um apart, 8.64 um higher than release 1.0's six. The table
+gives the derivative's 13 macros (run d3).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
 ========================================  ======================  ======  ====================  ====================
-``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 188.160)     (51.744, 272.160)
-``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 188.160)     (80.440, 272.160)
-``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 188.160)     (101.280, 272.160)
-``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 188.160)    (130.024, 272.160)
-``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0)           (68.256, 84.000)
-``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0)           (131.482, 84.000)
+``u_fetch.g_ib[0].u_bank.u_macro``        ``fakeram_256x128``     MY      (35.024, 187.584)     (51.744, 271.584)
+``u_fetch.g_ib[1].u_bank.u_macro``        ``fakeram_256x128``     R0      (63.720, 187.584)     (80.440, 271.584)
+``u_fetch.g_ib[2].u_bank.u_macro``        ``fakeram_256x128``     MY      (84.560, 187.584)     (101.280, 271.584)
+``u_fetch.g_ib[3].u_bank.u_macro``        ``fakeram_256x128``     R0      (113.304, 187.584)    (130.024, 271.584)
+``u_fetch.u_apply_bank.u_macro``          ``fakeram7_256x256``    MY      (35.006, 0.576)       (68.256, 84.576)
+``u_fetch.u_write_bank.u_macro``          ``fakeram7_256x256``    R0      (98.232, 0.576)       (131.482, 84.576)
 ``u_context.g_bank[0].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (15.720, 118.800)     (24.080, 152.400)
 ``u_context.g_bank[1].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (36.600, 118.800)     (44.960, 152.400)
 ``u_context.g_bank[2].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (57.480, 118.800)     (65.840, 152.400)
@@ -104,6 +116,88 @@ Instance                                  Macro                   Orient  Lower 
 ``u_context.g_bank[6].u_bank.u_macro``    ``fakeregfile_128x64``  R0      (140.904, 118.800)    (149.264, 152.400)
 ========================================  ======================  ======  ====================  ====================
 
+1.3 Boundary
+------------
+
+Every shape of the layout and of the abstract stays inside the die by at
+least half the largest spacing that the flow's KLayout deck asks between
+two shapes of its layer (the specification, section 10.4). A neighbouring
+block abutted at an edge, and the top level's own shapes along it, may
+therefore come up to the same margin from the edge on their side, and the
+two sides together keep the deck's spacing. The exception is the top's
+wire to each pin, which crosses the edge on the pin's layer and reaches
+0.060 um into the block to meet the pin. The margin is 0.5 um on M8 and
+M9, half the 1 um that the deck asks next to a wide strap, and at most
+54 nm on the other layers (table below).
+
+The table gives what lies nearest to each edge, in um from the edge
+(runs r12 and d3). Where the two runs differ, r12's figure comes first.
+
+=============================  ==============  ==============  ======  ==============  ======
+Item                           Layers          West            South   East            North
+=============================  ==============  ==============  ======  ==============  ======
+Signal pins                    M4, M6          0.060                   0.060
+Signal pins                    M5, M7                          0.060
+Macros and their obstructions  M1 to M4        27.432, 15.720  0.576   26.452, 14.788  0.576
+Rows, standard and tap cells   cell outlines   0.540           0.540   0.540           0.540
+Rails                          M1, M2          0.540           0.531   0.540           0.531
+Straps                         M5              5.640           0.517   1.500           0.517
+Straps                         M6              5.640           5.769   1.500           4.359, 1.119
+Straps                         M7              6.444           2.688   4.920           1.387, 1.119
+Straps                         M8              2.688           2.688   3.114           1.387, 1.847
+Straps                         M9              2.688           0.531   3.114           0.531
+=============================  ==============  ==============  ======  ==============  ======
+
+The north and south rows of macros stand 0.576 um inside the die, and
+their obstructions cover M1 to M4 over the whole macro. The kit's SRAMs
+have no layout of their own, so the GDS holds no shapes of them, and the
+abstract carries their obstructions. The cells' own layers reach at most
+22 nm past the row edge (gate cut at 0.518 um from the south and north
+edges). The M9 straps run from 0.531 um above the south edge to 0.531 um
+below the north edge, and the M8 straps end at the outer edges of the
+outermost M9 straps.
+
+The next table gives the least distance in um of any shape of each layer
+from each edge, measured on the GDS's top cell with every cell and via
+flattened into it (runs r12 and d3). The margin is the one that the views
+step holds, and for the cell layers it is the largest of them (N-well).
+The abstract's pins and obstructions on M1 to M9 lie at the same
+distances as the GDS's shapes, and it has no shapes on the via layers.
+Where the two runs differ, r12's figure comes first.
+
+====================================  ======  ======  ============  ============  ============
+Layers                                Margin  West    South         East          North
+====================================  ======  ======  ============  ============  ============
+Cell layers, N-well to V0             0.054   0.540   0.518         0.540         0.518
+M1                                    0.0155  0.540   0.531         0.540         0.531
+V1                                    0.015   0.549   0.531         0.549         0.531
+M2                                    0.0155  0.067   0.531, 0.450  0.085, 0.049  0.531
+V2                                    0.015   0.072   0.531, 0.450  0.090, 0.054  0.531
+M3                                    0.0155  0.072   0.091         0.090, 0.054  0.523
+V3                                    0.015   0.072   0.096         0.090         0.528
+M4                                    0.020   0.060   0.096         0.049         0.528
+V4                                    0.0165  0.096   0.096         0.060         0.528
+M5                                    0.020   0.096   0.052         0.060         0.517, 0.500
+V5                                    0.0165  0.096   0.064         0.108         1.056, 0.512
+M6                                    0.020   0.053   0.064         0.060         1.056, 0.512
+V6                                    0.0225  0.064   0.064         0.116         1.056, 0.960
+M7                                    0.020   0.064   0.053         0.116         1.045, 0.949
+V7                                    0.0225  6.466   2.697         4.942         1.396, 1.856
+M8                                    0.500   2.688   2.688         3.114         1.387, 1.847
+V8                                    0.0285  2.699   2.756         3.125         1.455, 1.915
+M9                                    0.500   2.688   0.531         3.114         0.531
+====================================  ======  ======  ============  ============  ============
+
+On M2 to M7 the nearest shapes are the router's wires and vias at the
+pins, and a few signal wires that run between the core and the die edge,
+such as an M2 wire 0.450 um above the south edge and an M3 wire 0.054 um
+from the east edge in run d3. The top level therefore keeps its own
+margin on every layer along all four edges, and not only beside the pins.
+
+``make views`` runs the boundary check on the abstract and on the GDS's
+top cell, and fails on any shape that lies closer to an edge than its
+layer's margin. The views of both runs passed it.
+
 2. Pins
 =======
 
@@ -111,9 +205,10 @@ The 1,856 signal pins lie on the west, east and south edges, and the
 north edge has none. Along each edge the pins alternate between two
 layers, and each sits on a track of its layer. Each pin is a rectangle of
 the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
-and M7. Groups, counts and layers are the same in both configurations.
-The table gives each group with its pin count per layer (runs r11 and
-d2).
+and M7, and stands 0.060 um inside the die edge. The top level's wire
+reaches it across that gap on the pin's layer. Groups, counts and layers
+are the same in both configurations. The table gives each group with its
+pin count per layer (runs r12 and d3).
 
 ===========  ============================  =====  ==================
 Edge         Ports                         Pins   Layers
@@ -128,10 +223,10 @@ The west and east pins spread over the height of their edge, so in the
 taller derivative they lie farther apart and reach higher. The south pins
 have the same positions in both. The table gives the extent along the
 edge and the spacing, which is the distance in um between neighbouring
-pins on one layer (runs r11 and d2).
+pins on one layer (runs r12 and d3).
 
 ===========  ==========================  ============  ==========================  ============
-Edge         Extent, r11                 Spacing, r11  Extent, d2                  Spacing, d2
+Edge         Extent, r12                 Spacing, r12  Extent, d3                  Spacing, d3
 ===========  ==========================  ============  ==========================  ============
 West         y = 1.116 to 258.064 um     0.43 to 0.51  y = 1.116 to 271.056 um     0.45 to 0.53
 East         y = 1.164 to 228.012 um     0.70 to 0.77  y = 1.212 to 240.972 um     0.77 to 0.83
@@ -167,8 +262,8 @@ Its layout holds routing obstructions on M1 to M7 over the square, which
 keep the router out and are not part of the abstract.
 
 Power straps cross the keep-out on M8 and M9 only. The table gives the
-block's metal inside the keep-out, read from the final DEF of each run,
-which is the same in r11 and d2.
+block's metal inside the keep-out, read from the final DEF and GDS of
+each run, which is the same in r12 and d3.
 
 =====================  ===============================================  ============
 Layers                 Block metal in the keep-out                      Free for top
@@ -182,7 +277,7 @@ M9                     VDD straps (4) and VSS straps (5)                no
 
 The M5, M6 and M7 straps of the block stop at the edges of the
 keep-out. The nearest are M7 VSS straps that end 0.072 um south of it
-(runs r11 and d2), and the top's shapes along the west and south edges
+(runs r12 and d3), and the top's shapes along the west and south edges
 of the square keep the layer's spacing from these ends.
 
 The abstract LEF leaves M1 to M7 and V1 to V7 free of pins and
@@ -229,13 +324,13 @@ straps of its net that lie wholly under it, at four points 2 um and 6 um
 either side of the bump centre along the strap. The derivative's extra
 height lies north of the top bump row and adds two M8 straps per net but
 no feed point. The table gives the straps and feed points as drawn
-(runs r11 and d2).
+(runs r12 and d3).
 
 ===================================  ==========================  ==========================
 Item                                 VDD                         VSS
 ===================================  ==========================  ==========================
 Strap centres on M8 (y), M9 (x)      6.813 + 6.25 k um           3.688 + 6.25 k um
-M8 straps, r11 and d2                41 and 43                   41 and 43
+M8 straps, r12 and d3                41 and 43                   41 and 43
 M9 straps, both                      25                          26
 Straps under each pad                3                           2
 Feed points, both                    96                          56
@@ -262,15 +357,15 @@ an estimate in both. The functional figure uses the kit's Liberty power
 of the macros, which is above the specification's estimate (section 11),
 and the shift figure uses the specification's estimate of 0.1 mW per
 macro. The power of a memory BIST run was not measured. The table gives
-both workloads in each configuration (runs r11 and d2).
+both workloads in each configuration (runs r12 and d3).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r11   sign-off power   TT, 0.70 V      11.38 mW   50.15 mW         61.54 mW
-Functional traffic      d2    sign-off power   TT, 0.70 V      12.22 mW   55.68 mW         67.90 mW
-Scan shift              r11   shift IR run     SS, 0.63 V      4.88 mW    1.20 mW          6.08 mW
-Scan shift              d2    shift IR run     SS, 0.63 V      5.36 mW    1.30 mW          6.66 mW
+Functional traffic      r12   sign-off power   TT, 0.70 V      11.61 mW   50.15 mW         61.77 mW
+Functional traffic      d3    sign-off power   TT, 0.70 V      12.34 mW   55.68 mW         68.02 mW
+Scan shift              r12   shift IR run     SS, 0.63 V      4.94 mW    1.20 mW          6.14 mW
+Scan shift              d3    shift IR run     SS, 0.63 V      5.37 mW    1.30 mW          6.67 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -286,37 +381,38 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r11 and d2). Percentages
+and what is left for the chip on each rail (runs r12 and d3). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r11   VDD   10.8 mV     1.55%      1.93%          1.07%
-Functional, sign-off        r11   VSS   13.7 mV     1.96%      2.45%          0.55%
-Functional, sign-off        d2    VDD   9.26 mV     1.32%      1.65%          1.35%
-Functional, sign-off        d2    VSS   9.93 mV     1.42%      1.77%          1.23%
-Shift, shift IR run         r11   VDD   1.08 mV     0.17%      0.21%          2.79%
-Shift, shift IR run         r11   VSS   1.28 mV     0.20%      0.25%          2.75%
-Shift, shift IR run         d2    VDD   1.16 mV     0.18%      0.23%          2.77%
-Shift, shift IR run         d2    VSS   1.36 mV     0.22%      0.27%          2.73%
+Functional, sign-off        r12   VDD   10.9 mV     1.56%      1.94%          1.06%
+Functional, sign-off        r12   VSS   13.8 mV     1.97%      2.46%          0.54%
+Functional, sign-off        d3    VDD   10.7 mV     1.53%      1.91%          1.09%
+Functional, sign-off        d3    VSS   11.5 mV     1.64%      2.05%          0.95%
+Shift, shift IR run         r12   VDD   1.27 mV     0.20%      0.25%          2.75%
+Shift, shift IR run         r12   VSS   1.57 mV     0.25%      0.31%          2.69%
+Shift, shift IR run         d3    VDD   1.22 mV     0.19%      0.24%          2.76%
+Shift, shift IR run         d3    VSS   1.39 mV     0.22%      0.28%          2.72%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 1.07% on VDD and 0.55% on VSS (run r11).
-That is slightly more than the 1.06% and 0.54% of run r8, so a chip
-budget drawn from r8 still holds. The derivative leaves the chip 1.35% on
-VDD and 1.23% on VSS (run d2). The chip's share with the derivative is
-therefore smaller than release 1.0's on neither rail, and larger on both.
+Release 1.0 leaves the chip 1.06% on VDD and 0.54% on VSS (run r12).
+That is about 0.01% less on each rail than release 1.1's layout left, so
+a chip budget drawn from release 1.1 is checked again against these
+figures. The derivative leaves the chip 1.09% on VDD and 0.95% on VSS
+(run d3), more than release 1.0 on both rails.
 
 In release 1.0 the functional drop peaks between bumps over the context
-band, at context bank 3 on VDD and context bank 0 on VSS (run r11). The
+band, at context bank 3 on VDD and context bank 0 on VSS (run r12). The
 derivative's context banks carry the denser M5 straps of section 4.1, and
 both of its rails peak at a clock buffer between context banks 3 and 4,
-at (96.7, 150.4) um (run d2). Its drop is lower than release 1.0's on
-both rails, although its functional power is 6.4 mW higher. The top
-level keeps its drop to the block's bumps, at 1.25 times the workload
-power, within the last column for the configuration it uses, which is
-tightest for functional traffic on VSS in both.
+at (96.7, 150.4) um on VDD and (96.7, 150.7) um on VSS (run d3). Its
+drop is lower than release 1.0's on both rails, although its functional
+power is 6.3 mW higher. The top level keeps its drop to the block's
+bumps, at 1.25 times the workload power, within the last column for the
+configuration it uses, which is tightest for functional traffic on VSS
+in both.
 
 5. Clocks
 =========
@@ -347,19 +443,19 @@ The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS.
 The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
-37 ps (``shift_clk0``), so the top level takes the figures of the
-configuration it uses. The table gives the insertion in ps of both
-(runs r11 and d2).
+29 ps (``shift_clk0``), so the top level takes the figures of the
+configuration it uses. The table gives the insertion in ps of both (runs
+r12 and d3). Where the register counts differ, r12's comes first.
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r11  Range, r11       Mean, d2   Range, d2
+Clock           Interface    Registers  Mean, r12  Range, r12       Mean, d3   Range, d3
 ==============  ===========  =========  =========  ===============  =========  ===============
-``core_clk``    west         1,365      321.0      312.6 to 331.7   335.3      322.0 to 343.9
-``core_clk``    east         621        317.0      311.9 to 319.2   325.5      320.3 to 327.9
-``core_clk``    test         1          321.4      321.4            325.3      325.3
-``ahb_hclk``    AHB          329        177.5      174.3 to 181.8   175.1      171.8 to 176.9
-``shift_clk0``  test         5          460.9      451.0 to 466.7   497.9      485.4 to 506.3
-``test_clk``    test         6          300.8      42.8 to 425.8    324.2      41.3 to 459.5
+``core_clk``    west         1,365      314.9      297.1 to 349.7   299.2      292.9 to 317.6
+``core_clk``    east         621        308.9      306.2 to 314.1   294.1      289.8 to 303.3
+``core_clk``    test         1          310.7      310.7            300.2      300.2
+``ahb_hclk``    AHB          333, 330   222.2      212.6 to 224.8   204.1      199.0 to 207.3
+``shift_clk0``  test         5          507.3      504.7 to 508.8   536.0      519.7 to 546.8
+``test_clk``    test         6          341.0      46.4 to 477.0    349.0      45.7 to 496.6
 ==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
@@ -480,11 +576,12 @@ shift clock, with ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` on
 constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
-the configuration in the chip. The table gives the chain figures (runs
-r11 and d2).
+the configuration in the chip. The 43 spare registers are left out of the
+chains and of these counts. The table gives the chain figures (runs r12
+and d3).
 
 ========================  ==============  ==============
-Figure                    r11             d2
+Figure                    r12             d3
 ========================  ==============  ==============
 Scan flip-flops           10,004          10,730
 Chain length              613 to 642      653 to 682
@@ -532,10 +629,10 @@ its run. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r11 and d2).
+ways. The table gives the figures (runs r12 and d3).
 
 ========================  ==============  ==============
-Figure                    r11             d2
+Figure                    r12             d3
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -571,6 +668,8 @@ File                                   Make target      Contents
 ``sugarbird_axe.scan_protocol.rst``    ``make views``   scan protocol with straps, clocks, chains,
                                                         lengths and inversion parity
 ``sugarbird_axe.def``                  ``make views``   final DEF, for reference
+``sugarbird_axe.spares.csv``           ``make views``   spare cells with cell, position, orientation
+                                                        and clock net
 ``manifest.sha256``                    ``make views``   checksums of the views above
 =====================================  ===============  ================================================
 
@@ -578,6 +677,25 @@ A set of views is used only with the other files of its own
 configuration. The abstract's size tells the two apart (164.052 by
 259.2 um or 164.052 by 272.16 um), and the manifest of each set holds
 its checksums.
+
+Both configurations carry 43 clusters of spare cells, 774 cells in all,
+for later fixes that need new metal and via masks only (the
+specification, section 10.5). Each cluster holds two ``INVx2``, one each
+of ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``,
+``SDFHx1``, ``TIEHIx1`` and ``TIELOx1``, and three tie cells that hold
+the inputs of the others. The spares are named ``spare_CLUSTER_KIND_COPY``
+(for example ``spare_07_nand2x1_0``), their tie cells
+``spare_CLUSTER_tie_N`` and the tie nets ``spare_CLUSTER_low_N``. Every
+input is tied low and every output is open, and all are marked
+do-not-touch, so that repair neither resizes nor removes them. The spare
+registers are clocked from the clock tree of their group, so an ECO that
+uses one needs no clock wiring. They are not in the scan chains, and an
+ECO that puts one to use stitches it into the chain beside it. An ECO
+finds the spares by name in the netlist and the DEF, and
+``sugarbird_axe.spares.csv`` gives each one's cell, lower-left corner in
+um, orientation and, for a register, its clock net. The list holds for
+the layout of its own set of views only.
 
 The two SPEF files come from one set of extraction rules and hold the
 same wire parasitics. The SRAM timing in the models rests on the
@@ -604,34 +722,35 @@ by one buffer delay (10 ps or more) must fail. The raw resets and
 maximum delay that ignores clock latency, which a model arc can't carry,
 so that bound stays with the top's constraints. ``test_phase`` forwards
 ``shift_clk0`` as data, and the model writes no arc for it, so the top
-times it from the flat block's figures. It rises 0.57 to 0.65 ns after the
-``test_clk`` edge at SS and 0.31 to 0.35 ns at FF (run r7, views check).
+times it from the flat block's figures. In every mode it rises 0.60 to
+0.70 ns after the ``test_clk`` edge at SS and 0.31 to 0.36 ns at FF, in
+both configurations (runs r12 and d3, final layout with its extracted
+parasitics).
 
 A single port is not held to the 5 ps, and it can differ more than its
 group where a long port net meets a lumped pin load in the model. The
-table gives the results of both runs, with the largest difference of a
-single functional port (``hit``, ``nxt``, ``hnd``, ``dp`` and ``ahb``)
-and of a single scan port (``test_scan_in`` and ``test_scan_out``) over
-all modes and both corners.
+table gives the results with the largest difference of a single
+functional port (``hit``, ``nxt``, ``hnd``, ``dp`` and ``ahb``) and of a
+single scan port (``test_scan_in`` and ``test_scan_out``) over all modes
+and both corners for run d3. On the views of run r12 (commit 4c553f5)
+the check passed with 112 comparisons within 5 ps or excepted, and its
+single ports stayed within 2.4 ps in the functional mode; its other
+single-port figures are not tabulated here.
 
-====================================  ======================================  ======================================
-Figure                                r11                                     d2
-====================================  ======================================  ======================================
-Group comparisons passed              112 of 112, 96 within 5 ps and          112 of 112, 96 within 5 ps and
-                                      16 excepted                             16 excepted
-Largest group difference              4.6 ps, ``ahb`` hold, func at SS        2.2 ps, ``hit`` hold, func at SS
-Largest functional port difference    6.3 ps setup, 6.0 ps hold, at           5.7 ps setup, 6.0 ps hold, at
-                                      ``ahb_hwdata[18]``, func and mbist      ``hit_hdr[400]``, func and mbist
-                                      at FF                                   at FF
-Largest scan port difference          10.2 ps setup, 9.3 ps hold, at          8.0 ps setup (FF), 7.8 ps hold (SS),
-                                      ``test_scan_in[14]``, shift and         at ``test_scan_in[13]``, shift and
-                                      capture at SS                           capture
-====================================  ======================================  ======================================
+====================================  ==================================================
+Figure                                d3
+====================================  ==================================================
+Group comparisons passed              112 of 112, 96 within 5 ps and 16 excepted
+Largest group difference              2.6 ps, ``dp`` setup, shift and capture at SS
+Largest functional port difference    5.0 ps setup at ``hit_hdr[75]``, 5.2 ps hold at
+                                      ``hit_hdr[79]``, shift and capture at FF
+Largest scan port difference          14.8 ps setup, 13.2 ps hold, at ``test_scan_in[14]``,
+                                      shift and capture at SS
+====================================  ==================================================
 
-The other test ports, apart from ``test_phase``, stay within 1.2 ps in
-run r11 and 1.8 ps in run d2. At the largest differences the model is
-optimistic in hold and pessimistic in setup. On the functional, scan and
-other test ports its setup slack lies at most 0.6 ps above the flat
-block's, and its hold slack at most 6.0 ps above on a functional port and
-9.3 ps (r11) or 7.8 ps (d2) above on a scan input. The top level keeps
-12 ps of hold margin on the scan inputs.
+The other test ports, apart from ``test_phase``, stay within 2.1 ps. At
+the largest differences the model is optimistic in hold and pessimistic
+in setup. On the functional, scan and other test ports its setup slack
+lies at most 1.0 ps above the flat block's, and its hold slack at most
+5.2 ps above on a functional port and 13.2 ps above on a scan input. The
+top level keeps 14 ps of hold margin on the scan inputs.

@@ -545,7 +545,7 @@ height of the west edge on M4 and M6, with ``hit_hdr[i]`` beside
 ``nxt_hdr[i]``, about 0.48 um per pin on each layer. The 621 ``dp`` pins
 spread over the 232 um of the east edge below the keep-out. The AHB, test,
 clock and reset pins use the south edge on either side of the action-bank
-row. Every pin stands 0.048 um inside the die edge, so that the router's
+row. Every pin stands 0.060 um inside the die edge, so that the router's
 wire ends at the pins stay inside the die by their layer's margin. A top
 level reaches the pins across that gap.
 
@@ -567,7 +567,7 @@ N-well                                    0.054        108, well to well
 Gate                                      0.050        100, gate pitch check
 Active                                    0.046        92, source and drain
 Fin, gate cut                             0.0175       35
-LIG, LISD, SDT                            0.0155       31, 27 and 30
+LIG, LISD, SDT                            0.0155       31, 27 and 30 (0.0135, 0.015)
 V0 to V3                                  0.015        30
 M1 to M3                                  0.0155       31
 M4 to M7                                  0.020        40, tip to tip
@@ -578,7 +578,7 @@ M8, M9                                    0.500        1,000, edges of 1 um or m
 ========================================  ===========  ==========================
 
 With the insets of sections 10.1 to 10.3, the rows, rails, taps, straps and
-macros stand at least 0.54 um inside the die and the pins 0.048 um.
+macros stand at least 0.54 um inside the die and the pins 0.060 um.
 
 10.5 Spare cells
 ----------------

@@ -63,3 +63,15 @@ d2_derivative,2026-12-23,b1405ff,global_route,19.4,0.0,9.2,0,,10044.5
 d2_derivative,2026-12-23,b1405ff,detail_route,27.3,0.0,5.7,,0,10044.5
 d2_derivative,2026-12-23,b1405ff,eco,59.7,0.0,14.6,,0,10347.8
 d2_derivative,2026-12-23,b1405ff,final,59.7,0.0,14.6,,0,10347.8
+r12_release,2026-12-23,4c553f5,place,49.0,0.0,-8.0,,,8593.0
+r12_release,2026-12-23,4c553f5,cts,70.2,0.0,2.6,,,8972.9
+r12_release,2026-12-23,4c553f5,global_route,41.3,0.0,-2.7,1,,9107.7
+r12_release,2026-12-23,4c553f5,detail_route,66.8,0.0,-2.6,,0,9107.7
+r12_release,2026-12-23,4c553f5,eco,66.8,0.0,17.2,,0,9259.5
+r12_release,2026-12-23,4c553f5,final,66.8,0.0,17.2,,0,9259.5
+d3_derivative,2026-12-23,d76a6d6,place,49.0,0.0,-8.0,,,9536.8
+d3_derivative,2026-12-23,d76a6d6,cts,11.4,0.0,10.0,,,9924.2
+d3_derivative,2026-12-23,d76a6d6,global_route,13.4,0.0,10.0,0,,10076.7
+d3_derivative,2026-12-23,d76a6d6,detail_route,33.4,0.0,11.0,,0,10076.7
+d3_derivative,2026-12-23,d76a6d6,eco,59.7,0.0,14.1,,0,10236.6
+d3_derivative,2026-12-23,d76a6d6,final,59.7,0.0,14.1,,0,10236.6
