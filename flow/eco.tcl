@@ -19,6 +19,103 @@ proc extract {name} {
     read_spef $::stage_dir/$name.spef
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock buffers onto strap pairs
+# ----------------------------------------------------------------------------
+# An SRAM clock buffer draws about 40 uA. The tree stage sets it beside the
+# pin edge, where the rails end at the pin channel, which no M5 strap enters,
+# so they are fed from one side only. In the derivative that dead end set the
+# block's peak drop. The first session moves each buffer onto the nearest
+# core strap pair beyond the channel, and places and routes it there.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set m5_straps {}
+foreach supply {VDD VSS} {
+    foreach wire [[$block findNet $supply] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} continue
+            lappend m5_straps [list $supply [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# Middle of the nearest VDD and VSS strap pair past edge, going west (-1) or
+# east (1), at height y
+proc pair_beside {y edge direction} {
+    set near ""
+    foreach strap $::m5_straps {
+        lassign $strap net x low high
+        set distance [expr {($x - $edge) * $direction}]
+        if {$y < $low || $y > $high || $distance <= 0 || [over_macro $x $y]} continue
+        if {$near eq "" || $distance < [lindex $near 0]} { set near [list $distance $x $net] }
+    }
+    if {$near eq ""} { error "no M5 strap beside the pin edge at $edge" }
+    lassign $near distance x net
+    set partner ""
+    foreach strap $::m5_straps {
+        lassign $strap other other_x low high
+        if {$other eq $net || $y < $low || $y > $high} continue
+        if {$partner eq "" || abs($other_x - $x) < abs($partner - $x)} { set partner $other_x }
+    }
+    if {$partner eq "" || abs($partner - $x) > $::eco_pair_span * $::dbu} { error "no strap pair beside the pin edge at $edge" }
+    expr {($x + $partner) / 2}
+}
+
+set hang_moves {}
+if {$mode eq "shift"} {
+    set halo [expr {round($fp_halo * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![string match clock_hang_buffer_* [$inst getName]]} continue
+        set pin ""
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} { set pin $load }
+        }
+        if {$pin eq ""} continue
+        set edges [[$pin getInst] getBBox]
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set middle [expr {$y + [[$inst getMaster] getHeight] / 2}]
+        if {$pin_x - [$edges xMin] < [$edges xMax] - $pin_x} {
+            set target [expr {[pair_beside $middle [expr {[$edges xMin] - $halo}] -1] - $width / 2}]
+        } else {
+            set target [expr {[pair_beside $middle [expr {[$edges xMax] + $halo}] 1] - $width / 2}]
+        }
+        lappend hang_moves [list $inst $target $y]
+    }
+}
+
+if {[llength $hang_moves]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach move $hang_moves {
+        lassign $move inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $dp_max_displacement
+    global_route -end_incremental
+    filler_placement $dr_fill_cells
+    global_connect
+    route_detailed $stage_dir/route_drc.rpt
+    check_placement -report_file_name $stage_dir/placement_faults.rpt
+    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after moving the SRAM clock buffers" }
+    foreach move $hang_moves {
+        lassign $move inst
+        lassign [$inst getLocation] x y
+        puts [format "eco: %s at x %.3f y %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
 extract ${name}_start
 write_summary ${name}_start
 

@@ -221,6 +221,7 @@ set eco_slew_margin      5
 set eco_forwarded_hold   20
 set eco_forwarded_buffer BUFx2_ASAP7_75t_R
 set eco_forwarded_limit  12
+set eco_pair_span        0.5
 
 # ----------------------------------------------------------------------------
 # Views
