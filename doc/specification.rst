@@ -648,7 +648,12 @@ every 3.125 um, so that straps of each net pass under every bump and the
 two top layers spread the current between bumps. Both rails peak at
 the context banks' supply bars, and the derivative's seventh bank adds
 about 5.5 mW there (kit Liberty), so the derivative's context banks take
-four M5 strap pairs each (2.16 um pitch) in place of the core's one or two. The requirement is 3% static drop
+four M5 strap pairs each (2.16 um pitch) in place of the core's one or two. Each SRAM's clock
+buffer draws about 40 uA and stands on the nearest core M5 strap pair beyond
+the macro's pin channel. The rails beside the pin edge end at the channel,
+which no M5 strap enters, so they are fed from one side only, and a clock
+buffer there set the derivative's peak drop (run record r13 and d4). The
+ECO moves the buffers after global routing. The requirement is 3% static drop
 per rail at 1.25 times the workload power. Static drop scales with
 current, so the limit at the simulated power is 3% / 1.25 = 2.4%.
 
