@@ -20,13 +20,12 @@ access are the same in both, and where a figure differs the derivative's
 is given beside release 1.0's.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r12 and the derivative's from run d3, and each of the two
-layouts passed the whole sign-off and every project check. Release 1.0's
-figures in sections 1 to 11 were measured on its first build at commit
-b8a1ddb. The released build (commit 4c553f5) has the same floorplan, pins
-and grid and differs from the clock tree on (run record r12). Its drop
-(10.9 mV VDD, 13.8 mV VSS) and power (61.77 mW) are the same, while its
-clock arrivals can differ by a few ps.
+come from run r14 and the derivative's from run d5, the release builds
+at commit f755e21, and each of the two layouts passed the whole sign-off
+and every project check. Their global routes are identical to those of
+runs r12 and d3. The layouts differ from the ECO on, where the clock
+buffer of each SRAM macro is moved onto a strap pair of the grid
+(section 4.1).
 
 1. Outline and placement
 ========================
@@ -39,11 +38,11 @@ rows and cells, is inset 0.54 um from the die on every side, and the pins
 stand 0.060 um inside the die edge (section 1.3). The views are written
 for R0, and the block is placed in the chip in R0, with no rotation or
 mirroring. Its pin edges and bump pattern are described for that
-orientation. The table gives the outline of each configuration (runs r12
-and d3).
+orientation. The table gives the outline of each configuration (runs r14
+and d5).
 
 =================  ==========================================  ==========================================
-Item               ``sugarbird_axe`` (r12)                     ``sugarbird_axe_s6`` (d3)
+Item               ``sugarbird_axe`` (r14)                     ``sugarbird_axe_s6`` (d5)
 =================  ==========================================  ==========================================
 Set-field slots    4                                           6
 SRAM macros        12                                          13
@@ -73,7 +72,7 @@ vertical axis. The north and south rows stand 0.576 um inside the die
 edge. Release 1.0's context row stands one eight-row step (2.16 um) south
 of the middle of the header band, and the derivative's stands in its
 middle. The placement rules are in the specification, section 10.2. The
-table gives release 1.0's 12 macros (run r12).
+table gives release 1.0's 12 macros (run r14).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
@@ -96,7 +95,7 @@ The derivative keeps the x positions and orientations of the north and
 south rows. Its north row stands 12.96 um higher, 0.576 um inside its own
 north edge, and its south row is unchanged. Its seven context banks stand
 about 12.5 um apart, 8.64 um higher than release 1.0's six. The table
-gives the derivative's 13 macros (run d3).
+gives the derivative's 13 macros (run d5).
 
 ========================================  ======================  ======  ====================  ====================
 Instance                                  Macro                   Orient  Lower left            Upper right
@@ -131,7 +130,7 @@ M9, half the 1 um that the deck asks next to a wide strap, and at most
 54 nm on the other layers (table below).
 
 The table gives what lies nearest to each edge, in um from the edge
-(runs r12 and d3). Where the two runs differ, r12's figure comes first.
+(runs r14 and d5). Where the two runs differ, r14's figure comes first.
 
 =============================  ==============  ==============  ======  ==============  ======
 Item                           Layers          West            South   East            North
@@ -159,11 +158,11 @@ outermost M9 straps.
 
 The next table gives the least distance in um of any shape of each layer
 from each edge, measured on the GDS's top cell with every cell and via
-flattened into it (runs r12 and d3). The margin is the one that the views
+flattened into it (runs r14 and d5). The margin is the one that the views
 step holds, and for the cell layers it is the largest of them (N-well).
 The abstract's pins and obstructions on M1 to M9 lie at the same
 distances as the GDS's shapes, and it has no shapes on the via layers.
-Where the two runs differ, r12's figure comes first.
+Where the two runs differ, r14's figure comes first.
 
 ====================================  ======  ======  ============  ============  ============
 Layers                                Margin  West    South         East          North
@@ -191,7 +190,7 @@ M9                                    0.500   2.688   0.531         3.114       
 On M2 to M7 the nearest shapes are the router's wires and vias at the
 pins, and a few signal wires that run between the core and the die edge,
 such as an M2 wire 0.450 um above the south edge and an M3 wire 0.054 um
-from the east edge in run d3. The top level therefore keeps its own
+from the east edge in run d5. The top level therefore keeps its own
 margin on every layer along all four edges, and not only beside the pins.
 
 ``make views`` runs the boundary check on the abstract and on the GDS's
@@ -208,7 +207,7 @@ the layer's minimum width, 84 nm deep on M4 and M5 and 70 nm deep on M6
 and M7, and stands 0.060 um inside the die edge. The top level's wire
 reaches it across that gap on the pin's layer. Groups, counts and layers
 are the same in both configurations. The table gives each group with its
-pin count per layer (runs r12 and d3).
+pin count per layer (runs r14 and d5).
 
 ===========  ============================  =====  ==================
 Edge         Ports                         Pins   Layers
@@ -223,10 +222,10 @@ The west and east pins spread over the height of their edge, so in the
 taller derivative they lie farther apart and reach higher. The south pins
 have the same positions in both. The table gives the extent along the
 edge and the spacing, which is the distance in um between neighbouring
-pins on one layer (runs r12 and d3).
+pins on one layer (runs r14 and d5).
 
 ===========  ==========================  ============  ==========================  ============
-Edge         Extent, r12                 Spacing, r12  Extent, d3                  Spacing, d3
+Edge         Extent, r14                 Spacing, r14  Extent, d5                  Spacing, d5
 ===========  ==========================  ============  ==========================  ============
 West         y = 1.116 to 258.064 um     0.43 to 0.51  y = 1.116 to 271.056 um     0.45 to 0.53
 East         y = 1.164 to 228.012 um     0.70 to 0.77  y = 1.212 to 240.972 um     0.77 to 0.83
@@ -263,7 +262,7 @@ keep the router out and are not part of the abstract.
 
 Power straps cross the keep-out on M8 and M9 only. The table gives the
 block's metal inside the keep-out, read from the final DEF and GDS of
-each run, which is the same in r12 and d3.
+each run, which is the same in r14 and d5.
 
 =====================  ===============================================  ============
 Layers                 Block metal in the keep-out                      Free for top
@@ -277,7 +276,7 @@ M9                     VDD straps (4) and VSS straps (5)                no
 
 The M5, M6 and M7 straps of the block stop at the edges of the
 keep-out. The nearest are M7 VSS straps that end 0.072 um south of it
-(runs r12 and d3), and the top's shapes along the west and south edges
+(runs r14 and d5), and the top's shapes along the west and south edges
 of the square keep the layer's spacing from these ends.
 
 The abstract LEF leaves M1 to M7 and V1 to V7 free of pins and
@@ -324,13 +323,13 @@ straps of its net that lie wholly under it, at four points 2 um and 6 um
 either side of the bump centre along the strap. The derivative's extra
 height lies north of the top bump row and adds two M8 straps per net but
 no feed point. The table gives the straps and feed points as drawn
-(runs r12 and d3).
+(runs r14 and d5).
 
 ===================================  ==========================  ==========================
 Item                                 VDD                         VSS
 ===================================  ==========================  ==========================
 Strap centres on M8 (y), M9 (x)      6.813 + 6.25 k um           3.688 + 6.25 k um
-M8 straps, r12 and d3                41 and 43                   41 and 43
+M8 straps, r14 and d5                41 and 43                   41 and 43
 M9 straps, both                      25                          26
 Straps under each pad                3                           2
 Feed points, both                    96                          56
@@ -345,6 +344,15 @@ seventh bank adds about 5.5 mW there. The straps are set in the
 derivative's own layout settings (``flow/settings_s6.tcl``) and change
 nothing that the top level sees.
 
+The clock buffer of each SRAM macro stands on a core M5 strap pair, the
+nearest beyond its macro's pin channel. These are ``clock_hang_buffer_0``
+to ``clock_hang_buffer_11`` in release 1.0 and ``clock_hang_buffer_0`` to
+``clock_hang_buffer_12`` in the derivative. No M5 strap enters the pin
+channel, and the rails that end there are fed from one side only, so a
+buffer beside the pin edge raised the drop around it. The ECO moves each
+buffer onto its strap pair, by at most 3.6 um in release 1.0 and 4.5 um
+in the derivative, and routes its nets again.
+
 4.2 Power by workload
 ---------------------
 
@@ -357,15 +365,15 @@ an estimate in both. The functional figure uses the kit's Liberty power
 of the macros, which is above the specification's estimate (section 11),
 and the shift figure uses the specification's estimate of 0.1 mW per
 macro. The power of a memory BIST run was not measured. The table gives
-both workloads in each configuration (runs r12 and d3).
+both workloads in each configuration (runs r14 and d5).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r12   sign-off power   TT, 0.70 V      11.61 mW   50.15 mW         61.77 mW
-Functional traffic      d3    sign-off power   TT, 0.70 V      12.34 mW   55.68 mW         68.02 mW
-Scan shift              r12   shift IR run     SS, 0.63 V      4.94 mW    1.20 mW          6.14 mW
-Scan shift              d3    shift IR run     SS, 0.63 V      5.37 mW    1.30 mW          6.67 mW
+Functional traffic      r14   sign-off power   TT, 0.70 V      11.62 mW   50.16 mW         61.77 mW
+Functional traffic      d5    sign-off power   TT, 0.70 V      12.34 mW   55.68 mW         68.02 mW
+Scan shift              r14   shift IR run     SS, 0.63 V      4.95 mW    1.20 mW          6.15 mW
+Scan shift              d5    shift IR run     SS, 0.63 V      5.37 mW    1.30 mW          6.67 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -381,38 +389,49 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r12 and d3). Percentages
+and what is left for the chip on each rail (runs r14 and d5). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r12   VDD   10.9 mV     1.56%      1.94%          1.06%
-Functional, sign-off        r12   VSS   13.8 mV     1.97%      2.46%          0.54%
-Functional, sign-off        d3    VDD   10.7 mV     1.53%      1.91%          1.09%
-Functional, sign-off        d3    VSS   11.5 mV     1.64%      2.05%          0.95%
-Shift, shift IR run         r12   VDD   1.27 mV     0.20%      0.25%          2.75%
-Shift, shift IR run         r12   VSS   1.57 mV     0.25%      0.31%          2.69%
-Shift, shift IR run         d3    VDD   1.22 mV     0.19%      0.24%          2.76%
-Shift, shift IR run         d3    VSS   1.39 mV     0.22%      0.28%          2.72%
+Functional, sign-off        r14   VDD   10.9 mV     1.56%      1.94%          1.06%
+Functional, sign-off        r14   VSS   13.8 mV     1.97%      2.46%          0.54%
+Functional, sign-off        d5    VDD   7.55 mV     1.08%      1.35%          1.65%
+Functional, sign-off        d5    VSS   9.84 mV     1.41%      1.76%          1.24%
+Shift, shift IR run         r14   VDD   1.27 mV     0.20%      0.25%          2.75%
+Shift, shift IR run         r14   VSS   1.58 mV     0.25%      0.31%          2.69%
+Shift, shift IR run         d5    VDD   1.17 mV     0.19%      0.23%          2.77%
+Shift, shift IR run         d5    VSS   1.39 mV     0.22%      0.28%          2.72%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 1.06% on VDD and 0.54% on VSS (run r12).
-That is about 0.01% less on each rail than release 1.1's layout left, so
-a chip budget drawn from release 1.1 is checked again against these
-figures. The derivative leaves the chip 1.09% on VDD and 0.95% on VSS
-(run d3), more than release 1.0 on both rails.
+Release 1.0 leaves the chip 1.06% on VDD and 0.54% on VSS (run r14).
+That is 0.01% less on each rail than release 1.1's layout left (1.07%
+and 0.55%), so a chip budget drawn from release 1.1 is checked again
+against these figures. The derivative leaves the chip 1.65% on VDD and
+1.24% on VSS (run d5), against 1.35% and 1.23% in release 1.1, and more
+than release 1.0 on both rails.
 
-In release 1.0 the functional drop peaks between bumps over the context
-band, at context bank 3 on VDD and context bank 0 on VSS (run r12). The
-derivative's context banks carry the denser M5 straps of section 4.1, and
-both of its rails peak at a clock buffer between context banks 3 and 4,
-at (96.7, 150.4) um on VDD and (96.7, 150.7) um on VSS (run d3). Its
-drop is lower than release 1.0's on both rails, although its functional
-power is 6.3 mW higher. The top level keeps its drop to the block's
-bumps, at 1.25 times the workload power, within the last column for the
-configuration it uses, which is tightest for functional traffic on VSS
-in both.
+In both configurations the functional drop peaks at the supply pins of a
+context bank. Release 1.0 peaks at context bank 3 on VDD, at (92.7,
+127.1) um, and at context bank 0 on VSS, at (31.6, 126.7) um (run r14).
+These are two of the three banks (0, 3 and 4) that only one core M5 strap
+pair crosses. The derivative's context banks carry the denser M5 straps
+of section 4.1, and it peaks at context bank 3 on VDD, at (82.5, 135.7)
+um, and at context bank 6 on VSS, at (145.1, 135.4) um (run d5). Both
+pins lie near a bump of the other net, bank 3's near the VSS bump at (75,
+125) um and bank 6's near the VDD bump at (125, 125) um, and 40 to 44 um
+from the nearest bump of their own net.
+In run d3 both rails of the derivative peaked at the clock buffer of
+context bank 4, which stood on rails fed from one side. Every SRAM clock
+buffer now stands on a strap pair (section 4.1), and the largest drop at
+one of them is 5.9 mV on VDD and 7.3 mV on VSS (run d5).
+
+The derivative's drop is lower than release 1.0's on both rails,
+although its functional power is 6.2 mW higher. The top level keeps its
+drop to the block's bumps, at 1.25 times the workload power, within the
+last column for the configuration it uses, which is tightest for
+functional traffic on VSS in both.
 
 5. Clocks
 =========
@@ -443,19 +462,19 @@ The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS.
 The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
-29 ps (``shift_clk0``), so the top level takes the figures of the
+30.5 ps (``shift_clk0``), so the top level takes the figures of the
 configuration it uses. The table gives the insertion in ps of both (runs
-r12 and d3). Where the register counts differ, r12's comes first.
+r14 and d5). Where the register counts differ, r14's comes first.
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r12  Range, r12       Mean, d3   Range, d3
+Clock           Interface    Registers  Mean, r14  Range, r14       Mean, d5   Range, d5
 ==============  ===========  =========  =========  ===============  =========  ===============
-``core_clk``    west         1,365      314.9      297.1 to 349.7   299.2      292.9 to 317.6
-``core_clk``    east         621        308.9      306.2 to 314.1   294.1      289.8 to 303.3
-``core_clk``    test         1          310.7      310.7            300.2      300.2
-``ahb_hclk``    AHB          333, 330   222.2      212.6 to 224.8   204.1      199.0 to 207.3
-``shift_clk0``  test         5          507.3      504.7 to 508.8   536.0      519.7 to 546.8
-``test_clk``    test         6          341.0      46.4 to 477.0    349.0      45.7 to 496.6
+``core_clk``    west         1,365      312.3      298.8 to 338.2   299.2      292.9 to 317.7
+``core_clk``    east         621        307.0      303.9 to 312.6   294.1      289.8 to 303.3
+``core_clk``    test         1          308.6      308.6            300.2      300.2
+``ahb_hclk``    AHB          333, 330   223.9      215.2 to 226.5   204.1      199.0 to 207.3
+``shift_clk0``  test         5          505.5      502.8 to 506.9   536.0      519.7 to 546.8
+``test_clk``    test         6          341.0      46.5 to 476.9    349.0      45.7 to 496.6
 ==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
@@ -577,11 +596,11 @@ constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
 the configuration in the chip. The 43 spare registers are left out of the
-chains and of these counts. The table gives the chain figures (runs r12
-and d3).
+chains and of these counts. The table gives the chain figures (runs r14
+and d5).
 
 ========================  ==============  ==============
-Figure                    r12             d3
+Figure                    r14             d5
 ========================  ==============  ==============
 Scan flip-flops           10,004          10,730
 Chain length              613 to 642      653 to 682
@@ -629,10 +648,10 @@ its run. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r12 and d3).
+ways. The table gives the figures (runs r14 and d5).
 
 ========================  ==============  ==============
-Figure                    r12             d3
+Figure                    r14             d5
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -723,34 +742,38 @@ maximum delay that ignores clock latency, which a model arc can't carry,
 so that bound stays with the top's constraints. ``test_phase`` forwards
 ``shift_clk0`` as data, and the model writes no arc for it, so the top
 times it from the flat block's figures. In every mode it rises 0.60 to
-0.70 ns after the ``test_clk`` edge at SS and 0.31 to 0.36 ns at FF, in
-both configurations (runs r12 and d3, final layout with its extracted
+0.69 ns after the ``test_clk`` edge at SS and 0.31 to 0.36 ns at FF, in
+both configurations (runs r14 and d5, final layout with its extracted
 parasitics).
 
 A single port is not held to the 5 ps, and it can differ more than its
 group where a long port net meets a lumped pin load in the model. The
-table gives the results with the largest difference of a single
-functional port (``hit``, ``nxt``, ``hnd``, ``dp`` and ``ahb``) and of a
-single scan port (``test_scan_in`` and ``test_scan_out``) over all modes
-and both corners for run d3. On the views of run r12 (commit 4c553f5)
-the check passed with 112 comparisons within 5 ps or excepted, and its
-single ports stayed within 2.4 ps in the functional mode; its other
-single-port figures are not tabulated here.
+table gives the results of each run with the largest difference of a
+single functional port (``hit``, ``nxt``, ``hnd``, ``dp`` and ``ahb``)
+and of a single scan port (``test_scan_in`` and ``test_scan_out``) over
+all modes and both corners.
 
-====================================  ==================================================
-Figure                                d3
-====================================  ==================================================
-Group comparisons passed              112 of 112, 96 within 5 ps and 16 excepted
-Largest group difference              2.6 ps, ``dp`` setup, shift and capture at SS
-Largest functional port difference    5.0 ps setup at ``hit_hdr[75]``, 5.2 ps hold at
-                                      ``hit_hdr[79]``, shift and capture at FF
-Largest scan port difference          14.8 ps setup, 13.2 ps hold, at ``test_scan_in[14]``,
-                                      shift and capture at SS
-====================================  ==================================================
+==========================  ======================================  ======================================
+Figure                      r14                                     d5
+==========================  ======================================  ======================================
+Group comparisons passed    112 of 112, 96 within 5 ps and 16       112 of 112, 96 within 5 ps and 16
+                            excepted                                excepted
+Largest group difference    2.7 ps, ``nxt`` setup, shift and        2.6 ps, ``dp`` setup, shift and
+                            capture at SS                           capture at SS
+Functional port, setup      2.7 ps at ``nxt_hdr[85]``, shift and    5.0 ps at ``hit_hdr[75]``, shift and
+                            capture at SS                           capture at FF
+Functional port, hold       2.4 ps at ``hit_valid``, every mode     5.2 ps at ``hit_hdr[79]``, shift and
+                            at FF                                   capture at FF
+Scan port, setup            9.4 ps at ``test_scan_in[14]``, shift   14.8 ps at ``test_scan_in[14]``, shift
+                            and capture at SS                       and capture at SS
+Scan port, hold             8.7 ps at ``test_scan_in[14]``, shift   13.2 ps at ``test_scan_in[14]``, shift
+                            and capture at SS                       and capture at SS
+==========================  ======================================  ======================================
 
-The other test ports, apart from ``test_phase``, stay within 2.1 ps. At
-the largest differences the model is optimistic in hold and pessimistic
-in setup. On the functional, scan and other test ports its setup slack
-lies at most 1.0 ps above the flat block's, and its hold slack at most
-5.2 ps above on a functional port and 13.2 ps above on a scan input. The
-top level keeps 14 ps of hold margin on the scan inputs.
+The other test ports, apart from ``test_phase``, stay within 2.1 ps in
+both runs. At the largest differences the model is optimistic in hold
+and pessimistic in setup. On the functional, scan and other test ports
+its setup slack lies at most 1.0 ps above the flat block's. Its hold
+slack lies at most 5.2 ps above on a functional port and 13.2 ps above on
+a scan input in the derivative, and 2.4 ps and 8.7 ps above in release
+1.0. The top level keeps 14 ps of hold margin on the scan inputs.

@@ -75,3 +75,27 @@ d3_derivative,2026-12-23,d76a6d6,global_route,13.4,0.0,10.0,0,,10076.7
 d3_derivative,2026-12-23,d76a6d6,detail_route,33.4,0.0,11.0,,0,10076.7
 d3_derivative,2026-12-23,d76a6d6,eco,59.7,0.0,14.1,,0,10236.6
 d3_derivative,2026-12-23,d76a6d6,final,59.7,0.0,14.1,,0,10236.6
+r13_release,2026-12-23,64e07fa,place,49.0,0.0,-8.0,,,8593.0
+r13_release,2026-12-23,64e07fa,cts,70.2,0.0,2.6,,,8972.9
+r13_release,2026-12-23,64e07fa,global_route,41.3,0.0,-2.7,1,,9107.7
+r13_release,2026-12-23,64e07fa,detail_route,66.8,0.0,-2.6,,0,9107.7
+r13_release,2026-12-23,64e07fa,eco,66.8,0.0,17.2,,0,9259.6
+r13_release,2026-12-23,64e07fa,final,66.8,0.0,17.2,,0,9259.6
+d4_release,2026-12-23,64e07fa,place,49.0,0.0,-8.0,,,9536.8
+d4_release,2026-12-23,64e07fa,cts,11.4,0.0,10.0,,,9924.2
+d4_release,2026-12-23,64e07fa,global_route,13.4,0.0,10.0,0,,10076.7
+d4_release,2026-12-23,64e07fa,detail_route,33.4,0.0,11.0,,0,10076.7
+d4_release,2026-12-23,64e07fa,eco,60.3,0.0,14.1,,0,10236.7
+d4_release,2026-12-23,64e07fa,final,60.3,0.0,14.1,,0,10236.7
+r14_release,2026-12-23,f755e21,place,49.0,0.0,-8.0,,,8593.0
+r14_release,2026-12-23,f755e21,cts,70.2,0.0,2.6,,,8972.9
+r14_release,2026-12-23,f755e21,global_route,41.3,0.0,-2.7,1,,9107.7
+r14_release,2026-12-23,f755e21,detail_route,66.8,0.0,-2.6,,0,9107.7
+r14_release,2026-12-23,f755e21,eco,66.8,0.0,17.2,,0,9259.6
+r14_release,2026-12-23,f755e21,final,66.8,0.0,17.2,,0,9259.6
+d5_release,2026-12-23,f755e21,place,49.0,0.0,-8.0,,,9536.8
+d5_release,2026-12-23,f755e21,cts,11.4,0.0,10.0,,,9924.2
+d5_release,2026-12-23,f755e21,global_route,13.4,0.0,10.0,0,,10076.7
+d5_release,2026-12-23,f755e21,detail_route,33.4,0.0,11.0,,0,10076.7
+d5_release,2026-12-23,f755e21,eco,60.3,0.0,14.1,,0,10236.7
+d5_release,2026-12-23,f755e21,final,60.3,0.0,14.1,,0,10236.7

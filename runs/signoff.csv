@@ -2,32 +2,32 @@ name,figure,value
 sugarbird_axe,bench_cycles,3000
 sugarbird_axe,bench_hit_rate_pct,100
 sugarbird_axe,bench_latency_cycles,8
-sugarbird_axe,cell_area_um2,9259.52
+sugarbird_axe,cell_area_um2,9259.58
 sugarbird_axe,core_area_um2,42066.3
 sugarbird_axe,die_area_um2,42522.3
 sugarbird_axe,excepted_endpoints,5076
 sugarbird_axe,exceptions,22
-sugarbird_axe,hold_slack_ns,0.015725
+sugarbird_axe,hold_slack_ns,0.016393
 sugarbird_axe,max_delays_ns,1
 sugarbird_axe,period_ns,1
-sugarbird_axe,power_mw,61.7692
+sugarbird_axe,power_mw,61.7706
 sugarbird_axe,setup_slack_ns,0.079594
 sugarbird_axe,synth_cells,53185
 sugarbird_axe,timed_endpoints,91576
-sugarbird_axe,wire_length_um,797823
+sugarbird_axe,wire_length_um,797842
 sugarbird_axe_s6,bench_cycles,3000
 sugarbird_axe_s6,bench_hit_rate_pct,100
 sugarbird_axe_s6,bench_latency_cycles,8
-sugarbird_axe_s6,cell_area_um2,10236.6
+sugarbird_axe_s6,cell_area_um2,10236.7
 sugarbird_axe_s6,core_area_um2,44178.4
 sugarbird_axe_s6,die_area_um2,44648.4
 sugarbird_axe_s6,excepted_endpoints,5092
 sugarbird_axe_s6,exceptions,22
-sugarbird_axe_s6,hold_slack_ns,0.013313
+sugarbird_axe_s6,hold_slack_ns,0.013303
 sugarbird_axe_s6,max_delays_ns,1
 sugarbird_axe_s6,period_ns,1
-sugarbird_axe_s6,power_mw,68.0157
-sugarbird_axe_s6,setup_slack_ns,0.060571
+sugarbird_axe_s6,power_mw,68.0182
+sugarbird_axe_s6,setup_slack_ns,0.065615
 sugarbird_axe_s6,synth_cells,59120
 sugarbird_axe_s6,timed_endpoints,97704
-sugarbird_axe_s6,wire_length_um,892078
+sugarbird_axe_s6,wire_length_um,892107
