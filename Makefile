@@ -25,8 +25,15 @@ BUILD        := build/s6
 DESIGN_FILE  := design_s6.json
 SETTINGS     := flow/settings.tcl flow/settings_s6.tcl
 PICTURE      := doc/layout_s6.png
+else ifeq ($(CONFIG),sugarbird_axe_s6_eco1)
+SLOTS        := 6
+BUILD        := build/s6_eco1
+DESIGN_FILE  := design_s6_eco1.json
+SETTINGS     := flow/settings.tcl flow/settings_s6.tcl flow/settings_s6_eco1.tcl
+PICTURE      := doc/layout_s6_eco1.png
+ECO_SRC      := $(BUILD)/src
 else
-$(error CONFIG is sugarbird_axe or sugarbird_axe_s6, not $(CONFIG))
+$(error CONFIG is sugarbird_axe, sugarbird_axe_s6 or sugarbird_axe_s6_eco1, not $(CONFIG))
 endif
 
 DEFINES := AXE_SET_FIELD_SLOTS=$(SLOTS)
@@ -37,6 +44,35 @@ include tools/tools.mk
 # Sources and kit views
 # ----------------------------------------------------------------------------
 RTL ?= rtl/axe_pkg.sv $(filter-out rtl/axe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ----------------------------------------------------------------------------
+# Patched sources of the ECO configuration
+# ----------------------------------------------------------------------------
+# The ECO's RTL, model and bench changes are patches in eco/, applied to a
+# copy of the released sources, which stay as they are. The macro models and
+# the vector files come along, so that the bench can run from the copy.
+ifdef ECO_SRC
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb model sim/macros tests/cases
+RTL := $(ECO_SRC)/rtl/axe_pkg.sv $(filter-out $(ECO_SRC)/rtl/axe_pkg.sv, \
+    $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv))))
+
+$(ECO_SRC)/sources.sha: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC)/sources.sha
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(RTL): $(ECO_SRC)/applied
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SDC := constraints/synthesis.sdc
 
@@ -190,6 +226,7 @@ cts: $(CTS_DIR)/clock_report.txt
 # Routing
 # ----------------------------------------------------------------------------
 ROUTE_DIR := $(BUILD)/route
+ifndef ECO_SRC
 $(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def flow/global_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Global route)
 # The overflow that detailed routing starts from, for the runs table
@@ -209,6 +246,69 @@ $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
 	$(call stage_run,eco_shift,flow/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
 	$(call stage_run,eco_capture,flow/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
 	$(call stage_run,eco,flow/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
+
+else
+# ----------------------------------------------------------------------------
+# Functional ECO on the derivative's routed layout
+# ----------------------------------------------------------------------------
+# The start is the derivative's final layout as its own flow rebuilds it. The
+# ECO checks it against the committed digest of the released layout, finds
+# the nets to tap, rewires spares, routes only the changed nets and compares
+# every other net's wiring with the start before timing.
+START_BUILD := build/s6
+START_DIR   := $(START_BUILD)/final
+START_FILES := $(addprefix $(START_DIR)/$(TOP).,def gds odb v) $(START_BUILD)/place/spares.txt \
+    $(START_BUILD)/place/scan_chains.json
+
+$(ROUTE_DIR)/start.sha: FORCE
+	$(MAKE) --no-print-directory CONFIG=sugarbird_axe_s6 views
+	@mkdir -p $(@D)
+	@sha256sum $(START_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "start changed: $@"; fi
+
+$(ROUTE_DIR)/digest.txt: $(ROUTE_DIR)/start.sha eco/base_digest.txt scripts/base_digest.py
+	python3 scripts/base_digest.py --def $(START_DIR)/$(TOP).def --gds $(START_DIR)/$(TOP).gds \
+	    --check eco/base_digest.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+ECO_ILLEGAL7 := \u_goto.g_stage[7].u_stage.q[0]$$_DFF_P_
+$(ROUTE_DIR)/taps.txt: $(ROUTE_DIR)/digest.txt scripts/eco_taps.py
+	python3 scripts/eco_taps.py --netlist $(START_DIR)/$(TOP).v --liberty $(CELL_LIBS) \
+	    --illegal7 '$(ECO_ILLEGAL7)' --out $@ > $(@D)/taps.log || { cat $(@D)/taps.log; exit 1; }
+	@cat $(@D)/taps.log
+
+$(ROUTE_DIR)/eco1_edit.sha: $(ROUTE_DIR)/taps.txt flow/eco1_spares.tcl $(STAGE_FILES) FORCE
+	$(call stamp,Spare choice)
+$(ROUTE_DIR)/eco1_edit.def: $(ROUTE_DIR)/eco1_edit.sha scripts/scan_plan.py
+	python3 scripts/scan_plan.py $(START_BUILD)/place/scan_chains.json --list $(ROUTE_DIR)/scan_flops.txt
+	$(call stage_run,eco1_spares,flow/eco1_spares.tcl,$(START_DIR)/$(TOP).odb, \
+	    ECO_TAPS=$(ROUTE_DIR)/taps.txt SPARE_RECORD=$(START_BUILD)/place/spares.txt \
+	    SCAN_FLOPS=$(ROUTE_DIR)/scan_flops.txt)
+
+$(ROUTE_DIR)/eco1_route.sha: $(ROUTE_DIR)/eco1_edit.def flow/eco1_route.tcl $(STAGE_FILES) FORCE
+	$(call stamp,ECO routing)
+$(ROUTE_DIR)/eco1_route.def: $(ROUTE_DIR)/eco1_route.sha
+	$(call stage_run,eco1_route,flow/eco1_route.tcl,,STAGE_DEF=$(ROUTE_DIR)/eco1_edit.def \
+	    ECO_NETS=$(ROUTE_DIR)/eco1_nets.txt)
+
+$(ROUTE_DIR)/eco1.def: $(ROUTE_DIR)/eco1_route.def scripts/splice_def.py
+	python3 scripts/splice_def.py --base $(ROUTE_DIR)/eco1_edit.def --routed $< \
+	    --nets $(ROUTE_DIR)/eco1_nets.txt --out $@
+
+# Before timing, every net outside the ECO's and every clock net must have
+# kept its wiring.
+$(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco1.def flow/eco1_merge.tcl scripts/compare_wiring.py
+	$(call stage_run,eco1_merge,flow/eco1_merge.tcl,,STAGE_DEF=$(ROUTE_DIR)/eco1.def)
+	python3 scripts/compare_wiring.py --start $(START_DIR)/$(TOP).def --eco $@ \
+	    --allowed $(ROUTE_DIR)/eco1_nets.txt --report $(ROUTE_DIR)/wiring.txt
+	@cat $(ROUTE_DIR)/wiring.txt
+
+$(PLACE_DIR)/scan_chains.json: $(ROUTE_DIR)/eco1_edit.def scripts/scan_plan.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_plan.py $(START_BUILD)/place/scan_chains.json --insert $(ROUTE_DIR)/eco1_scan.txt --out $@
+
+endif
 
 route: $(ROUTE_DIR)/eco.def
 
@@ -241,6 +341,19 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	@tail -1 $(FINAL_DIR)/gds.log
 
 gds: $(FINAL_GDS)
+
+ifdef ECO_SRC
+# The masks that the ECO changed, from the two GDS files layer by layer; the
+# layers that the sign-off configuration lists as frozen must be unchanged.
+ECO_FROZEN_LAYERS := $(shell python3 -c 'import tomllib; \
+    print(",".join(tomllib.load(open("signoff/$(CONFIG).toml", "rb"))["frozen"]["layers"]))')
+ECO_CHECKS := $(FINAL_DIR)/masks.txt
+
+$(FINAL_DIR)/masks.txt: $(FINAL_GDS) scripts/compare_masks.py $(ROUTE_DIR)/start.sha
+	python3 scripts/compare_masks.py --start $(START_DIR)/$(TOP).gds --eco $(FINAL_GDS) --report $@ \
+	    --frozen $(ECO_FROZEN_LAYERS)
+	@cat $@
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -279,6 +392,8 @@ $(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
 	    --scan-def $(VIEWS_DIR)/$(TOP).scan.def --protocol $(VIEWS_DIR)/$(TOP).scan_protocol.rst \
 	    --unstitched 'spare_*'
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/
+	$(if $(ECO_SRC),python3 scripts/mark_spares.py --spares $(VIEWS_DIR)/$(TOP).spares.csv \
+	    --used $(ROUTE_DIR)/eco1_spares.csv)
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --settings $(SETTINGS) \
 	    --def $(FINAL_DEF) --kit-lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	python3 scripts/check_boundary.py --lef $(VIEWS_DIR)/$(TOP).lef --gds $(VIEWS_DIR)/$(TOP).gds \
@@ -323,7 +438,7 @@ model-check: $(VIEWS_DIR)/manifest.sha256 scripts/model_check.tcl scripts/model_
 # ----------------------------------------------------------------------------
 # The floorplan is drawn by the open tools, without the wiring.
 picture: $(FINAL_DEF) scripts/layout_picture.py
-	DESIGN_DEF=$(FINAL_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=600 \
+	DESIGN_DEF=$(FINAL_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=600 $(if $(ECO_SRC),ECO_SPARES=$(ROUTE_DIR)/eco1_spares.csv) \
 	    klayout -zz -r scripts/layout_picture.py > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/picture.log
@@ -352,7 +467,7 @@ SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x bench-probe
 FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(VIEWS_DIR)/$(TOP).scan.def \
     IR_DB=$(FINAL_DIR)/$(TOP).odb IR_SPEF=$(FINAL_DIR)/$(TOP).spef IR_DIR=$(FINAL_DIR)/ir
 
-signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt
+signoff: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/clock_report.txt $(ECO_CHECKS)
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -405,8 +520,14 @@ ci-flow: place
 # Equivalence
 # ----------------------------------------------------------------------------
 EQ_DIR := $(BUILD)/equivalence
+ifndef ECO_SRC
 equivalence: $(PLACE_DIR)/placed.def
 	$(call equivalence_run,$(EQ_DIR),$(PLACE_DIR)/$(TOP).v)
+else
+# The ECO's netlist against the patched RTL
+equivalence: $(FINAL_DEF)
+	$(call equivalence_run,$(EQ_DIR),$(FINAL_DIR)/$(TOP).v)
+endif
 
 # ----------------------------------------------------------------------------
 # Test checks on the netlist
@@ -431,7 +552,7 @@ mbist-netlist:
 IR_DB         ?= $(PLACE_DIR)/placed.odb
 IR_SPEF       ?=
 IR_DIR        ?= $(DFT_DIR)/ir
-IR_SOURCES    ?= $(GRID_DIR)/power_sources.toml
+IR_SOURCES    ?= $(if $(ECO_SRC),$(START_BUILD)/grid,$(GRID_DIR))/power_sources.toml
 IR_SUPPLY_V   := 0.63
 IR_SRAM_MW    := 0.1
 IR_FEED_LAYER := M9

@@ -180,6 +180,30 @@ for name, _, color in PIN_GROUPS:
             label(ticks, text, middle, die.top + TICK + 4, 4.5)
 
 # ----------------------------------------------------------------------------
+# Spares that an ECO used
+# ----------------------------------------------------------------------------
+# ECO_SPARES names the ECO's list of used spares. Each one is marked by a
+# ring, since a cell is under a pixel at this scale.
+if os.environ.get("ECO_SPARES"):
+    used = set()
+    with open(os.environ["ECO_SPARES"]) as listing:
+        for row in listing.read().splitlines()[1:]:
+            if row.strip():
+                used.add(row.split(",")[0])
+    rings = layer("ECO spares", 0xe02020, 0xe02020, 0)
+    found = 0
+    for instance in top.each_inst():
+        if instance.property(1) in used:
+            centre = instance.dbbox().center()
+            ring = pya.DPolygon.ellipse(pya.DBox(centre.x - 2.5, centre.y - 2.5, centre.x + 2.5, centre.y + 2.5), 24)
+            inner = pya.DPolygon.ellipse(pya.DBox(centre.x - 1.7, centre.y - 1.7, centre.x + 1.7, centre.y + 1.7), 24)
+            region = pya.Region(ring.to_itype(picture.dbu)) - pya.Region(inner.to_itype(picture.dbu))
+            rings.insert(region)
+            found += 1
+    if found != len(used):
+        fail(f"{len(used) - found} used spares of {os.environ['ECO_SPARES']} are not in the DEF")
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 view = pya.LayoutView()

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+# ============================================================================
+# splice_def.py: ECO nets' wiring into the edited layout
+# ============================================================================
+"""Copies the wiring of the named nets from the DEF of the ECO's routing
+session into the edited DEF, whose other nets keep their wiring as it was."""
+
+import argparse
+import re
+import sys
+
+
+def sections(lines):
+    """Line ranges of the DEF's sections, by name."""
+    found = {}
+    start = None
+    name = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if not words:
+            continue
+        if name is None and words[0] in ("VIAS", "NETS", "SPECIALNETS", "COMPONENTS", "PINS") and len(words) >= 2:
+            name = words[0]
+            start = index
+        elif name is not None and words[:2] == ["END", name]:
+            found[name] = (start, index)
+            name = None
+    return found
+
+
+def entries(lines, span):
+    """Entries of a section as name -> list of lines, in order."""
+    start, end = span
+    result = {}
+    order = []
+    current = None
+    for line in lines[start + 1:end]:
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            current = stripped.split()[1]
+            if current in result:
+                sys.exit(f"splice: {current} appears twice")
+            result[current] = []
+            order.append(current)
+        if current is None:
+            sys.exit(f"splice: line outside an entry: {stripped}")
+        result[current].append(line)
+        if stripped.endswith(";"):
+            current = None
+    return result, order
+
+
+def connections(entry):
+    """The (instance pin) pairs of a net entry, up to its wiring."""
+    text = " ".join(line.strip() for line in entry)
+    text = re.split(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)\b", text)[0]
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--base", required=True, help="edited DEF, the ECO's nets without wiring")
+    parser.add_argument("--routed", required=True, help="DEF of the routing session")
+    parser.add_argument("--nets", required=True, help="the ECO's nets, one a line, as the DEF writes them")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    names = [line.strip() for line in open(args.nets) if line.strip()]
+    base = open(args.base).read().split("\n")
+    routed = open(args.routed).read().split("\n")
+    base_sections = sections(base)
+    routed_sections = sections(routed)
+    for section in ("NETS",):
+        for label, found in (("base", base_sections), ("routed", routed_sections)):
+            if section not in found:
+                sys.exit(f"splice: the {label} DEF has no {section} section")
+
+    base_nets, base_order = entries(base, base_sections["NETS"])
+    routed_nets, _ = entries(routed, routed_sections["NETS"])
+    for name in names:
+        if name not in base_nets:
+            sys.exit(f"splice: net {name} is not in the edited DEF")
+        if name not in routed_nets:
+            sys.exit(f"splice: net {name} is not among the routed session's nets")
+        if connections(base_nets[name]) != connections(routed_nets[name]):
+            sys.exit(f"splice: net {name} connects differently in the routed session")
+        if any(re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", line) for line in base_nets[name]):
+            sys.exit(f"splice: net {name} still has wiring in the edited DEF")
+
+    # Vias that the router defined are added to the edited DEF's own.
+    extra_vias = []
+    if "VIAS" in routed_sections:
+        routed_vias, routed_via_order = entries(routed, routed_sections["VIAS"])
+        base_vias = entries(base, base_sections["VIAS"])[0] if "VIAS" in base_sections else {}
+        for name in routed_via_order:
+            if name not in base_vias:
+                extra_vias.append(routed_vias[name])
+            elif base_vias[name] != routed_vias[name]:
+                sys.exit(f"splice: via {name} differs between the two DEFs")
+    if extra_vias and "VIAS" not in base_sections:
+        sys.exit("splice: the router defined vias, and the edited DEF has no VIAS section")
+
+    wanted = set(names)
+    out = []
+    start, end = base_sections["NETS"]
+    via_span = base_sections.get("VIAS")
+    index = 0
+    while index < len(base):
+        line = base[index]
+        if via_span and index == via_span[0]:
+            count = int(line.split()[1]) + len(extra_vias)
+            out.append(f"VIAS {count} ;")
+        elif via_span and index == via_span[1]:
+            for via in extra_vias:
+                out.extend(via)
+            out.append(line)
+        elif index == start:
+            out.append(line)
+            nets, _ = entries(base, base_sections["NETS"])
+            for name in base_order:
+                out.extend(routed_nets[name] if name in wanted else nets[name])
+            index = end
+            out.append(base[end])
+        else:
+            out.append(line)
+        index += 1
+    open(args.out, "w").write("\n".join(out))
+    print(f"splice: wiring of {len(names)} nets copied, {len(extra_vias)} vias added: {args.out}")
+
+
+if __name__ == "__main__":
+    main()
