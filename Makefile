@@ -491,12 +491,22 @@ signoff-release:
 signoff-timing:
 	signoff run signoff/$(CONFIG).toml --only slack,electrical --out $(BUILD)/signoff_timing
 
+# The ECO configuration runs its patched copy of the RTL, bench, macro models
+# and vectors.
+ifdef ECO_SRC
+ECO_COPY     := $(abspath $(ECO_SRC))
+RESET_VARS   := RTL="$(abspath $(RTL))"
+PROBES_VARS  := ROOT=$(ECO_COPY) TOOLS_MK=$(abspath tools/tools.mk) DESIGN=$(abspath $(DESIGN_FILE)) \
+    VECTORS=$(ECO_COPY)/tests/cases/vectors_s$(SLOTS)_eco1
+signoff-run signoff-release signoff-timing reset-x bench-probes: $(ECO_SRC)/applied
+endif
+
 reset-x:
-	$(MAKE) -C tests/reset_x SLOTS=$(SLOTS) BUILD=$(abspath $(BUILD))/reset_x
+	$(MAKE) -C tests/reset_x SLOTS=$(SLOTS) BUILD=$(abspath $(BUILD))/reset_x $(RESET_VARS)
 
 # Bench runs with the probes on macro accesses and counter clock gates
 bench-probes:
-	$(MAKE) -C tb SLOTS=$(SLOTS) DESIGN_FILE=$(DESIGN_FILE) BUILD=$(abspath $(BUILD))/probes
+	$(MAKE) -C tb SLOTS=$(SLOTS) DESIGN_FILE=$(DESIGN_FILE) BUILD=$(abspath $(BUILD))/probes $(PROBES_VARS)
 
 # SLVT share and utilization of the final layout
 cell-report:

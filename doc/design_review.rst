@@ -13,8 +13,9 @@ The plan was reviewed against the requirements alone by working concrete
 cases through it: ordinary traffic, errors, resets and mode changes, and
 the area, pin and timing budgets. Each finding below was shown by a
 failing case, and the plan was changed as stated. A second reading of the
-plan added the findings S1 to S6, and a review of the six-slot derivative
-the findings D1 to D5. The last column names the testbench run
+plan added the findings S1 to S6, a review of the six-slot derivative
+the findings D1 to D5, and a review of the functional ECO on the derivative
+the findings E1 to E3. The last column names the testbench run
 (``+test=NAME``), script or sign-off check that covers the finding.
 
 2. Findings of the first review
@@ -130,4 +131,37 @@ D5    The stages after c4 are full, so a path     minor     A path is restructur
       that misses at six slots has no free                  or work moves by a stated plan, never by    clock gates, OCV and
       stage to move into.                                   an added cycle.                             uncertainty, sign-off slack,
                                                                                                         the bench's latency figure
+====  ==========================================  ========  ==========================================  ==============================
+
+5. Findings on the functional ECO
+=================================
+
+The ECO that drops a packet on an expiring TTL, made in the metal layers
+of the derivative's released layout, was reviewed against the plan, the
+released specification and the exit rewrite's RTL, with normal packets,
+back-to-back exits, TTL places at the header's ends, resets, scan and
+MBIST worked through it. The findings are listed below with the runs of
+the ECO's run record and the release record of release 1.3.
+
+====  ==========================================  ========  ==========================================  ==============================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+E1    Incremental routing on the routed           serious   The ECO's nets are routed in a scratch      the ECO's wiring comparison
+      database also moves neighbouring nets and             copy in which every other net's wiring is   (35 nets routed, 19 of them
+      clock trunks, so clock latencies change               held as special wiring, and only their      existing, 1,026 clock nets
+      after sign-off (a path with 12 ps of hold             wiring is copied back. The nets routed are  unchanged, seen to fail on a
+      at FF falls below the 10 ps bar on 3 ps)              recorded, and every other net's and every   moved clock wire), the changed-
+      and most metal masks change.                          clock net's wiring is compared with the     mask list, the sign-off frozen
+                                                            start before timing.                        and timing checks
+E2    The frozen start is a rebuild of the        serious   A digest of the released layout's           the digest check at the start
+      released layout, matched to it only by                placement and of each base layer of its     of the ECO (seen to fail on a
+      its figures, so a tool change could give              GDS is committed, and the ECO stops on any  placement moved by one site)
+      another placement while the frozen check              difference.
+      still passes.
+E3    An expired packet with OUTPUT 5 would       serious   The flag also clears the valid bits of      the bench's expiry cases with
+      leave with dp_drop set and dp_port =                  dp_port, dp_group and dp_queue, as an       an output, a group and a queue,
+      {1, 5}, so a deparser that acts on the                illegal goto does, and the interface        checked against the bench model,
+      valid bits forwards it.                               states it.                                  and its assertion that dp_drop
+                                                                                                        never comes with a valid port
+                                                                                                        or group
 ====  ==========================================  ========  ==========================================  ==============================

@@ -80,6 +80,11 @@ A transfer on ``nxt`` leaves 6 cycles after its hit, and one on ``dp`` 8
 cycles after it. The packet's next hit may be offered in the cycle after
 its ``nxt`` transfer.
 
+``dp_drop`` marks a packet that the deparser must drop, after an illegal
+goto or with neither output nor group in its action set. In the
+configuration ``sugarbird_axe_s6_eco1`` it also marks a packet whose TTL
+expired (1.4).
+
 1.2 Handle port
 ---------------
 
@@ -97,6 +102,17 @@ that transfer.
 second cycle after ``dp_stop`` rises. At most 11 ``dp`` transfers follow
 the edge at which ``dp_stop`` is first high, within the room of 16 that
 the deparser keeps.
+
+1.4 Expired TTL
+---------------
+
+In the configuration ``sugarbird_axe_s6_eco1``, a packet whose action set
+runs DEC_TTL on an inner TTL of 0 or 1 expires. It leaves on ``dp`` at the
+usual latency and frees its handle, with ``dp_drop`` set and bit 32 of
+``dp_port``, ``dp_group`` and ``dp_queue`` clear, as after an illegal goto.
+``dp_hdr`` carries the rewritten header with the TTL held at 0. The ports and
+the register map are unchanged, and expired packets are not counted. The
+specification gives the rule in section 13.
 
 2. Register map
 ===============

@@ -674,3 +674,64 @@ commit: the slot count is set through the macro ``AXE_SET_FIELD_SLOTS``,
 and the instruction banks' BIST compare registers join register group 3 at
 more than four slots, because the scan target check gave chains of 648 to
 715 registers (10.3%) at six slots.
+
+13. Functional ECO 1
+====================
+
+The configuration ``sugarbird_axe_s6_eco1`` is the derivative of release 1.2
+with OpenFlow's rule for an invalid TTL. Its function is that of
+``sugarbird_axe_s6`` in every other respect, and its pipeline, ports and
+register map are the same. The released configurations keep the rule of
+section 4.4, under which DEC_TTL holds the inner TTL at 0 and the packet is
+forwarded.
+
+13.1 Expired TTL
+----------------
+
+A DEC_TTL in an exiting packet's action set that reads an inner TTL of 0 or
+1 drops the packet. The value read is the one at step 5 of the exit order
+(4.4), after COPY_TTL_IN, POP_TAG, PUSH_TAG and COPY_TTL_OUT, which is
+exactly the byte that DEC_TTL decrements in release 1.2. It comes from the
+pushed tag where the inner TTL falls into it, from the outer TTL where
+COPY_TTL_IN supplied it, and is zero where a pop shifted zeros into its
+place. A TTL read as 0 because a pop filled its source byte with zeros counts
+as expired.
+
+An expired packet leaves on ``dp`` in its own cycle (``dp_valid``) and frees
+its handle, as any exiting packet does. At the ``dp`` port it is treated as
+an illegal goto is. ``dp_drop`` is set and bit 32 of ``dp_port``,
+``dp_group`` and ``dp_queue`` is cleared, so ``dp_drop`` never comes with a
+valid port or group. The header on ``dp_hdr`` is that of release 1.2, with
+the decremented TTL held at 0 written as before. The packet is not counted,
+and no register is added.
+
+Where DEC_TTL is not planned, the packet keeps the outcome of release 1.2.
+The table lists these cases.
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+no DEC_TTL in the action set                   forwarded or dropped as in 4.4
+DEC_TTL removed by a later Clear-Actions       forwarded or dropped as in 4.4
+inner TTL place outside 0 to 63 (3.6)          forwarded or dropped as in 4.4,
+                                               header unchanged by DEC_TTL
+illegal goto                                   dropped and counted in
+                                               ``ERR_GOTO`` (4.1)
+Goto-Table exit on ``nxt``                     action set kept for the next
+                                               table
+DEC_TTL in an apply list                       NOP (4.2)
+=============================================  ================================
+
+13.2 Implementation
+-------------------
+
+The exit rewrite forms the flag from c6's TTL byte, the one that it
+decrements, and the planned DEC_TTL. The flag is registered at c7
+(``expired7``) without reset or enable, because the pipeline never stalls and
+the ``dp`` output register takes it only with its packet. At c7 it is ORed
+into the drop bit, and the valid bits of port, group and queue are cleared
+with it, as for an illegal goto. The pipeline and its latencies are those of
+section 5.
+
+The change is made in the metal layers alone, on spare cells of the
+derivative's layout (10.5).

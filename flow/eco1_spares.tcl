@@ -13,9 +13,14 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # c6: expired6 = dec && ttl <= 1, from the complement of the TTL byte's bits
 # 7 to 1, which drive a few inverters each, rather than the byte itself,
-# which fans out to every header position. c7: the registered flag sets the
-# drop bit and clears the three valid bits at the port bank's D pins.
-# Each gate: name, function, inputs, anchor (where its spare is sought).
+# which fans out to every header position. The flag's flip-flop stands by
+# that logic, and its output crosses the block to the port bank through two
+# buffers, since the flip-flop alone gave a 0.52 ns slew at the far end
+# (limit 0.32 ns at SS). c7: the flag sets the drop bit and clears the three
+# valid bits at the port bank's D pins.
+# Each gate: name (of its output), function, inputs, anchor (where its spare
+# is sought): the centre of its inputs, a port bank bit, or the midpoint of
+# two anchors.
 set gates {
     ttl_76       NAND2 {~ttl[7] ~ttl[6]}          inputs
     ttl_54       NAND2 {~ttl[5] ~ttl[4]}          inputs
@@ -24,12 +29,15 @@ set gates {
     ttl_high     NOR2  {ttl_76 ttl_54}            inputs
     ttl_low      NOR2  {ttl_32 ttl_1}             inputs
     expired6     AND2  {ttl_high ttl_low}         inputs
+    expired7_n   DFF   {expired6}                 inputs
+    expired7_a   BUF   {expired7_n}               inputs
+    expired7_b   BUF   {expired7_a}               {mid expired7_a port:99}
     drop7_n      INV   {drop7}                    port:99
-    drop         NAND2 {drop7_n expired7_n}       port:99
-    port         AND2  {port_valid7 expired7_n}   port:98
-    group_n      NAND2 {group_valid7 expired7_n}  port:65
+    drop         NAND2 {drop7_n expired7_b}       port:99
+    port         AND2  {port_valid7 expired7_b}   port:98
+    group_n      NAND2 {group_valid7 expired7_b}  port:65
     group        INV   {group_n}                  port:65
-    queue_n      NAND2 {queue_valid7 expired7_n}  port:32
+    queue_n      NAND2 {queue_valid7 expired7_b}  port:32
     queue        INV   {queue_n}                  port:32
 }
 
@@ -47,6 +55,8 @@ set realizations {
     NOR2  {{nor2x1 {A a B b}} {oai22x1 {A1 a A2 b B1 HI}} {aoi22x1 {A1 a A2 HI B1 b B2 HI}}
            {oai21x1 {A1 a A2 b B HI}} {aoi21x1 {A1 a A2 HI B b}}}
     AND2  {{ao22x1 {A1 a A2 b}}}
+    BUF   {{bufx4 {A a}} {bufx2 {A a}}}
+    DFF   {{sdfhx1 {D a}}}
     INV   {{invx2 {A a}} {nor2x1 {A a}} {aoi21x1 {B a}} {nand2x1 {A a B HI}} {xor2x1 {A a B HI}}}
 }
 
@@ -183,13 +193,13 @@ dict for {name entry} $signals {
 
 # The port bank's D nets, which the taps file must name as the signals
 foreach {bit name} $port_signals {
-    set flop [find_inst "u_exit.u_port.q\[$bit\]\$_DFF_P_"]
-    set net [[$flop findITerm D] getNet]
+    set port_flop [find_inst "u_exit.u_port.q\[$bit\]\$_DFF_P_"]
+    set net [[$port_flop findITerm D] getNet]
     if {[$net getName] ni [tap_nets $name true]} {
         error "eco1: D of u_exit.u_port.q\[$bit\] is [$net getName], which does not carry $name"
     }
     dict set source $name $net
-    dict set port_flops $bit $flop
+    dict set port_flops $bit $port_flop
 }
 
 # ----------------------------------------------------------------------------
@@ -284,17 +294,22 @@ proc signal_point {name} {
     return [driver_point [signal_net $name]]
 }
 
-# Every gate and the flag's flip-flop drive a net of their own.
+proc anchor_point {anchor inputs} {
+    if {$anchor eq "inputs"} { return [mean [lmap input $inputs { signal_point $input }]] }
+    if {[regexp {^port:(\d+)$} $anchor -> bit]} { return [centre [[dict get $::port_flops $bit] getBBox]] }
+    if {[lindex $anchor 0] eq "mid"} {
+        return [mean [lmap part [lrange $anchor 1 2] { anchor_point $part [list $part] }]]
+    }
+    if {[dict exists $::outputs $anchor]} { return [signal_point $anchor] }
+    error "eco1: no anchor $anchor"
+}
+
+# Every gate drives a net of its own.
 set outputs {}
 foreach {name function inputs anchor} $gates { dict set outputs $name [new_net eco1_$name] }
-dict set outputs expired7_n [new_net eco1_expired7_n]
 
 foreach {name function inputs anchor} $gates {
-    if {$anchor eq "inputs"} {
-        set point [mean [lmap input $inputs { signal_point $input }]]
-    } else {
-        set point [centre [[dict get $port_flops [lindex [split $anchor :] 1]] getBBox]]
-    }
+    set point [anchor_point $anchor $inputs]
     set chosen ""
     foreach entry [candidate_clusters $point] {
         lassign $entry cluster reach
@@ -320,7 +335,8 @@ foreach {name function inputs anchor} $gates {
         }
         rewire [$inst findITerm $pin] $net
     }
-    rewire [$inst findITerm Y] [dict get $outputs $name]
+    rewire [$inst findITerm [expr {$function eq "DFF" ? "QN" : "Y"}]] [dict get $outputs $name]
+    if {$function eq "DFF"} { set flop $inst }
     dict set placed $name [centre [$inst getBBox]]
     lappend spare_rows [list [$inst getName] [[$inst getMaster] getName] $name $function $inputs]
     puts [format "eco1: %-9s %-6s on %-20s cluster %2d, %.1f um from its anchor" $name $function \
@@ -335,15 +351,6 @@ foreach {name bit} $port_bits {
 # ----------------------------------------------------------------------------
 # Expiry flag flip-flop
 # ----------------------------------------------------------------------------
-set point [dict get $placed expired6]
-set flop ""
-foreach entry [candidate_clusters $point] {
-    set flop [spare_of [lindex $entry 0] sdfhx1]
-    if {$flop ne ""} break
-}
-if {$flop eq ""} { error "eco1: no spare flip-flop within reach of expired6" }
-lappend used [$flop getName]
-
 # Its clock group, traced up the tree to the group's clock multiplexer
 set net [[$flop findITerm CLK] getNet]
 set group ""
@@ -363,10 +370,7 @@ if {$group != $eco1_flop_group} {
     error "eco1: [$flop getName] is clocked from group $group, but the patched RTL clocks the flag from group $eco1_flop_group"
 }
 
-rewire [$flop findITerm D] [dict get $outputs expired6]
-rewire [$flop findITerm QN] [dict get $outputs expired7_n]
-lappend spare_rows [list [$flop getName] [[$flop getMaster] getName] expired7 DFF expired6]
-puts [format "eco1: expired7  flop   on %-20s group %d" [$flop getName] $group]
+puts "eco1: [$flop getName] is clocked from group $group"
 
 # ----------------------------------------------------------------------------
 # Scan stitch
