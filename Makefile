@@ -536,7 +536,7 @@ equivalence: $(PLACE_DIR)/placed.def
 else
 # The ECO's netlist against the patched RTL
 equivalence: $(FINAL_DEF)
-	$(call equivalence_run,$(EQ_DIR),$(FINAL_DIR)/$(TOP).v)
+	$(call equivalence_run,$(EQ_DIR),$(FINAL_DIR)/$(TOP).v,$(ROUTE_DIR)/eco1_registers.txt)
 endif
 
 # ----------------------------------------------------------------------------

@@ -47,17 +47,17 @@ set port_bits {drop 99 port 98 group 65 queue 32}
 set port_signals {99 drop7 98 port_valid7 65 group_valid7 32 queue_valid7}
 
 # Spare realizations: cell kind and pin map. Pins left out stay on their
-# tie-low net, and HI takes the cluster's own tie-high spare. The cells that
-# need no tie-high come first.
+# tie-low net. Realizations that would need a tie-high input are left out:
+# the tie-high spares have no connection at all in the start netlist, so
+# wiring one up reads as an added cell.
 set realizations {
     NAND2 {{nand2x1 {A a B b}} {aoi21x1 {A1 a A2 b}} {oai21x1 {A1 a B b}} {aoi22x1 {A1 a A2 b}}
            {oai22x1 {A1 a B1 b}}}
-    NOR2  {{nor2x1 {A a B b}} {oai22x1 {A1 a A2 b B1 HI}} {aoi22x1 {A1 a A2 HI B1 b B2 HI}}
-           {oai21x1 {A1 a A2 b B HI}} {aoi21x1 {A1 a A2 HI B b}}}
+    NOR2  {{nor2x1 {A a B b}}}
     AND2  {{ao22x1 {A1 a A2 b}}}
+    INV   {{invx2 {A a}} {nor2x1 {A a}} {aoi21x1 {B a}}}
     BUF   {{bufx4 {A a}} {bufx2 {A a}}}
     DFF   {{sdfhx1 {D a}}}
-    INV   {{invx2 {A a}} {nor2x1 {A a}} {aoi21x1 {B a}} {nand2x1 {A a B HI}} {xor2x1 {A a B HI}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -262,20 +262,6 @@ proc spare_of {cluster kind} {
     return ""
 }
 
-# The cluster's tie-high spare, on a net of its own
-set high_nets {}
-proc high_net {cluster} {
-    if {[dict exists $::high_nets $cluster]} { return [dict get $::high_nets $cluster] }
-    set tie [spare_of $cluster tiehix1]
-    if {$tie eq ""} { error "eco1: cluster $cluster has no free tie-high spare" }
-    lappend ::used [$tie getName]
-    set net [new_net [format "eco1_high_%02d" $cluster]]
-    rewire [$tie findITerm H] $net
-    lappend ::spare_rows [list [$tie getName] [[$tie getMaster] getName] tie_high TIEHI [$net getName]]
-    dict set ::high_nets $cluster $net
-    return $net
-}
-
 # ----------------------------------------------------------------------------
 # Gates onto spares
 # ----------------------------------------------------------------------------
@@ -331,7 +317,6 @@ foreach {name function inputs anchor} $gates {
         switch -- $value {
             a  { set net [signal_net [lindex $inputs 0]] }
             b  { set net [signal_net [lindex $inputs 1]] }
-            HI { set net [high_net $cluster] }
         }
         rewire [$inst findITerm $pin] $net
     }
@@ -371,6 +356,12 @@ if {$group != $eco1_flop_group} {
 }
 
 puts "eco1: [$flop getName] is clocked from group $group"
+
+# The register of the patched RTL that the flip-flop carries, for the
+# equivalence check, which pairs registers by name
+set file [open $stage_dir/eco1_registers.txt w]
+puts $file "[$flop getName] $eco1_flag_register"
+close $file
 
 # ----------------------------------------------------------------------------
 # Scan stitch

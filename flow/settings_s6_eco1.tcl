@@ -17,6 +17,7 @@ set eco1_sink_cost_um    5.0
 # The patched RTL clocks the expiry flag from this group, which must be the
 # group of the spare flip-flop that carries it.
 set eco1_flop_group      2
+set eco1_flag_register   u_exit.expired7
 
 # ----------------------------------------------------------------------------
 # ECO routing
