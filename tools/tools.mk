@@ -93,15 +93,14 @@ endef
 comma := ,
 EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-# equivalence_run OUT_DIR NETLIST [REGISTERS]: REGISTERS names flip-flops that
-# carry an RTL register under another name, such as used spares.
+# equivalence_run OUT_DIR NETLIST
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	    $(foreach define,$(DEFINES),-D $(define)) \
 	    --remove-port test_scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
 	    > $(1)/ref.log 2>&1
-	python3 tools/strip_ports.py $(2) $(1)/in/net.v --port test_scan_out $(if $(3),--registers $(3))
+	python3 tools/strip_ports.py $(2) $(1)/in/net.v --port test_scan_out
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
 	    tools/eqcheck_job.yaml > $(1)/job.yaml
