@@ -22,7 +22,7 @@ STAGES = [
     ("global_route", "route/summary_global.txt", "route/overflow.txt", None),
     ("detail_route", "route/summary_routed.txt", None, "route/route_drc.rpt"),
     ("eco", ("route/summary_eco.txt", "route/summary_eco_start.txt"), None, "route/route_drc.rpt"),
-    ("final", "final/summary_final.txt", None, "route/route_drc.rpt"),
+    ("final", "final/summary_final.txt", None, ("route/route_drc.rpt", "route/eco1_route_drc.rpt")),
 ]
 
 
@@ -55,6 +55,14 @@ def overflow(path):
 
 def violations(path):
     return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type"))
+
+
+# A functional ECO's build routes in a stage of its own, whose report counts.
+def drc_count(build, reports):
+    for report in (reports if isinstance(reports, tuple) else (reports,)):
+        if report and (build / report).exists():
+            return violations(build / report)
+    return ""
 
 
 def cell_area(build, figures):
@@ -98,7 +106,7 @@ def main():
             "tns_ps": first(figures, "setup_tns_slow_ps", "setup_tns_ps"),
             "hold_ps": min(holds) if holds else None,
             "overflow": overflow(build / route_log) if route_log and (build / route_log).exists() else "",
-            "drc": violations(build / drc_report) if drc_report and (build / drc_report).exists() else "",
+            "drc": drc_count(build, drc_report),
             "area_um2": cell_area(build, figures),
         }
         rows.append({key: (f"{value:.1f}" if isinstance(value, float) else value)
