@@ -347,7 +347,9 @@ ifdef ECO_SRC
 # layers that the sign-off configuration lists as frozen must be unchanged.
 ECO_FROZEN_LAYERS := $(shell python3 -c 'import tomllib; \
     print(",".join(tomllib.load(open("signoff/$(CONFIG).toml", "rb"))["frozen"]["layers"]))')
-ECO_CHECKS := $(FINAL_DIR)/masks.txt
+# The sign-off compares the ECO's netlist with the patched RTL's own
+# synthesis, which the layout itself never reads.
+ECO_CHECKS := $(FINAL_DIR)/masks.txt $(NETLIST)
 
 $(FINAL_DIR)/masks.txt: $(FINAL_GDS) scripts/compare_masks.py $(ROUTE_DIR)/start.sha
 	python3 scripts/compare_masks.py --start $(START_DIR)/$(TOP).gds --eco $(FINAL_GDS) --report $@ \
@@ -499,6 +501,7 @@ RESET_VARS   := RTL="$(abspath $(RTL))"
 PROBES_VARS  := ROOT=$(ECO_COPY) TOOLS_MK=$(abspath tools/tools.mk) DESIGN=$(abspath $(DESIGN_FILE)) \
     VECTORS=$(ECO_COPY)/tests/cases/vectors_s$(SLOTS)_eco1
 signoff-run signoff-release signoff-timing reset-x bench-probes: $(ECO_SRC)/applied
+signoff-run signoff-release signoff-timing: $(NETLIST)
 endif
 
 reset-x:
