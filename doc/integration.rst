@@ -17,7 +17,9 @@ configuration ``sugarbird_axe`` has four set-field slots and 12 SRAM
 macros. The derivative ``sugarbird_axe_s6`` has six slots and 13 macros
 and is 12.96 um taller. Ports, pin edges, clocks, constraints and test
 access are the same in both, and where a figure differs the derivative's
-is given beside release 1.0's.
+is given beside release 1.0's. A third configuration,
+``sugarbird_axe_s6_eco1``, is the derivative with a functional ECO in its
+metal layers, and section 13 gives what differs for it.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
 come from run r14 and the derivative's from run d5, the release builds
@@ -777,3 +779,43 @@ its setup slack lies at most 1.0 ps above the flat block's. Its hold
 slack lies at most 5.2 ps above on a functional port and 13.2 ps above on
 a scan input in the derivative, and 2.4 ps and 8.7 ps above in release
 1.0. The top level keeps 14 ps of hold margin on the scan inputs.
+
+13. Functional ECO configuration
+================================
+
+The configuration ``sugarbird_axe_s6_eco1`` is the derivative with the
+expiring-TTL rule (interface, section 1.4), made in the metal and via
+layers of the derivative's layout. For the chip it is the derivative with
+new masks for the layers that the table lists and the views written
+again. The die, pins, pin order, keep-out, bump pattern, clock trees and
+every base layer are those of ``sugarbird_axe_s6``, so the floorplan,
+power and clock sections above hold for it with the derivative's
+figures. The figures below are those of run e2.
+
+The table lists the masks of the ECO against the derivative's.
+
+====================  ===========  ==============================================
+Layers                Masks        Change
+====================  ===========  ==============================================
+base layers, V0       unchanged    none
+M1, V1                new          pin vias of the rewired spares
+M2 to M5, V2 to V4    new          38 nets: 21 existing nets whose pins changed
+                                   and 17 new ones
+V5 to M9              unchanged    none
+====================  ===========  ==============================================
+
+``make views CONFIG=sugarbird_axe_s6_eco1`` writes the same set of files
+as the derivative into ``build/s6_eco1/final/views``. The Liberty models,
+SPEF and SDC come from the ECO's layout, and the model check of run e2
+passed 112 comparisons, within 5 ps or excepted, with the largest
+differences on single ports as in run d5. Chain 10 of ``shift_clk2`` holds
+683 flip-flops, one more than in the derivative, and its inversion parity
+is the opposite of the derivative's, as the scan DEF and protocol state.
+The spare-cell list adds a column ``eco_signal`` that names what each of
+the 17 used spares carries. The other 757 spares stay free for a later
+fix.
+
+Setup slack at SS is +64.4 ps and hold slack +13.3 ps, against +65.6 and
++13.3 ps in run d5. Power and static drop are the derivative's within the
+figures' rounding: 68.02 mW, 1.08% on VDD and 1.41% on VSS, which leaves
+the chip 1.65% and 1.24%.

@@ -99,3 +99,11 @@ d5_release,2026-12-23,f755e21,global_route,13.4,0.0,10.0,0,,10076.7
 d5_release,2026-12-23,f755e21,detail_route,33.4,0.0,11.0,,0,10076.7
 d5_release,2026-12-23,f755e21,eco,60.3,0.0,14.1,,0,10236.7
 d5_release,2026-12-23,f755e21,final,60.3,0.0,14.1,,0,10236.7
+d6_rebuild,2026-12-24,7afd0a7,place,49.0,0.0,-8.0,,,9536.8
+d6_rebuild,2026-12-24,7afd0a7,cts,11.4,0.0,10.0,,,9924.2
+d6_rebuild,2026-12-24,7afd0a7,global_route,13.4,0.0,10.0,0,,10076.7
+d6_rebuild,2026-12-24,7afd0a7,detail_route,33.4,0.0,11.0,,0,10076.7
+d6_rebuild,2026-12-24,7afd0a7,eco,60.3,0.0,14.1,,0,10236.7
+d6_rebuild,2026-12-24,7afd0a7,final,60.3,0.0,14.1,,0,10236.7
+e2_eco,2026-12-24,ef88749,final,51.8,0.0,14.1,,0,10236.7
+e1_eco,2026-12-24,346d8f1,final,51.8,0.0,14.1,,0,10236.7
