@@ -204,9 +204,9 @@ Figure                             d6 (start)  e0          e2
 =================================  ==========  ==========  ==========
 Setup, flow, SS                    +60.3 ps    +52.3 ps    +51.8 ps
 Hold, flow, FF                     +14.1 ps    +14.1 ps    +14.1 ps
-Setup, sign-off, SS                +65.6 ps    +63.1 ps    see 8
-Hold, sign-off                     +13.3 ps    +13.3 ps    see 8
-Slew, sign-off                     pass        0.52 ns     see 8
+Setup, sign-off, SS                +65.6 ps    +63.1 ps    +64.4 ps
+Hold, sign-off                     +13.3 ps    +13.3 ps    +13.3 ps
+Slew, sign-off                     pass        0.52 ns     pass
 Spares used                        0           16          17
 Nets routed                        0           35          38
 Masks changed                      0           9           9
@@ -253,7 +253,39 @@ the checked copy) and by the sign-off's equivalence and RTL checks.
 8. Sign-off
 ===========
 
-@@SIGNOFF@@
+Run e1 (commit 346d8f1) built the derivative and the ECO and passed 26
+sign-off checks and every project check, but the sign-off's size,
+equivalence and gate simulation checks could not run:
+
+.. code-block:: text
+
+   ERROR equiv        0 of 1 items passed, 60 s
+           error run: files.synth: there is no file build/s6_eco1/synth/sugarbird_axe.v
+   SIGNOFF FAIL sugarbird_axe_s6_eco1 (not signed off): 26 passed; failed: gatesim, size, equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+The layout never reads the patched RTL's synthesis, so no make rule
+built it; the development build had it from a run by hand. Commit ef88749
+makes ``make signoff`` build it. Run e2 repeated e1 at that commit, from
+an empty build folder in a clean clone. Its digest check, wiring and mask
+comparisons and every stage figure equal e1's and the development
+build's, and it passed:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: bench_hit_rate_pct=100 bench_cycles=3000 bench_latency_cycles=8 synth_cells=59431 die_area_um2=44648 core_area_um2=44178 cell_area_um2=10237 wire_length_um=8.9258e+05 power_mw=68.021 period_ns=1 setup_slack_ns=0.064393 hold_slack_ns=0.013303 timed_endpoints=97712 exceptions=22 excepted_endpoints=5092 max_delays_ns=1
+   SIGNOFF PASS sugarbird_axe_s6_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals were cells added, removed, moved and resized 0 each, nets
+rerouted 38 (at most 38), die 44,648 um2 (at most 44,700), hit rate 100%
+and latency 8 cycles. Every project check passed on e2's views: scan
+shift through 16 chains of 653 to 683 flip-flops (10,731 in all), MBIST
+on the netlist (signature 0xE4FE18E9), shift drop 0.19% VDD and 0.22%
+VSS, the four-state reset, the bench with its probes, the model check
+(112 comparisons within 5 ps or excepted), the cell report (3.2% SLVT)
+and the clock report. Static drop is 1.08% VDD (7.55 mV) and 1.41% VSS
+(9.84 mV), d5's figures, which leave the chip 1.65% and 1.24%.
 
 9. Not done or open
 ===================
