@@ -1,25 +1,6 @@
 # ============================================================================
-# sugarbird_axe.common.toml: modes, macros and crossings of both configurations
+# sugarbird_axe.common.toml: macros, scan and crossings of every configuration
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros and their simulation models
@@ -101,10 +82,3 @@ reason = "held by the core from the acknowledge until the next request, and take
 scheme = "qualified"
 from   = ["u_mbist.sig"]
 reason = "the signature changes only while DONE is low, and the test register port takes it ANDed with the synchronized DONE"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-[power]
-workload = "test=workload"
-mode     = "func"

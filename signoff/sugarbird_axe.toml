@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/sugarbird_axe.limits.toml", "signoff/sugarbird_axe.bumps.toml",
-           "signoff/sugarbird_axe.common.toml"]
+           "signoff/sugarbird_axe.common.toml", "signoff/sugarbird_axe.modes.toml"]
 design  = "design.json"
 patience = 3
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/sugarbird_axe_s6.limits.toml", "signoff/sugarbird_axe_s6.bumps.toml",
-           "signoff/sugarbird_axe.common.toml"]
+           "signoff/sugarbird_axe.common.toml", "signoff/sugarbird_axe.modes.toml"]
 design  = "design_s6.json"
 patience = 3
 
