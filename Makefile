@@ -31,14 +31,34 @@ BUILD        := build/s6_eco1
 DESIGN_FILE  := design_s6_eco1.json
 SETTINGS     := flow/settings.tcl flow/settings_s6.tcl flow/settings_s6_eco1.tcl
 PICTURE      := doc/layout_s6_eco1.png
-ECO_SRC      := $(BUILD)/src
+PATCHED_SRC  := $(BUILD)/src
+ECO_SRC      := $(PATCHED_SRC)
+else ifeq ($(CONFIG),sugarbird_axe_s6_g1100)
+SLOTS        := 6
+BUILD        := build/g1100
+DESIGN_FILE  := design_s6_g1100.json
+SETTINGS     := flow/settings.tcl flow/settings_s6.tcl flow/g1100/settings.tcl
+PICTURE      := doc/layout_s6_g1100.png
+PATCHED_SRC  := $(BUILD)/src
+GRADE        := g1100
 else
-$(error CONFIG is sugarbird_axe, sugarbird_axe_s6 or sugarbird_axe_s6_eco1, not $(CONFIG))
+$(error CONFIG is sugarbird_axe, sugarbird_axe_s6, sugarbird_axe_s6_eco1 or sugarbird_axe_s6_g1100, not $(CONFIG))
 endif
+
+# The grade runs its own copies of the layout stages, with its own
+# constraints, so that the released configurations' scripts stay as they are.
+FLOW_DIR  := flow$(if $(GRADE),/$(GRADE))
+SDC_DIR   := constraints$(if $(GRADE),/$(GRADE))
+FLOW_LOAD := $(FLOW_DIR)/load.tcl
+export FLOW_LOAD
 
 DEFINES := AXE_SET_FIELD_SLOTS=$(SLOTS)
 
 include tools/tools.mk
+GRADE_TOOLS := $(if $(GRADE),tools/$(GRADE).mk)
+ifdef GRADE
+include $(GRADE_TOOLS)
+endif
 
 # ----------------------------------------------------------------------------
 # Sources and kit views
@@ -46,35 +66,37 @@ include tools/tools.mk
 RTL ?= rtl/axe_pkg.sv $(filter-out rtl/axe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # ----------------------------------------------------------------------------
-# Patched sources of the ECO configuration
+# Patched sources of the ECO configuration and the grade
 # ----------------------------------------------------------------------------
 # The ECO's RTL, model and bench changes are patches in eco/, applied to a
 # copy of the released sources, which stay as they are. The macro models and
-# the vector files come along, so that the bench can run from the copy.
-ifdef ECO_SRC
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# the vector files come along, so that the bench can run from the copy. The
+# grade takes the same copy, with its own patches in eco/GRADE/ after them.
+ifdef PATCHED_SRC
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(GRADE),$(sort $(wildcard eco/$(GRADE)/*.patch)))
 ECO_COPIED  := rtl tb model sim/macros tests/cases
-RTL := $(ECO_SRC)/rtl/axe_pkg.sv $(filter-out $(ECO_SRC)/rtl/axe_pkg.sv, \
-    $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv))))
+RTL := $(PATCHED_SRC)/rtl/axe_pkg.sv $(filter-out $(PATCHED_SRC)/rtl/axe_pkg.sv, \
+    $(sort $(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(wildcard rtl/*.sv))))
 
-$(ECO_SRC)/sources.sha: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*)) FORCE
+$(PATCHED_SRC)/sources.sha: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*)) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.sha
-	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
-	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+$(PATCHED_SRC)/applied: $(PATCHED_SRC)/sources.sha
+	rm -rf $(addprefix $(PATCHED_SRC)/,$(ECO_COPIED))
+	cp -r --parents $(ECO_COPIED) $(PATCHED_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(PATCHED_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-$(RTL): $(ECO_SRC)/applied
+$(RTL): $(PATCHED_SRC)/applied
 
 .PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
+eco-sources: $(PATCHED_SRC)/applied
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SYNTH_SDC := constraints/synthesis.sdc
+GRADE_SDC_FILES := $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
+SYNTH_SDC := $(SDC_DIR)/synthesis.sdc
 
 FLOW_HOME  ?= /opt/orfs/flow
 KIT        := $(FLOW_HOME)/platforms/asap7
@@ -127,7 +149,7 @@ FORCE:
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(SDC_FILES) $(GRADE_SDC_FILES) tools/synth.tcl tools/tools.mk $(GRADE_TOOLS) FORCE
 	$(call stamp,Synthesis)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -139,7 +161,7 @@ synth: $(NETLIST)
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-STAGE_FILES := flow/load.tcl tools/tools.mk $(SDC_FILES)
+STAGE_FILES := flow/load.tcl tools/tools.mk $(SDC_FILES) $(if $(GRADE),$(FLOW_LOAD) $(GRADE_SDC_FILES) $(GRADE_TOOLS))
 
 # stage_run NAME SCRIPT INPUT_DB [VARIABLES]
 define stage_run
@@ -150,49 +172,49 @@ define stage_run
 endef
 
 FP_DIR := $(BUILD)/floorplan
-$(FP_DIR)/inputs.sha: $(NETLIST) flow/floorplan.tcl $(STAGE_FILES) FORCE
+$(FP_DIR)/inputs.sha: $(NETLIST) $(FLOW_DIR)/floorplan.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Floorplan)
 $(FP_DIR)/floorplan.def: $(FP_DIR)/inputs.sha
-	$(call stage_run,floorplan,flow/floorplan.tcl)
+	$(call stage_run,floorplan,$(FLOW_DIR)/floorplan.tcl)
 
 GRID_DIR := $(BUILD)/grid
-$(GRID_DIR)/inputs.sha: $(FP_DIR)/floorplan.def flow/grid.tcl $(STAGE_FILES) FORCE
+$(GRID_DIR)/inputs.sha: $(FP_DIR)/floorplan.def $(FLOW_DIR)/grid.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Power grid)
 $(GRID_DIR)/grid.def: $(GRID_DIR)/inputs.sha
-	$(call stage_run,grid,flow/grid.tcl,$(FP_DIR)/floorplan.odb)
+	$(call stage_run,grid,$(FLOW_DIR)/grid.tcl,$(FP_DIR)/floorplan.odb)
 
 # The feed points under the bumps, which the sign-off configuration includes
 bumps: $(GRID_DIR)/grid.def
-	{ echo "# Generated by flow/grid.tcl (make grid, copied by make bumps): bump feed points of the power grid"; \
+	{ echo "# Generated by $(FLOW_DIR)/grid.tcl (make grid, copied by make bumps): bump feed points of the power grid"; \
 	  cat $(GRID_DIR)/power_sources.toml; } > signoff/$(CONFIG).bumps.toml
 
 SCAN_DIR := $(BUILD)/scan
-$(SCAN_DIR)/inputs.sha: $(GRID_DIR)/grid.def flow/scan_swap.tcl $(STAGE_FILES) FORCE
+$(SCAN_DIR)/inputs.sha: $(GRID_DIR)/grid.def $(FLOW_DIR)/scan_swap.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Scan)
 $(SCAN_DIR)/scan_swap.def: $(SCAN_DIR)/inputs.sha
-	$(call stage_run,scan_swap,flow/scan_swap.tcl,$(GRID_DIR)/grid.odb)
+	$(call stage_run,scan_swap,$(FLOW_DIR)/scan_swap.tcl,$(GRID_DIR)/grid.odb)
 
 PLACE_DIR := $(BUILD)/place
-$(PLACE_DIR)/global.sha: $(SCAN_DIR)/scan_swap.def flow/global_place.tcl $(STAGE_FILES) FORCE
+$(PLACE_DIR)/global.sha: $(SCAN_DIR)/scan_swap.def $(FLOW_DIR)/global_place.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Placement)
 $(PLACE_DIR)/global.def: $(PLACE_DIR)/global.sha
-	$(call stage_run,global,flow/global_place.tcl,$(SCAN_DIR)/scan_swap.odb)
+	$(call stage_run,global,$(FLOW_DIR)/global_place.tcl,$(SCAN_DIR)/scan_swap.odb)
 
-$(PLACE_DIR)/stitch.sha: $(PLACE_DIR)/global.def flow/scan_stitch.tcl $(STAGE_FILES) FORCE
+$(PLACE_DIR)/stitch.sha: $(PLACE_DIR)/global.def $(FLOW_DIR)/scan_stitch.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Scan)
 $(PLACE_DIR)/stitched.def: $(PLACE_DIR)/stitch.sha
-	$(call stage_run,stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/global.odb)
+	$(call stage_run,stitch,$(FLOW_DIR)/scan_stitch.tcl,$(PLACE_DIR)/global.odb)
 
-$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/stitched.def flow/detail_place.tcl flow/spares.tcl $(STAGE_FILES) FORCE
+$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/stitched.def $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Placement)
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/detail.sha
-	$(call stage_run,detail,flow/detail_place.tcl,$(PLACE_DIR)/stitched.odb)
+	$(call stage_run,detail,$(FLOW_DIR)/detail_place.tcl,$(PLACE_DIR)/stitched.odb)
 
-$(PLACE_DIR)/timing.sha: $(PLACE_DIR)/placed.def flow/report_timing.tcl $(STAGE_FILES) FORCE
+$(PLACE_DIR)/timing.sha: $(PLACE_DIR)/placed.def $(FLOW_DIR)/report_timing.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Timing)
 $(PLACE_DIR)/timing_func.rpt: $(PLACE_DIR)/timing.sha
-	$(call stage_run,timing_func,flow/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=func)
-	$(call stage_run,timing_mbist,flow/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=mbist)
+	$(call stage_run,timing_func,$(FLOW_DIR)/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=func)
+	$(call stage_run,timing_mbist,$(FLOW_DIR)/report_timing.tcl,$(PLACE_DIR)/placed.odb,MODE=mbist)
 	@cat $(PLACE_DIR)/summary_func.txt $(PLACE_DIR)/summary_mbist.txt
 
 floorplan: $(FP_DIR)/floorplan.def
@@ -206,15 +228,15 @@ place: $(PLACE_DIR)/timing_func.rpt
 BOTH_CORNERS := CORNERS="slow fast"
 
 CTS_DIR := $(BUILD)/cts
-$(CTS_DIR)/cts.sha: $(PLACE_DIR)/placed.def $(PLACE_DIR)/timing_func.rpt flow/cts.tcl $(STAGE_FILES) FORCE
+$(CTS_DIR)/cts.sha: $(PLACE_DIR)/placed.def $(PLACE_DIR)/timing_func.rpt $(FLOW_DIR)/cts.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Clock tree)
 $(CTS_DIR)/cts.def: $(CTS_DIR)/cts.sha
-	$(call stage_run,cts,flow/cts.tcl,$(PLACE_DIR)/placed.odb,$(BOTH_CORNERS))
+	$(call stage_run,cts,$(FLOW_DIR)/cts.tcl,$(PLACE_DIR)/placed.odb,$(BOTH_CORNERS))
 
-$(CTS_DIR)/repair.sha: $(CTS_DIR)/cts.def flow/cts_repair.tcl $(STAGE_FILES) FORCE
+$(CTS_DIR)/repair.sha: $(CTS_DIR)/cts.def $(FLOW_DIR)/cts_repair.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Post-tree repair)
 $(CTS_DIR)/repaired.def: $(CTS_DIR)/repair.sha
-	$(call stage_run,cts_repair,flow/cts_repair.tcl,$(CTS_DIR)/cts.odb,$(BOTH_CORNERS))
+	$(call stage_run,cts_repair,$(FLOW_DIR)/cts_repair.tcl,$(CTS_DIR)/cts.odb,$(BOTH_CORNERS))
 
 $(CTS_DIR)/clock_report.txt: $(CTS_DIR)/repaired.def scripts/clock_report.tcl
 	$(call stage_run,clock_report,scripts/clock_report.tcl,$(CTS_DIR)/repaired.odb,MODE=func REPORT=$@)
@@ -227,25 +249,25 @@ cts: $(CTS_DIR)/clock_report.txt
 # ----------------------------------------------------------------------------
 ROUTE_DIR := $(BUILD)/route
 ifndef ECO_SRC
-$(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def flow/global_route.tcl $(STAGE_FILES) FORCE
+$(ROUTE_DIR)/global.sha: $(CTS_DIR)/repaired.def $(FLOW_DIR)/global_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Global route)
 # The overflow that detailed routing starts from, for the runs table
 $(ROUTE_DIR)/global.def: $(ROUTE_DIR)/global.sha
-	$(call stage_run,global,flow/global_route.tcl,$(CTS_DIR)/repaired.odb,$(BOTH_CORNERS))
+	$(call stage_run,global,$(FLOW_DIR)/global_route.tcl,$(CTS_DIR)/repaired.odb,$(BOTH_CORNERS))
 	$(call pnr_overflow,$(@D)/global.log,global route: every net routed again after repair,$(@D)/overflow.txt)
 	@cat $(@D)/overflow.txt
 
-$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def flow/detail_route.tcl $(STAGE_FILES) FORCE
+$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def $(FLOW_DIR)/detail_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Detailed route)
 $(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/detail.sha
-	$(call stage_run,detail,flow/detail_route.tcl,$(ROUTE_DIR)/global.odb,$(BOTH_CORNERS))
+	$(call stage_run,detail,$(FLOW_DIR)/detail_route.tcl,$(ROUTE_DIR)/global.odb,$(BOTH_CORNERS))
 
-$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def flow/eco.tcl $(STAGE_FILES) FORCE
+$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def $(FLOW_DIR)/eco.tcl $(STAGE_FILES) FORCE
 	$(call stamp,ECO)
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
-	$(call stage_run,eco_shift,flow/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
-	$(call stage_run,eco_capture,flow/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
-	$(call stage_run,eco,flow/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
+	$(call stage_run,eco_shift,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
+	$(call stage_run,eco_capture,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
+	$(call stage_run,eco,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
 
 else
 # ----------------------------------------------------------------------------
@@ -319,10 +341,10 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 
-$(FINAL_DIR)/finish.sha: $(ROUTE_DIR)/eco.def flow/finish.tcl $(STAGE_FILES) FORCE
+$(FINAL_DIR)/finish.sha: $(ROUTE_DIR)/eco.def $(FLOW_DIR)/finish.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Finish)
 $(FINAL_DEF): $(FINAL_DIR)/finish.sha
-	$(call stage_run,finish,flow/finish.tcl,$(ROUTE_DIR)/eco.odb,$(BOTH_CORNERS))
+	$(call stage_run,finish,$(FLOW_DIR)/finish.tcl,$(ROUTE_DIR)/eco.odb,$(BOTH_CORNERS))
 
 $(FINAL_DIR)/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl
 	$(call stage_run,clock_report,scripts/clock_report.tcl,$(FINAL_DIR)/$(TOP).odb, \
@@ -357,6 +379,15 @@ $(FINAL_DIR)/masks.txt: $(FINAL_GDS) scripts/compare_masks.py $(ROUTE_DIR)/start
 	@cat $@
 endif
 
+ifdef GRADE
+# The frozen check compares the grade with the derivative's final layout as
+# the release 1.2 scripts rebuild it.
+.PHONY: grade-start
+grade-start:
+	$(MAKE) --no-print-directory CONFIG=sugarbird_axe_s6 finish
+ECO_CHECKS := grade-start
+endif
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -374,9 +405,9 @@ VIEW_FILES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).def \
     $(TOP).scan.def $(TOP).scan_protocol.rst $(TOP).spares.csv
 
 # view_run MODE CORNER
-view_run = $(call stage_run,views_$(1)_$(2),flow/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=$(2) MODE=$(1))
+view_run = $(call stage_run,views_$(1)_$(2),$(FLOW_DIR)/views.tcl,$(FINAL_DIR)/$(TOP).odb,CORNERS=$(2) MODE=$(1))
 
-$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl scripts/check_abstract.py \
+$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/views.tcl scripts/check_abstract.py \
     $(PLACE_DIR)/scan_chains.json $(STAGE_FILES) FORCE
 	$(call stamp,Views)
 $(VIEWS_DIR)/manifest.sha256: $(VIEWS_DIR)/views.sha
@@ -434,6 +465,16 @@ model-check: $(VIEWS_DIR)/manifest.sha256 scripts/model_check.tcl scripts/model_
 	python3 scripts/model_check.py --dir $(MODEL_CHECK_DIR) --modes $(MODEL_CHECK_MODES) \
 	    --corners $(VIEW_CORNERS) > $(MODEL_CHECK_DIR)/model_check.txt; \
 	    status=$$?; cat $(MODEL_CHECK_DIR)/model_check.txt; exit $$status
+
+# Setup endpoints of the final layout under PATH_SLACK ps with their
+# startpoints, from which the run records take the path classes
+PATH_SLACK ?= 141
+.PHONY: path-classes
+path-classes:
+	STAGE_DIR=$(FINAL_DIR) STAGE_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef MODE=func \
+	SLACK_BOUND=$(PATH_SLACK) REPORT=$(FINAL_DIR)/path_classes.tsv \
+	$(call pnr_run,scripts/path_classes.tcl,$(FINAL_DIR)/path_classes.log) || { tail -20 $(FINAL_DIR)/path_classes.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/path_classes.log
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off
@@ -495,12 +536,12 @@ signoff-timing:
 
 # The ECO configuration runs its patched copy of the RTL, bench, macro models
 # and vectors.
-ifdef ECO_SRC
-ECO_COPY     := $(abspath $(ECO_SRC))
+ifdef PATCHED_SRC
+ECO_COPY     := $(abspath $(PATCHED_SRC))
 RESET_VARS   := RTL="$(abspath $(RTL))"
 PROBES_VARS  := ROOT=$(ECO_COPY) TOOLS_MK=$(abspath tools/tools.mk) DESIGN=$(abspath $(DESIGN_FILE)) \
     VECTORS=$(ECO_COPY)/tests/cases/vectors_s$(SLOTS)_eco1
-signoff-run signoff-release signoff-timing reset-x bench-probes: $(ECO_SRC)/applied
+signoff-run signoff-release signoff-timing reset-x bench-probes: $(PATCHED_SRC)/applied
 signoff-run signoff-release signoff-timing: $(NETLIST)
 endif
 
@@ -521,13 +562,46 @@ cell-report:
 clock-report:
 	@cat $(FINAL_DIR)/clock_report.txt
 
+ifdef GRADE
+# ----------------------------------------------------------------------------
+# Clock insertion of the grade against the derivative's
+# ----------------------------------------------------------------------------
+# The chip's clock tree is balanced to run d5's insertion at the interface
+# registers, so the grade's mean at each interface must stay within 10 ps of
+# it in the clock report at both corners, and its Liberty clock tree paths
+# within 10 ps in every mode and corner.
+INSERTION_TOLERANCE_PS := 10
+
+$(FINAL_DIR)/clock_report_%.txt: $(FINAL_DEF) scripts/clock_report.tcl
+	$(call stage_run,clock_report_$*,scripts/clock_report.tcl,$(FINAL_DIR)/$(TOP).odb, \
+	    MODE=func SPEF=$(FINAL_DIR)/$(TOP).spef CORNERS=$* REPORT=$@)
+
+.PHONY: clock-insertion liberty-insertion
+clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/clock_report_$(corner).txt) \
+    scripts/compare_insertion.py runs/d5_clock_insertion.txt
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/compare_insertion.py --report $(FINAL_DIR)/clock_report_$$corner.txt --corner $$corner \
+	        --reference runs/d5_clock_insertion.txt --tolerance $(INSERTION_TOLERANCE_PS) || status=1; \
+	done; exit $$status
+
+liberty-insertion: $(VIEWS_DIR)/manifest.sha256 scripts/compare_liberty_insertion.py runs/d5_liberty_insertion.txt
+	python3 scripts/compare_liberty_insertion.py --views $(VIEWS_DIR) --reference runs/d5_liberty_insertion.txt \
+	    --tolerance $(INSERTION_TOLERANCE_PS)
+
+SIGNOFF_STEPS += clock-insertion liberty-insertion
+endif
+
 # ----------------------------------------------------------------------------
 # CI flow
 # ----------------------------------------------------------------------------
+# The grade's bump feed points must be the derivative's.
+FEED_CHECK := $(if $(GRADE),--feed-points $(GRID_DIR)/power_sources.toml \
+    --feed-reference signoff/sugarbird_axe_s6.bumps.toml)
+
 ci-flow: place
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) \
 	    --floorplan $(FP_DIR)/floorplan.txt --scan $(PLACE_DIR)/scan_chains.json \
-	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	    --limits signoff/$(CONFIG).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FEED_CHECK)
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -2,7 +2,7 @@
 # cell_report.tcl: cell count, utilization and Vt shares
 # ============================================================================
 
-source flow/load.tcl
+source $::env(FLOW_LOAD)
 open_stage
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

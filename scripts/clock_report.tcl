@@ -2,7 +2,7 @@
 # clock_report.tcl: insertion and skew by group and at the ports
 # ============================================================================
 
-source flow/load.tcl
+source $::env(FLOW_LOAD)
 open_stage
 set ::clock_tree_built 1
 read_mode $::env(MODE)

@@ -2,7 +2,7 @@
 # congestion_map.tcl: gcell usage and capacity after global route
 # ============================================================================
 
-source flow/load.tcl
+source $::env(FLOW_LOAD)
 open_stage
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

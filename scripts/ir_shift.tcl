@@ -2,7 +2,7 @@
 # ir_shift.tcl: static IR drop of scan shift with random fill
 # ============================================================================
 
-source flow/load.tcl
+source $::env(FLOW_LOAD)
 
 set block_file $::env(IR_DB)
 if {[file extension $block_file] eq ".def"} {

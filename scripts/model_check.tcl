@@ -2,7 +2,7 @@
 # model_check.tcl: port slack of the flat block or its model
 # ============================================================================
 
-source flow/load.tcl
+source $::env(FLOW_LOAD)
 set corner [lindex $corners 0]
 set mode $::env(MODE)
 set side $::env(SIDE)

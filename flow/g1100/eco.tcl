@@ -1,0 +1,290 @@
+# ============================================================================
+# eco.tcl: grade, last repair on the routed database, on extracted parasitics
+# ============================================================================
+
+source flow/g1100/load.tcl
+open_stage
+set ::clock_tree_built 1
+
+# One session a mode, the test modes first and the functional mode last. The
+# scan inputs and the chain links between shift trees are timed only in the
+# test modes, where the ECO repairs hold alone.
+set mode $::env(MODE)
+set name [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+read_mode $mode
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers onto strap pairs
+# ----------------------------------------------------------------------------
+# An SRAM clock buffer draws about 40 uA. The tree stage sets it beside the
+# pin edge, where the rails end at the pin channel, which no M5 strap enters,
+# so they are fed from one side only. In the derivative that dead end set the
+# block's peak drop. The first session moves each buffer onto the nearest
+# core strap pair beyond the channel, and places and routes it there.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set m5_straps {}
+foreach supply {VDD VSS} {
+    foreach wire [[$block findNet $supply] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} continue
+            lappend m5_straps [list $supply [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# Middle of the nearest VDD and VSS strap pair past edge, going west (-1) or
+# east (1), at height y
+proc pair_beside {y edge direction} {
+    set near ""
+    foreach strap $::m5_straps {
+        lassign $strap net x low high
+        set distance [expr {($x - $edge) * $direction}]
+        if {$y < $low || $y > $high || $distance <= 0 || [over_macro $x $y]} continue
+        if {$near eq "" || $distance < [lindex $near 0]} { set near [list $distance $x $net] }
+    }
+    if {$near eq ""} { error "no M5 strap beside the pin edge at $edge" }
+    lassign $near distance x net
+    set partner ""
+    foreach strap $::m5_straps {
+        lassign $strap other other_x low high
+        if {$other eq $net || $y < $low || $y > $high} continue
+        if {$partner eq "" || abs($other_x - $x) < abs($partner - $x)} { set partner $other_x }
+    }
+    if {$partner eq "" || abs($partner - $x) > $::eco_pair_span * $::dbu} { error "no strap pair beside the pin edge at $edge" }
+    expr {($x + $partner) / 2}
+}
+
+set hang_moves {}
+if {$mode eq "shift"} {
+    set halo [expr {round($fp_halo * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![string match clock_hang_buffer_* [$inst getName]]} continue
+        set pin ""
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} { set pin $load }
+        }
+        if {$pin eq ""} continue
+        set edges [[$pin getInst] getBBox]
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set middle [expr {$y + [[$inst getMaster] getHeight] / 2}]
+        if {$pin_x - [$edges xMin] < [$edges xMax] - $pin_x} {
+            set target [expr {[pair_beside $middle [expr {[$edges xMin] - $halo}] -1] - $width / 2}]
+        } else {
+            set target [expr {[pair_beside $middle [expr {[$edges xMax] + $halo}] 1] - $width / 2}]
+        }
+        lappend hang_moves [list $inst $target $y]
+    }
+}
+
+if {[llength $hang_moves]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach move $hang_moves {
+        lassign $move inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $dp_max_displacement
+    global_route -end_incremental
+    filler_placement $dr_fill_cells
+    global_connect
+    route_detailed $stage_dir/route_drc.rpt
+    check_placement -report_file_name $stage_dir/placement_faults.rpt
+    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after moving the SRAM clock buffers" }
+    foreach move $hang_moves {
+        lassign $move inst
+        lassign [$inst getLocation] x y
+        puts [format "eco: %s at x %.3f y %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+extract ${name}_start
+write_summary ${name}_start
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# A round runs only where a few ends fail: the new and resized cells are
+# placed, their nets rerouted, and the rows filled again. Many failing ends
+# are for the placement and the tree to mend, not for an ECO.
+# Setup is repaired in the functional mode and hold in every mode to a
+# margin at the flow's extraction, which sign-off reads about 10 ps better
+# for setup and 2 ps worse for hold at FF (run r8).
+set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] : 0}]
+set setup_short   [expr {$mode eq "func" && [worst_slack -max] < $eco_setup_margin}]
+set hold_failing  [sta::endpoint_violation_count min]
+set hold_short    [expr {[worst_slack -min] < $eco_hold_margin}]
+set slew_failing  [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+
+# The forwarded clock is data at its port, which repair_timing leaves alone.
+# The tree stage aims its hold in func, where only the test port's registers
+# count; in the test modes every group 0 register does, so the ECO puts
+# buffers in front of the port until its hold is met with a margin.
+set forwarded_failing 0
+if {$mode ne "func"} {
+    foreach port $cts_forwarded_ports {
+        if {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} { incr forwarded_failing }
+    }
+}
+set failing [expr {$setup_failing + $setup_short + $hold_failing + $hold_short + $slew_failing + $forwarded_failing}]
+if {$failing == 0} {
+    puts "eco: nothing to repair"
+} elseif {$failing > $eco_max_endpoints} {
+    puts "eco: $failing failing ends, over $eco_max_endpoints, left for earlier stages"
+} else {
+    puts "eco: repairing $setup_failing setup and $hold_failing hold ends and $slew_failing slew or load pins in $mode"
+    remove_fillers
+    global_route -start_incremental
+    foreach port $cts_forwarded_ports {
+        for {set added 0} {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} {incr added} {
+            if {$added == $eco_forwarded_limit} { error "hold of $port is not met with $added buffers" }
+            set net [[[ord::get_db_block] findBTerm $port] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $eco_forwarded_buffer \
+                -buffer_name forwarded_hold_buffer -net_name forwarded_hold_net
+        }
+        if {$added} { puts "eco: $added buffers in front of $port" }
+    }
+    # Rebuffering by the earlier repairs can leave a slew over the limit on
+    # extracted wires.
+    if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }
+    if {$hold_failing || $hold_short} { repair_timing -hold -hold_margin $eco_hold_margin }
+    if {$setup_failing || $setup_short} { repair_timing -setup -setup_margin $eco_setup_margin }
+    detailed_placement -max_displacement $dp_max_displacement
+    global_route -end_incremental
+    filler_placement $dr_fill_cells
+    global_connect
+    route_detailed $stage_dir/route_drc.rpt
+
+    check_placement -report_file_name $stage_dir/placement_faults.rpt
+    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }
+    extract $name
+    write_summary $name
+}
+
+# ----------------------------------------------------------------------------
+# Insertion at the interfaces
+# ----------------------------------------------------------------------------
+# The chip clocks its registers at the block's interfaces with the
+# derivative's insertion, so in the last session each clock port is delayed
+# until the mean arrival at the registers behind its interfaces lies nearest
+# the derivative's figures, on extracted wires. A delay at the port moves
+# every register of the clock alike, so no path inside the block and no
+# port budget changes. It is done last because the repairs before it
+# change the trees by some tens of picoseconds.
+proc interface_means {} {
+    set means [dict create]
+    foreach {label pattern} $::clock_report_interfaces {
+        set inputs  [get_ports -quiet $pattern -filter "direction == input"]
+        set outputs [get_ports -quiet $pattern -filter "direction == output"]
+        set cells {}
+        if {[llength $inputs]} { lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells] }
+        if {[llength $outputs]} { lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells] }
+        foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL" || ![regexp $::clock_report_registers [[$inst getMaster] getName]]} continue
+            set pin [get_pins "$name/CLK"]
+            set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+            if {[llength $clocks] != 1} continue
+            dict lappend means "[lindex $clocks 0] $label" \
+                [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        }
+    }
+    dict map {key values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# The least and the most offset of a port's interfaces from their aims
+proc insertion_offsets {port} {
+    set means [interface_means]
+    set offsets {}
+    foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
+        if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
+        lappend offsets [expr {[dict get $means "$clock $label"] - $aim}]
+    }
+    list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
+
+# The buffer that insert_buffer put on a port's net, taken out again
+proc take_out_delay {port} {
+    set input [[[ord::get_db_block] findBTerm $port] getNet]
+    set buffer ""
+    foreach pin [$input getITerms] {
+        if {[string match clock_delay_buffer_* [[$pin getInst] getName]]} { set buffer [$pin getInst] }
+    }
+    if {$buffer eq "" || [llength [$input getITerms]] != 1} { error "no delay buffer alone on the net of $port" }
+    set output [[$buffer findITerm Y] getNet]
+    foreach pin [$output getITerms] {
+        if {[$pin getInst] eq $buffer} continue
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+if {$mode eq "func"} {
+    set file [open $stage_dir/insertion.txt w]
+    set index 0
+    set delays {}
+    foreach port [dict keys $eco_insertion_targets] {
+        lassign [insertion_offsets $port] low high
+        set start [list $low $high]
+        set added 0
+        while {-$low > $high && $added < $eco_insertion_buffers} {
+            set net [[[ord::get_db_block] findBTerm $port] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $eco_insertion_buffer \
+                -buffer_name clock_delay_buffer_$index -net_name clock_delay_net_$index
+            lassign [insertion_offsets $port] new_low new_high
+            if {max(abs($new_low), abs($new_high)) >= max(abs($low), abs($high))} {
+                take_out_delay $port
+                break
+            }
+            lassign [list $new_low $new_high] low high
+            incr added
+            incr index
+        }
+        lappend delays $added
+        puts $file [format "%-10s %d delay buffers, offsets %.1f to %.1f ps before, %.1f to %.1f ps after, unrouted" \
+            $port $added {*}$start $low $high]
+    }
+    if {[tcl::mathop::+ {*}$delays]} {
+        remove_fillers
+        global_route -start_incremental
+        detailed_placement -max_displacement $dp_max_displacement
+        global_route -end_incremental
+        filler_placement $dr_fill_cells
+        global_connect
+        route_detailed $stage_dir/route_drc_insertion.rpt
+        check_placement -report_file_name $stage_dir/placement_faults.rpt
+        if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
+        extract $name
+        write_summary $name
+    }
+    foreach port [dict keys $eco_insertion_targets] {
+        lassign [insertion_offsets $port] low high
+        puts $file [format "%-10s offsets %.1f to %.1f ps, extracted" $port $low $high]
+        if {max(abs($low), abs($high)) > $eco_insertion_tolerance} {
+            puts "eco: $port interfaces lie [format %.1f $low] to [format %.1f $high] ps off the derivative's insertion"
+        }
+    }
+    close $file
+}
+
+save_stage $name
