@@ -164,6 +164,9 @@ def read_def(path):
 # The macro placer moves a macro onto its pin grid, by 24 nm in this floorplan
 SNAP_UM = 0.05
 
+# Feed points are written to the nanometre
+FEED_TOLERANCE_UM = 0.001
+
 # Pending keys of the checks that can stand open
 PENDING_KEYS = {
     "north row spans": "floorplan_north_row",
@@ -224,12 +227,33 @@ def check_outline(report, design, settings, floorplan, sizes, limits):
     start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / core_area
     print(f"info  synthesized utilization {100 * start:.1f}% of the core's {core_area:.0f} um2 (outline sized"
           f" at {100 * settings['fp_utilization']:.0f}% at RTL freeze)")
+    check_start_utilization(report, settings, floorplan)
     placed = 0.0
     for component in design["components"].values():
         size = sizes.get(component["master"])
         if size:
             placed += size[0] * size[1]
     print(f"info  placed utilization {100 * placed / core_area:.1f}% of the core's {core_area:.0f} um2")
+
+
+def check_start_utilization(report, settings, floorplan):
+    """The floorplan stage's utilization against a target, where one is set."""
+    target = settings.get("fp_start_utilization")
+    tolerance = settings.get("fp_start_utilization_tolerance")
+    if target is None and tolerance is None:
+        return
+    if not (isinstance(target, float) and isinstance(tolerance, float)):
+        report.check(False, f"starting utilization target {target!r} and tolerance {tolerance!r}"
+                            f" both set as numbers")
+        return
+    figure = floorplan.get("utilization_pct")
+    if figure is None:
+        report.check(False, "starting utilization: no utilization_pct in the floorplan figures")
+        return
+    # A figure exactly on the bound passes, so float noise is allowed for.
+    report.check(abs(figure - target) <= tolerance + 1e-9,
+                 f"starting utilization {figure:.2f}% within {tolerance:.1f} points of {target:.1f}%"
+                 f" ({figure - target:+.2f})")
 
 
 def check_keepout(report, design, settings):
@@ -462,6 +486,84 @@ def check_layers(report, design, settings, limits):
     report.check(high <= {"VDD", "VSS"}, f"M8 and M9 carry only power ({sorted(high)})")
 
 
+def read_feed_points(path):
+    """Feed points by net, as (layer, x, y), from a grid stage's sources file."""
+    data = tomllib.load(open(path, "rb"))
+    sources = data.get("power", {}).get("sources")
+    if not isinstance(sources, dict) or not sources:
+        raise ValueError(f"{path}: no [power] sources")
+    points = {}
+    for net, entries in sources.items():
+        if not isinstance(entries, list):
+            raise ValueError(f"{path}: sources.{net} is not a list")
+        points[net] = []
+        for entry in entries:
+            if (not isinstance(entry, list) or len(entry) != 3 or not isinstance(entry[0], str)
+                    or not all(isinstance(value, (int, float)) for value in entry[1:])):
+                raise ValueError(f"{path}: sources.{net} entry {entry!r} is not [layer, x, y]")
+            points[net].append((entry[0], float(entry[1]), float(entry[2])))
+    return points
+
+
+def compare_feed_points(grade, reference):
+    """Differences of one net's points: added, missing and (from, to) moved."""
+    def distance(a, b):
+        return max(abs(a[1] - b[1]), abs(a[2] - b[2]))
+
+    left = list(grade)
+    unmatched = []
+    for point in reference:
+        same = [other for other in left if other[0] == point[0]]
+        near = min(same, key=lambda other: distance(point, other), default=None)
+        if near is not None and distance(point, near) <= FEED_TOLERANCE_UM + 1e-9:
+            left.remove(near)
+        else:
+            unmatched.append(point)
+
+    # What is left pairs up nearest first as moved points
+    pairs = sorted(((distance(a, b), index, other) for index, a in enumerate(unmatched)
+                    for other, b in enumerate(left)))
+    moved = []
+    taken_reference, taken_grade = set(), set()
+    for _, index, other in pairs:
+        if index in taken_reference or other in taken_grade:
+            continue
+        taken_reference.add(index)
+        taken_grade.add(other)
+        moved.append((unmatched[index], left[other]))
+    missing = [point for index, point in enumerate(unmatched) if index not in taken_reference]
+    added = [point for other, point in enumerate(left) if other not in taken_grade]
+    return added, missing, moved
+
+
+def check_feed_points(report, grade_path, reference_path):
+    grade = read_feed_points(grade_path)
+    reference = read_feed_points(reference_path)
+    counts = []
+    details = []
+    totals = [0, 0, 0]
+    for net in sorted(set(grade) | set(reference)):
+        added, missing, moved = compare_feed_points(grade.get(net, []), reference.get(net, []))
+        counts.append(f"{net} {len(grade.get(net, []))} of {len(reference.get(net, []))}")
+        for layer, x, y in added:
+            details.append(f"{net} added {layer} ({x:.3f}, {y:.3f})")
+        for layer, x, y in missing:
+            details.append(f"{net} missing {layer} ({x:.3f}, {y:.3f})")
+        for (layer, x, y), (new_layer, new_x, new_y) in moved:
+            shift = max(abs(new_x - x), abs(new_y - y))
+            details.append(f"{net} moved {layer} ({x:.3f}, {y:.3f}) to {new_layer} ({new_x:.3f}, {new_y:.3f})"
+                           f" by {shift:.3f} um")
+        for index, found in enumerate((added, missing, moved)):
+            totals[index] += len(found)
+    empty = not any(reference.values())
+    report.check(not details and not empty,
+                 f"bump feed points equal the reference's within {FEED_TOLERANCE_UM} um: {', '.join(counts)};"
+                 f" {totals[0]} added, {totals[1]} missing, {totals[2]} moved"
+                 f"{' (reference has none)' if empty else ''}")
+    for line in details:
+        print(f"      {line}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -470,7 +572,11 @@ def main():
     parser.add_argument("--scan", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--feed-points", help="grid stage's power_sources.toml to compare")
+    parser.add_argument("--feed-reference", help="bump feed points that --feed-points must equal")
     args = parser.parse_args()
+    if (args.feed_points is None) != (args.feed_reference is None):
+        parser.error("--feed-points and --feed-reference go together")
 
     settings = read_settings(args.settings)
     floorplan = {key: float(value) for key, value in
@@ -490,6 +596,8 @@ def main():
     check_scan(report, design, settings, chains)
     check_spares(report, design, settings)
     check_layers(report, design, settings, limits)
+    if args.feed_points:
+        check_feed_points(report, args.feed_points, args.feed_reference)
     # Open misses stand in the pending list under keys without a colon
     pending = {}
     pending_path = pathlib.Path(args.limits).with_name("pending")
