@@ -262,12 +262,13 @@ $(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/global.def $(FLOW_DIR)/detail_route.tcl $(
 $(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/detail.sha
 	$(call stage_run,detail,$(FLOW_DIR)/detail_route.tcl,$(ROUTE_DIR)/global.odb,$(BOTH_CORNERS))
 
-$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def $(FLOW_DIR)/eco.tcl $(STAGE_FILES) FORCE
+$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def $(FLOW_DIR)/eco.tcl $(if $(GRADE),$(FLOW_DIR)/insertion.tcl) $(STAGE_FILES) FORCE
 	$(call stamp,ECO)
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
 	$(call stage_run,eco_shift,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
 	$(call stage_run,eco_capture,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
 	$(call stage_run,eco,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
+	$(if $(GRADE),$(call stage_run,insertion,$(FLOW_DIR)/insertion.tcl,$(ROUTE_DIR)/eco.odb,CORNERS=slow MODE=func))
 
 else
 # ----------------------------------------------------------------------------

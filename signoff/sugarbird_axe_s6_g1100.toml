@@ -41,7 +41,7 @@ sdc  = ["constraints/g1100/mbist.sdc"]
 # ----------------------------------------------------------------------------
 # The sustained workload with core_clk at the grade's period
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload,period_ns=0.909"
 mode     = "func"
 
 # ----------------------------------------------------------------------------

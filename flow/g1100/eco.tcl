@@ -144,7 +144,27 @@ if {$mode ne "func"} {
         if {[get_property [get_ports $port] slack_min] < $eco_forwarded_hold} { incr forwarded_failing }
     }
 }
-set failing [expr {$setup_failing + $setup_short + $hold_failing + $hold_short + $slew_failing + $forwarded_failing}]
+# Setup repair may take out the buffer that a port got at placement, where
+# the port meets a register directly (ahb_hresetn in run g2), and sign-off
+# wants a buffer between every port and its logic. Such ports get one back.
+set bare_ports {}
+if {$mode eq "func"} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $cts_forwarded_ports} continue
+        set held 0
+        foreach pattern $eco_held_ports { if {[string match $pattern [$bterm getName]]} { set held 1 } }
+        if {$held} continue
+        foreach pin [$net getITerms] {
+            if {![regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} {
+                lappend bare_ports [$bterm getName]
+                break
+            }
+        }
+    }
+}
+set failing [expr {$setup_failing + $setup_short + $hold_failing + $hold_short + $slew_failing + $forwarded_failing
+    + [llength $bare_ports]}]
 if {$failing == 0} {
     puts "eco: nothing to repair"
 } elseif {$failing > $eco_max_endpoints} {
@@ -162,6 +182,11 @@ if {$failing == 0} {
         }
         if {$added} { puts "eco: $added buffers in front of $port" }
     }
+    foreach port $bare_ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+        puts "eco: buffer put back at port $port"
+    }
     # Rebuffering by the earlier repairs can leave a slew over the limit on
     # extracted wires.
     if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }
@@ -177,114 +202,6 @@ if {$failing == 0} {
     if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the ECO" }
     extract $name
     write_summary $name
-}
-
-# ----------------------------------------------------------------------------
-# Insertion at the interfaces
-# ----------------------------------------------------------------------------
-# The chip clocks its registers at the block's interfaces with the
-# derivative's insertion, so in the last session each clock port is delayed
-# until the mean arrival at the registers behind its interfaces lies nearest
-# the derivative's figures, on extracted wires. A delay at the port moves
-# every register of the clock alike, so no path inside the block and no
-# port budget changes. It is done last because the repairs before it
-# change the trees by some tens of picoseconds.
-proc interface_means {} {
-    set means [dict create]
-    foreach {label pattern} $::clock_report_interfaces {
-        set inputs  [get_ports -quiet $pattern -filter "direction == input"]
-        set outputs [get_ports -quiet $pattern -filter "direction == output"]
-        set cells {}
-        if {[llength $inputs]} { lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells] }
-        if {[llength $outputs]} { lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells] }
-        foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
-            set inst [[ord::get_db_block] findInst $name]
-            if {$inst eq "NULL" || ![regexp $::clock_report_registers [[$inst getMaster] getName]]} continue
-            set pin [get_pins "$name/CLK"]
-            set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
-            if {[llength $clocks] != 1} continue
-            dict lappend means "[lindex $clocks 0] $label" \
-                [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-        }
-    }
-    dict map {key values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
-}
-
-# The least and the most offset of a port's interfaces from their aims
-proc insertion_offsets {port} {
-    set means [interface_means]
-    set offsets {}
-    foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
-        if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
-        lappend offsets [expr {[dict get $means "$clock $label"] - $aim}]
-    }
-    list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
-}
-
-# The buffer that insert_buffer put on a port's net, taken out again
-proc take_out_delay {port} {
-    set input [[[ord::get_db_block] findBTerm $port] getNet]
-    set buffer ""
-    foreach pin [$input getITerms] {
-        if {[string match clock_delay_buffer_* [[$pin getInst] getName]]} { set buffer [$pin getInst] }
-    }
-    if {$buffer eq "" || [llength [$input getITerms]] != 1} { error "no delay buffer alone on the net of $port" }
-    set output [[$buffer findITerm Y] getNet]
-    foreach pin [$output getITerms] {
-        if {[$pin getInst] eq $buffer} continue
-        $pin disconnect
-        $pin connect $input
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-
-if {$mode eq "func"} {
-    set file [open $stage_dir/insertion.txt w]
-    set index 0
-    set delays {}
-    foreach port [dict keys $eco_insertion_targets] {
-        lassign [insertion_offsets $port] low high
-        set start [list $low $high]
-        set added 0
-        while {-$low > $high && $added < $eco_insertion_buffers} {
-            set net [[[ord::get_db_block] findBTerm $port] getNet]
-            insert_buffer -net [$net getName] -buffer_cell $eco_insertion_buffer \
-                -buffer_name clock_delay_buffer_$index -net_name clock_delay_net_$index
-            lassign [insertion_offsets $port] new_low new_high
-            if {max(abs($new_low), abs($new_high)) >= max(abs($low), abs($high))} {
-                take_out_delay $port
-                break
-            }
-            lassign [list $new_low $new_high] low high
-            incr added
-            incr index
-        }
-        lappend delays $added
-        puts $file [format "%-10s %d delay buffers, offsets %.1f to %.1f ps before, %.1f to %.1f ps after, unrouted" \
-            $port $added {*}$start $low $high]
-    }
-    if {[tcl::mathop::+ {*}$delays]} {
-        remove_fillers
-        global_route -start_incremental
-        detailed_placement -max_displacement $dp_max_displacement
-        global_route -end_incremental
-        filler_placement $dr_fill_cells
-        global_connect
-        route_detailed $stage_dir/route_drc_insertion.rpt
-        check_placement -report_file_name $stage_dir/placement_faults.rpt
-        if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
-        extract $name
-        write_summary $name
-    }
-    foreach port [dict keys $eco_insertion_targets] {
-        lassign [insertion_offsets $port] low high
-        puts $file [format "%-10s offsets %.1f to %.1f ps, extracted" $port $low $high]
-        if {max(abs($low), abs($high)) > $eco_insertion_tolerance} {
-            puts "eco: $port interfaces lie [format %.1f $low] to [format %.1f $high] ps off the derivative's insertion"
-        }
-    }
-    close $file
 }
 
 save_stage $name

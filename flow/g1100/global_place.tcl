@@ -10,8 +10,6 @@ read_mode func
 foreach {layers adjustment} $fp_layer_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-# The grade's denser cones left single tracks over capacity east of the
-# context row, so the placer also swells cells where routes crowd.
-global_placement -timing_driven -routability_driven -density $gp_density -random_seed $gp_seed
+global_placement -timing_driven -density $gp_density -random_seed $gp_seed
 
 save_stage global

@@ -9,7 +9,7 @@
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Spare flip-flops take a core clock group's net, never the AHB clock's
+# Spare flip-flops take the net of a core clock group, never the AHB clock's
 set spare_clock_sources  u_test.g_core_mux*
 
 # ----------------------------------------------------------------------------
@@ -24,8 +24,19 @@ set eco_insertion_targets {
     test_clk {test_clk test 349.0 shift_clk0 test 536.0}
 }
 set eco_insertion_tolerance 10.0
-set eco_insertion_buffer    BUFx2_ASAP7_75t_L
+set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_insertion_buffers   8
+# The test reset synchronizers and the port reset arrive balanced against
+# the shift clocks and the divider at the root, so test_clk's mean at the
+# test pins follows the shift clocks' tree, and the late four may take a
+# delay of their own (port, clock, interface).
+set eco_insertion_branches  {test_clk test_clk test}
+# Early and late derates of the constraints
+set eco_derate_early        0.95
+set eco_derate_late         1.05
+# Straps and scan inputs, held by case analysis, which keep no port buffer
+set eco_held_ports          {test_mode test_scan_en test_scan_in*}
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -162,43 +162,58 @@ foreach unit $spare_units {
 # ----------------------------------------------------------------------------
 # Group clocks
 # ----------------------------------------------------------------------------
-# Registers whose clock net comes straight from a core clock multiplexer,
-# not through a clock gate. A spare flip-flop takes the net of the nearest
-# one. The AHB registers are left out: one spare flip-flop in the south-west
-# corner on the AHB clock stretched that small tree over the die and made it
-# 73 ps later than the derivative's (run g1).
-set clocked {}
+# Each register belongs to the group of the clock multiplexer that drives
+# its clock net, straight or through a clock gate. A spare flip-flop takes
+# the multiplexer's own net of the core group with the most registers within
+# spare_reach of it, so that no group's tree has to reach far for a spare.
+# In run g1 a spare flip-flop in the south-west corner took the AHB clock,
+# its nearest register's, which stretched that small tree over the die and
+# made it 73 ps later than the derivative's; in the next trial the nearest
+# core register's group was one whose other registers lay far away, and the
+# core tree came out 30 ps later.
+set group_net [dict create]
+set members {}
 foreach inst [$block getInsts] {
     if {![string match $cts_register_pattern [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
     set driver ""
     foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver [[$pin getInst] getMaster] }
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
     }
-    if {$driver eq "" || [string match ICG* [$driver getName]] || [string match BUF* [$driver getName]]} continue
-    set source ""
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set source [[$pin getInst] getName] }
-    }
-    if {![string match $spare_clock_sources $source]} continue
-    lassign [$inst getLocation] x y
-    lappend clocked [list $x $y $net]
-}
-if {![llength $clocked]} { error "spares: no register clocked straight from a group clock" }
-
-proc spare_clock {x y} {
-    set best ""
-    set best_distance Inf
-    foreach register $::clocked {
-        lassign $register rx ry net
-        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm CLK] getNet]
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
         }
     }
-    return $best
+    if {$driver eq "" || ![string match $spare_clock_sources [$driver getName]]} continue
+    dict set group_net [$driver getName] $net
+    lassign [$inst getLocation] x y
+    lappend members [list $x $y [$driver getName]]
+}
+if {![dict size $group_net]} { error "spares: no register of a core clock group" }
+
+proc spare_clock {x y} {
+    set reach [expr {$::spare_reach * $::dbu}]
+    set counts [dict create]
+    foreach member $::members {
+        lassign $member rx ry group
+        if {abs($rx - $x) + abs($ry - $y) <= $reach} { dict incr counts $group }
+    }
+    if {[dict size $counts]} {
+        return [dict get $::group_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    }
+    # No core register within reach: the nearest one's group
+    set best ""
+    set best_distance Inf
+    foreach member $::members {
+        lassign $member rx ry group
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $best_distance} { lassign [list $group $distance] best best_distance }
+    }
+    dict get $::group_net $best
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,208 @@
+# ============================================================================
+# insertion.tcl: grade, clock insertion at the interfaces, slow corner
+# ============================================================================
+
+source flow/g1100/load.tcl
+open_stage
+set ::clock_tree_built 1
+read_mode func
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+extract eco
+
+# ----------------------------------------------------------------------------
+# Insertion at the interfaces
+# ----------------------------------------------------------------------------
+# The chip clocks its registers at the block's interfaces with the
+# derivative's insertion, so after the last repair each clock port is
+# delayed until the mean arrival at the registers behind its interfaces
+# lies nearest the derivative's figures, on extracted wires. The session
+# loads the slow corner alone, so that the mean of early and late arrival
+# is the clock report's. A delay at the port moves every register of the
+# clock alike, so no path inside the block and no port budget changes. It
+# comes last because the repairs before it change the trees by some tens
+# of picoseconds.
+proc interface_means {} {
+    set means [dict create]
+    set ::interface_pins [dict create]
+    foreach {label pattern} $::clock_report_interfaces {
+        set inputs  [get_ports -quiet $pattern -filter "direction == input"]
+        set outputs [get_ports -quiet $pattern -filter "direction == output"]
+        set cells {}
+        if {[llength $inputs]} { lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells] }
+        if {[llength $outputs]} { lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells] }
+        foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL" || ![regexp $::clock_report_registers [[$inst getMaster] getName]]} continue
+            set pin [get_pins "$name/CLK"]
+            set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+            if {[llength $clocks] != 1} continue
+            set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            dict lappend means "[lindex $clocks 0] $label" $time
+            dict lappend ::interface_pins "[lindex $clocks 0] $label" [list $name $time]
+        }
+    }
+    dict map {key values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# Offset of each interface of a port from its aim, and the clock pins of the
+# registers behind it that arrive after their interface's mean
+proc interface_offsets {port} {
+    set means [interface_means]
+    set offsets [dict create]
+    foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
+        if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
+        dict set offsets "$clock $label" [expr {[dict get $means "$clock $label"] - $aim}]
+    }
+    return $offsets
+}
+
+# The least and the most offset of a port's interfaces from their aims
+proc insertion_offsets {port} {
+    set means [interface_means]
+    set offsets {}
+    foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
+        if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
+        lappend offsets [expr {[dict get $means "$clock $label"] - $aim}]
+    }
+    list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
+
+# A buffer that insert_buffer put in, found by the name it was given, and
+# the same buffer taken out again
+proc inserted {given} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $given]
+    if {$inst ne "NULL"} { return $inst }
+    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "${given}*"]
+    if {[llength $found] != 1} { error "no single buffer named $given after insert_buffer" }
+    $block findInst [lindex $found 0]
+}
+
+proc take_out {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach pin [$output getITerms] {
+        if {[$pin getInst] eq $buffer} continue
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# Score of a port's interfaces: the larger offset from the aims
+proc port_score {port} {
+    lassign [insertion_offsets $port] low high
+    expr {max(abs($low), abs($high))}
+}
+
+# Score of one interface against the rest of its port: how far its offset
+# lies from the mean of the others'
+proc branch_score {port clock label} {
+    set offsets [interface_offsets $port]
+    set others [lmap key [dict keys $offsets] { if {$key eq "$clock $label"} continue; dict get $offsets $key }]
+    expr {abs([tcl::mathop::+ {*}$others] / [llength $others] - [dict get $offsets "$clock $label"])}
+}
+
+# One delay step: each cell of eco_insertion_cells is put in and timed in
+# turn, and the one that lowers the score most stays. A port's step goes on
+# its net, a branch's in front of the given clock pins. Returns the cell
+# kept, or nothing where every cell would raise the score.
+proc delay_step {where score_command name} {
+    set best [list [{*}$score_command] ""]
+    foreach cell $::eco_insertion_cells {
+        if {[lindex $where 0] eq "port"} {
+            set net [[[ord::get_db_block] findBTerm [lindex $where 1]] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name ${name}_trial -net_name ${name}_trial_net
+        } else {
+            insert_buffer -load_pins [get_pins [lindex $where 1]] -buffer_cell $cell \
+                -buffer_name ${name}_trial -net_name ${name}_trial_net
+        }
+        set score [{*}$score_command]
+        take_out [inserted ${name}_trial]
+        if {$score < [lindex $best 0] - 0.05} { set best [list $score $cell] }
+    }
+    set cell [lindex $best 1]
+    if {$cell eq ""} { return "" }
+    if {[lindex $where 0] eq "port"} {
+        set net [[[ord::get_db_block] findBTerm [lindex $where 1]] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+    } else {
+        insert_buffer -load_pins [get_pins [lindex $where 1]] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+    }
+    return $cell
+}
+
+set file [open $stage_dir/insertion.txt w]
+set index 0
+set added_cells {}
+
+# Branches first: where the registers of one interface arrive early
+# against the other interfaces of their port, which the port delay
+# cannot mend, those of them that come after their interface's mean
+# take a delay of their own on their clock pins.
+foreach {port clock label} $eco_insertion_branches {
+    set before [branch_score $port $clock $label]
+    interface_means
+    set times [lmap entry [dict get $::interface_pins "$clock $label"] { lindex $entry 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pins {}
+    foreach entry [dict get $::interface_pins "$clock $label"] {
+        lassign $entry register time
+        if {$time > $mean} { lappend pins "$register/CLK" }
+    }
+    set cells {}
+    while {[llength $cells] < $eco_insertion_buffers} {
+        set cell [delay_step [list pins $pins] [list branch_score $port $clock $label] clock_branch_buffer_$index]
+        if {$cell eq ""} break
+        lappend cells $cell
+        incr index
+    }
+    lappend added_cells {*}$cells
+    puts $file [format "%-10s %s %s branch on %d registers: %s, %.1f ps from the other interfaces before, %.1f after" \
+        $port $clock $label [llength $pins] [expr {[llength $cells] ? $cells : "none"}] $before \
+        [branch_score $port $clock $label]]
+}
+
+foreach port [dict keys $eco_insertion_targets] {
+    lassign [insertion_offsets $port] low high
+    set cells {}
+    while {[llength $cells] < $eco_insertion_buffers} {
+        set cell [delay_step [list port $port] [list port_score $port] clock_delay_buffer_$index]
+        if {$cell eq ""} break
+        lappend cells $cell
+        incr index
+    }
+    lappend added_cells {*}$cells
+    puts $file [format "%-10s port: %s, offsets %.1f to %.1f ps before, %.1f to %.1f ps after, unrouted" \
+        $port [expr {[llength $cells] ? $cells : "none"}] $low $high {*}[insertion_offsets $port]]
+}
+
+if {[llength $added_cells]} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement -max_displacement $dp_max_displacement
+    global_route -end_incremental
+    filler_placement $dr_fill_cells
+    global_connect
+    route_detailed $stage_dir/route_drc_insertion.rpt
+    check_placement -report_file_name $stage_dir/placement_faults.rpt
+    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
+    extract eco
+    write_summary eco_insertion
+}
+foreach port [dict keys $eco_insertion_targets] {
+    lassign [insertion_offsets $port] low high
+    puts $file [format "%-10s offsets %.1f to %.1f ps, extracted" $port $low $high]
+    if {max(abs($low), abs($high)) > $eco_insertion_tolerance} {
+        puts "eco: $port interfaces lie [format %.1f $low] to [format %.1f $high] ps off the derivative's insertion"
+    }
+}
+close $file
+
+save_stage eco
