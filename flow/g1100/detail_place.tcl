@@ -40,6 +40,19 @@ repair_timing -setup -setup_margin $rp_setup_margin
 # Spare cells and legalization
 # ----------------------------------------------------------------------------
 source flow/g1100/spares.tcl
+
+# Clock multiplexers
+# The placer puts the five clock multiplexers by their few data nets, which
+# left them 40 um west of the derivative's in run g4, and each tree starts
+# from its multiplexer. They stand where the derivative's stood, so that
+# the trunks from the clock ports are the derivative's: in a trial this
+# made the AHB tree 16 ps earlier and left the core trees as they were.
+foreach {name x y} $cts_mux_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no clock multiplexer $name" }
+    $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
+    $inst setPlacementStatus PLACED
+}
 detailed_placement -max_displacement $dp_max_displacement
 optimize_mirroring
 

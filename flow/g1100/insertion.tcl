@@ -169,6 +169,70 @@ foreach {port clock label} $eco_insertion_branches {
         [branch_score $port $clock $label]]
 }
 
+# Clock buffers of a port's tree by depth, from the port down, counting
+# only buffers: the clock multiplexers and the divider are passed through.
+proc tree_levels {port} {
+    set block [ord::get_db_block]
+    set levels {}
+    set front [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $front]} {
+        set level {}
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend level $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^(AO22|AND|OR|INV)} $master] && ![string match clock_branch_* [$inst getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        if {[llength $level]} { lappend levels $level }
+        set front $next
+    }
+    return $levels
+}
+
+# Where a port's interfaces arrive late, the tree's upper levels, which all
+# its registers share, take the SLVT flavour of their buffers level by
+# level, as long as that brings the interfaces nearer their aims.
+proc swap_level {level flavour} {
+    foreach inst $level {
+        set name [[$inst getMaster] getName]
+        set other [regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour"]
+        $inst swapMaster [[ord::get_db] findMaster $other]
+    }
+}
+
+foreach port [dict keys $eco_insertion_targets] {
+    lassign [insertion_offsets $port] low high
+    set swapped 0
+    if {$low + $high > 0} {
+        foreach level [lrange [tree_levels $port] 0 [expr {$eco_insertion_levels - 1}]] {
+            set before [port_score $port]
+            set masters [lmap inst $level { [$inst getMaster] getName }]
+            swap_level $level SL
+            if {[port_score $port] >= $before - 0.05} {
+                foreach inst $level master $masters { $inst swapMaster [[ord::get_db] findMaster $master] }
+                break
+            }
+            incr swapped [llength $level]
+        }
+    }
+    puts $file [format "%-10s port: %d tree buffers made SLVT, offsets %.1f to %.1f ps before, %.1f to %.1f ps after" \
+        $port $swapped $low $high {*}[insertion_offsets $port]]
+    if {$swapped} { lappend added_cells swapped }
+}
+
 foreach port [dict keys $eco_insertion_targets] {
     lassign [insertion_offsets $port] low high
     set cells {}

@@ -7,10 +7,24 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Highest cell density in the action-list channel below its mouth, percent
+set fp_ab_channel_density 60
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Spare flip-flops take the net of a core clock group, never the AHB clock's
 set spare_clock_sources  u_test.g_core_mux*
+# Places of the clock multiplexers in the derivative's final layout (um)
+set cts_mux_places       {
+    {u_test.g_core_mux\[0\].u_mux.u_mux} 70.740 18.360
+    {u_test.g_core_mux\[1\].u_mux.u_mux} 70.470 17.550
+    {u_test.g_core_mux\[2\].u_mux.u_mux} 70.740 18.090
+    {u_test.g_core_mux\[3\].u_mux.u_mux} 70.578 15.930
+    u_test.u_ahb_mux.u_mux             70.524  1.080
+}
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -27,6 +41,8 @@ set eco_insertion_tolerance 10.0
 set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_insertion_buffers   8
+# Upper tree levels that may take SLVT buffers where a port arrives late
+set eco_insertion_levels    12
 # The test reset synchronizers and the port reset arrive balanced against
 # the shift clocks and the divider at the root, so test_clk's mean at the
 # test pins follows the shift clocks' tree, and the late four may take a
