@@ -265,10 +265,10 @@ $(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/detail.sha
 $(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/routed.def $(FLOW_DIR)/eco.tcl $(if $(GRADE),$(FLOW_DIR)/insertion.tcl) $(STAGE_FILES) FORCE
 	$(call stamp,ECO)
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.sha
-	$(call stage_run,eco_shift,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/routed.odb,$(BOTH_CORNERS) MODE=shift)
+	$(if $(GRADE),$(call stage_run,insertion,$(FLOW_DIR)/insertion.tcl,$(ROUTE_DIR)/routed.odb,CORNERS=slow MODE=func))
+	$(call stage_run,eco_shift,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/$(if $(GRADE),inserted,routed).odb,$(BOTH_CORNERS) MODE=shift)
 	$(call stage_run,eco_capture,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_shift.odb,$(BOTH_CORNERS) MODE=capture)
 	$(call stage_run,eco,$(FLOW_DIR)/eco.tcl,$(ROUTE_DIR)/eco_capture.odb,$(BOTH_CORNERS) MODE=func)
-	$(if $(GRADE),$(call stage_run,insertion,$(FLOW_DIR)/insertion.tcl,$(ROUTE_DIR)/eco.odb,CORNERS=slow MODE=func))
 
 else
 # ----------------------------------------------------------------------------
@@ -637,7 +637,8 @@ scan-sim:
 	$(MAKE) -C tests/scan $(DFT_VIEWS) BUILD=$(abspath $(DFT_DIR))/scan
 
 mbist-netlist:
-	$(MAKE) -C tests/mbist_netlist NETLIST=$(abspath $(DFT_NETLIST)) SLOTS=$(SLOTS) BUILD=$(abspath $(DFT_DIR))/mbist
+	$(MAKE) -C tests/mbist_netlist NETLIST=$(abspath $(DFT_NETLIST)) SLOTS=$(SLOTS) BUILD=$(abspath $(DFT_DIR))/mbist \
+	    $(if $(GRADE),CORE_PERIOD_NS=0.909)
 
 # Shift supply of the slow corner, each SRAM's power in shift, and each feed
 # point of the grid stage as a 1 um source on the top strap

@@ -209,13 +209,6 @@ set x1 [expr {[[[$block findInst [lindex $ab_names 0]] getBBox] xMax] / double($
 create_blockage -soft -region [list $x1 [expr {$south_y + $ab_h - $fp_mouth_depth}] \
     [expr {$x1 + $fp_ab_channel}] [expr {$south_y + $ab_h + $fp_mouth_depth}]]
 
-# Below the mouth the channel takes the cells that read the apply bank. At
-# the grade's clock the placer packed the field-offset table and its read
-# multiplexers into 14 by 16 um at the channel's foot, 75 to 88% full, and
-# detailed routing left 1,004 violations there (run g4). Their density is
-# held down so that they spread up the channel.
-create_blockage -max_density $fp_ab_channel_density -region [list $x1 $south_y \
-    [expr {$x1 + $fp_ab_channel}] [expr {$south_y + $ab_h - $fp_mouth_depth}]]
 
 # ----------------------------------------------------------------------------
 # Pins

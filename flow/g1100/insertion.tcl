@@ -12,7 +12,12 @@ proc extract {name} {
     write_spef $::stage_dir/$name.spef
     read_spef $::stage_dir/$name.spef
 }
-extract eco
+extract inserted
+
+# The trial cells join clock nets whose extracted wires lack them, which the
+# timer reports once a net and then estimates; the session extracts again
+# once the cells are placed and routed.
+suppress_message STA 3192
 
 # ----------------------------------------------------------------------------
 # Insertion at the interfaces
@@ -24,8 +29,9 @@ extract eco
 # loads the slow corner alone, so that the mean of early and late arrival
 # is the clock report's. A delay at the port moves every register of the
 # clock alike, so no path inside the block and no port budget changes. It
-# comes last because the repairs before it change the trees by some tens
-# of picoseconds.
+# comes after routing, because the repairs up to then change the trees by
+# some tens of picoseconds, and before the last repair, which then mends
+# any hold that a branch delay takes.
 proc interface_means {} {
     set means [dict create]
     set ::interface_pins [dict create]
@@ -257,8 +263,8 @@ if {[llength $added_cells]} {
     route_detailed $stage_dir/route_drc_insertion.rpt
     check_placement -report_file_name $stage_dir/placement_faults.rpt
     if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
-    extract eco
-    write_summary eco_insertion
+    extract inserted
+    write_summary inserted
 }
 foreach port [dict keys $eco_insertion_targets] {
     lassign [insertion_offsets $port] low high
@@ -269,4 +275,4 @@ foreach port [dict keys $eco_insertion_targets] {
 }
 close $file
 
-save_stage eco
+save_stage inserted

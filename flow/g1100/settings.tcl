@@ -5,16 +5,24 @@
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------------
-# Highest cell density in the action-list channel below its mouth, percent
-set fp_ab_channel_density 60
+# The bumps and M9 stay the derivative's, while the grade draws more current
+# through them. Both rails drop most over the context row, so the grid below
+# M8 is strengthened there (M8 is at its widest and densest already).
+# Context row M6, core offset plus half a pitch
+set pg_row_m6            {width 0.288 spacing 0.096 pitch 5.4 offset 3.213}
+# Added M7 pairs, by the centre of the first strap (um). They stand midway
+# between the core pairs where VDD peaks, over the VSS bump column at x 75,
+# and where VSS peaks, east of its last bump column at x 125. Those that
+# would enter a pin channel are moved out of it, and bank 3's channel has
+# one on each side.
+set pg_m7_added          {58.324 66.116 74.548 79.156 87.716 130.916 141.716 152.516}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Highest cell density in the action-list channel below its mouth, percent,
+# while the cells spread
+set fp_ab_channel_density 60
 # Spare flip-flops take the net of a core clock group, never the AHB clock's
 set spare_clock_sources  u_test.g_core_mux*
 # Places of the clock multiplexers in the derivative's final layout (um)
@@ -43,11 +51,12 @@ set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t
 set eco_insertion_buffers   8
 # Upper tree levels that may take SLVT buffers where a port arrives late
 set eco_insertion_levels    12
-# The test reset synchronizers and the port reset arrive balanced against
-# the shift clocks and the divider at the root, so test_clk's mean at the
-# test pins follows the shift clocks' tree, and the late four may take a
-# delay of their own (port, clock, interface).
-set eco_insertion_branches  {test_clk test_clk test}
+# test_clk's registers at the test pins are the divider, at the root, and
+# four reset registers that the tree balances against the shift clocks, so
+# the means of test_clk and shift_clk0 there move against each other from
+# run to run. The later registers of either may take a delay of their own
+# (port, clock, interface).
+set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test}
 # Early and late derates of the constraints
 set eco_derate_early        0.95
 set eco_derate_late         1.05

@@ -16,6 +16,7 @@ from_root = $(abspath $(if $(filter /%,$(1)),$(1),$(ROOT)/$(1)))
 NETLIST ?= build/place/sugarbird_axe.v
 BUILD   ?= build/dft/mbist
 SLOTS   ?= 4
+CORE_PERIOD_NS ?= 1.0
 
 NETLIST_FILE := $(call from_root,$(NETLIST))
 OUT          := $(call from_root,$(BUILD))
@@ -53,7 +54,7 @@ $(OUT)/files.f: $(CELL_LIST) FORCE
 
 $(OUT)/mbist.log: $(OUT)/files.f $(OUT)/expected.txt FORCE
 	@echo "netlist $(NETLIST_FILE) $$(sha256sum < $(NETLIST_FILE) | cut -c1-12)"
-	$(call sim_run,$<,tb_mbist,+expected=$(OUT)/expected.txt,$@,$(SIM_GATE))
+	$(call sim_run,$<,tb_mbist,+expected=$(OUT)/expected.txt +core_period_ns=$(CORE_PERIOD_NS),$@,$(SIM_GATE))
 	@sed -n '/^ *start /,/^MBIST/p' $@
 	@grep -q '^MBIST PASS' $@
 

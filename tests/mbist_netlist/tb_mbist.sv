@@ -14,7 +14,15 @@ module tb_mbist;
   logic ahb_hclk = 1'b0;
   logic test_clk = 1'b0;
 
-  always #0.5  core_clk = !core_clk;
+  // The core clock's period comes from +core_period_ns, 1.0 ns unless given.
+  real core_half_ns = 0.5;
+  real core_period_ns;
+  initial begin
+    if ($value$plusargs("core_period_ns=%f", core_period_ns)) core_half_ns = core_period_ns / 2.0;
+    $display("core_clk period %0.3f ns", 2.0 * core_half_ns);
+  end
+
+  always #(core_half_ns) core_clk = !core_clk;
   always #1.97 ahb_hclk = !ahb_hclk;
   always #1.25 test_clk = !test_clk;
 
