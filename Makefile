@@ -78,7 +78,7 @@ ECO_COPIED  := rtl tb model sim/macros tests/cases
 RTL := $(PATCHED_SRC)/rtl/axe_pkg.sv $(filter-out $(PATCHED_SRC)/rtl/axe_pkg.sv, \
     $(sort $(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(wildcard rtl/*.sv))))
 
-$(PATCHED_SRC)/sources.sha: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*)) FORCE
+$(PATCHED_SRC)/sources.sha: $(ECO_PATCHES) $(filter-out %/__pycache__,$(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*))) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi

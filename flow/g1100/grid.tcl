@@ -40,6 +40,64 @@ foreach layer {M5 M6 M7} {
         -offset [from_core [dict get $strap offset] [dict get $strap pitch]]
 }
 
+# Context row M6
+# A second M6 pair runs midway between the core pairs over the rows of the
+# context banks and their halo. It halves the run of the banks' M5 straps
+# to M6 and doubles the M6 that spreads the row's current sideways.
+set row_low  Inf
+set row_high -Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $fp_ctx_master} continue
+    set row_low  [expr {min($row_low, [[$inst getBBox] yMin] / double($dbu) - $pg_macro_halo)}]
+    set row_high [expr {max($row_high, [[$inst getBBox] yMax] / double($dbu) + $pg_macro_halo)}]
+}
+set row_pitch [dict get $pg_row_m6 pitch]
+set row_first [expr {[dict get $pg_row_m6 offset] + ceil(($row_low - [dict get $pg_row_m6 offset]) / $row_pitch) * $row_pitch}]
+add_pdn_stripe -grid core -layer M6 -width [dict get $pg_row_m6 width] \
+    -spacing [dict get $pg_row_m6 spacing] -pitch $row_pitch -offset [expr {$row_first - $core_origin}] \
+    -number_of_straps [expr {int(floor(($row_high - $row_first) / $row_pitch)) + 1}]
+
+# Added M7 pairs
+# Full-height M7 pairs, with the first strap centred at each x of
+# pg_m7_added, carry current from the bump rows to the stretches of the row
+# farthest from bumps of their own net. Each keeps out of every pin channel
+# (the halo on a macro's pin side) and pg_m7_pin_clearance beyond it, and
+# keeps the core pairs' spacing from them.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set edge [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+        break
+    }
+    set box [$inst getBBox]
+    if {$edge - [$box xMin] / double($dbu) < [$box xMax] / double($dbu) - $edge} {
+        lappend keep_out [list [expr {$edge - $fp_halo - $pg_m7_pin_clearance}] [expr {$edge + $pg_m7_pin_clearance}] [$inst getName]]
+    } else {
+        lappend keep_out [list [expr {$edge - $pg_m7_pin_clearance}] [expr {$edge + $fp_halo + $pg_m7_pin_clearance}] [$inst getName]]
+    }
+}
+set m7_width   [dict get $pg_m7 width]
+set m7_spacing [dict get $pg_m7 spacing]
+set m7_pitch   [dict get $pg_m7 pitch]
+set m7_offset  [dict get $pg_m7 offset]
+set m7_pair    [expr {2 * $m7_width + $m7_spacing}]
+foreach centre $pg_m7_added {
+    set left  [expr {$centre - $m7_width / 2}]
+    set right [expr {$left + $m7_pair}]
+    set core_left [expr {$m7_offset + floor(($centre - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_width / 2}]
+    if {$left < $core_left + $m7_pair + $m7_spacing || $right > $core_left + $m7_pitch - $m7_spacing} {
+        error "added M7 pair at x $left to $right um comes within $m7_spacing um of a core pair"
+    }
+    foreach zone $keep_out {
+        lassign $zone low high name
+        if {$right > $low && $left < $high} { error "added M7 pair at x $left to $right um enters the pin channel of $name" }
+    }
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+        -offset [expr {$centre - $core_origin}] -number_of_straps 1
+}
+
 # Bump straps: VDD and VSS alternate on M8 and M9 at an eighth of the bump
 # pitch, at the layers' widest, so that straps of each net pass under every
 # bump and the two top layers spread the current between the bumps.
@@ -109,7 +167,10 @@ foreach inst [$block getInsts] {
     lappend channel_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] \
         $x1 [$box yMin] $x2 [$box yMax]]
 }
-pdngen
+# Rails that run on past their last M5 strap, as they do in the channels
+# beside the banks, get short straps of their own. Without them, cells in
+# those channels hung on up to 4 um of rail.
+pdngen -feed_rail_ends
 foreach obstruction $channel_obstructions { odb::dbObstruction_destroy $obstruction }
 
 # M5 and M7 straps clear of the macro pin edges
@@ -198,6 +259,9 @@ for {set column 0} {($column + 0.5) * $pg_bump_pitch + $half_pad <= $width} {inc
         }
         if {!$fed} { error "no $net strap under the bump at $x $y" }
     }
+}
+foreach net {VDD VSS} {
+    if {![llength $sources($net)]} { error "no bump feeds $net" }
 }
 set file [open $stage_dir/power_sources.toml w]
 puts $file "\[power\]"

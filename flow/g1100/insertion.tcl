@@ -119,28 +119,40 @@ proc branch_score {port clock label} {
 # turn, and the one that lowers the score most stays. A port's step goes on
 # its net, a branch's in front of the given clock pins. Returns the cell
 # kept, or nothing where every cell would raise the score.
+proc put_delay {where cell name} {
+    if {[lindex $where 0] eq "port"} {
+        set net [[[ord::get_db_block] findBTerm [lindex $where 1]] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+        return [list [inserted $name]]
+    }
+    # The clock pins of a branch may hang on several leaf nets: each net
+    # takes a cell of its own.
+    set by_net [dict create]
+    foreach pin [lindex $where 1] {
+        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    set buffers {}
+    set part 0
+    dict for {net pins} $by_net {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name ${name}_$part \
+            -net_name ${name}_${part}_net
+        lappend buffers [inserted ${name}_$part]
+        incr part
+    }
+    return $buffers
+}
+
 proc delay_step {where score_command name} {
     set best [list [{*}$score_command] ""]
     foreach cell $::eco_insertion_cells {
-        if {[lindex $where 0] eq "port"} {
-            set net [[[ord::get_db_block] findBTerm [lindex $where 1]] getNet]
-            insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name ${name}_trial -net_name ${name}_trial_net
-        } else {
-            insert_buffer -load_pins [get_pins [lindex $where 1]] -buffer_cell $cell \
-                -buffer_name ${name}_trial -net_name ${name}_trial_net
-        }
+        set buffers [put_delay $where $cell ${name}_trial]
         set score [{*}$score_command]
-        take_out [inserted ${name}_trial]
+        foreach buffer $buffers { take_out $buffer }
         if {$score < [lindex $best 0] - 0.05} { set best [list $score $cell] }
     }
     set cell [lindex $best 1]
     if {$cell eq ""} { return "" }
-    if {[lindex $where 0] eq "port"} {
-        set net [[[ord::get_db_block] findBTerm [lindex $where 1]] getNet]
-        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
-    } else {
-        insert_buffer -load_pins [get_pins [lindex $where 1]] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
-    }
+    put_delay $where $cell $name
     return $cell
 }
 

@@ -3,6 +3,21 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The bumps and M9 stay the derivative's, while the grade draws more current
+# through them. Both rails drop most over the context row, so the grid below
+# M8 is strengthened there (M8 is at its widest and densest already).
+# Context row M6, core offset plus half a pitch
+set pg_row_m6            {width 0.288 spacing 0.096 pitch 5.4 offset 3.213}
+# Added M7 pairs, by the centre of the first strap (um). They stand midway
+# between the core pairs where VDD peaks, over the VSS bump column at x 75,
+# and where VSS peaks, east of its last bump column at x 125. Those that
+# would enter a pin channel are moved out of it, and bank 3's channel has
+# one on each side.
+set pg_m7_added          {58.324 66.116 74.548 79.156 87.716 130.916 141.716 152.516}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Highest cell density in the action-list channel below its mouth, percent,
