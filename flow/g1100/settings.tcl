@@ -23,6 +23,10 @@ set pg_m7_added          {58.324 66.116 74.548 79.156 87.716 130.916 141.716 152
 # Highest cell density in the action-list channel below its mouth, percent,
 # while the cells spread
 set fp_ab_channel_density 60
+# Clusters added where a register lies farther than this from every one
+# (um), at most spare_fill_limit of them
+set spare_fill_reach     40.0
+set spare_fill_limit     6
 # Spare flip-flops take the net of a core clock group, never the AHB clock's
 set spare_clock_sources  u_test.g_core_mux*
 # Places of the clock multiplexers in the derivative's final layout (um)
