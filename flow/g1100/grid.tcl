@@ -170,7 +170,8 @@ foreach inst [$block getInsts] {
 # Rails that run on past their last M5 strap, as they do in the channels
 # beside the banks, get short straps of their own. Without them, cells in
 # those channels hung on up to 4 um of rail.
-pdngen -feed_rail_ends
+source tools/grid_hook.tcl
+generate_grid
 foreach obstruction $channel_obstructions { odb::dbObstruction_destroy $obstruction }
 
 # M5 and M7 straps clear of the macro pin edges
