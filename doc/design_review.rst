@@ -165,3 +165,37 @@ E3    An expired packet with OUTPUT 5 would       serious   The flag also clears
                                                                                                         never comes with a valid port
                                                                                                         or group
 ====  ==========================================  ========  ==========================================  ==============================
+
+The speed grade at 1.1 GHz was reviewed against the requirements, its
+plan, the integration notes, the locked limits, the bench and a rebuild
+of the derivative's final timing, with the functional, scan, capture and
+MBIST modes worked at their clocks and the crossings, resets, ports,
+drop-in, power and area budgets recomputed. The findings are listed
+below with the runs of the grade's run record.
+
+====  ==========================================  ========  ==========================================  ==============================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+G1    A grade whose trees arrive earlier or       serious   The mean insertion of each clock at each    the clock-insertion check at
+      later than the derivative's breaks the                interface is held within 10 ps of d5's at  SS and FF and the Liberty
+      chip's balance (40 ps earlier leaves                  SS and FF; a stage after routing delays a  check of every view, each
+      ``hit_*`` 469 ps and takes 40 ps of                   clock port, or gives a late tree's upper   seen to fail on an 11 ps
+      hold from the neighbours at FF).                      levels SLVT buffers, and delays the later  change; run g5 within 6 ps at
+                                                            test registers where the two test          SS
+                                                            interfaces drift apart.
+G2    More current through the same bumps        serious   Per rail 1.25 x the grade's drop + k x     run g7's sign-off power and
+      takes the chip's share: at 75 to 80 mW                d5's share <= 3%, reached by M6 and M7     drop (2.88% VDD, 2.87% VSS;
+      the same grid sums to 3.31 to 3.53%.                  pairs over the context row and its peaks   3.26% and 3.23% on d5's grid in
+                                                            and straps at rail ends.                   run g2); integration notes,
+                                                                                                        section 14
+G3    The frozen table held neither the M9       serious   ``layers = ["M9"]`` in the frozen table,   the sign-off frozen check of
+      straps nor the bump feed points.                      and the floorplan check compares the       the grade; the floorplan check
+                                                            grade's feed points with the               (seen to fail on a point moved
+                                                            derivative's.                              by 0.5 um)
+G4    A larger synthesis raises the starting     moderate  The starting utilization is held within    the floorplan check (48.43%
+      utilization of the fixed outline past the             one point of 48.4% by the floorplan        against 48.4 +- 1; seen to fail
+      48% rule.                                             check.                                     against a 47.0 target)
+G5    The budget named too few path classes      moderate  Every endpoint under +141 ps at 1.0 ns is  the run record's class table,
+      and leaned on useful skew.                            a class with its own lever; useful skew    d5 against run g5
+                                                            only where the other side has slack.
+====  ==========================================  ========  ==========================================  ==============================

@@ -819,3 +819,62 @@ Setup slack at SS is +64.4 ps and hold slack +13.3 ps, against +65.6 and
 +13.3 ps in run d5. Power and static drop are the derivative's within the
 figures' rounding: 68.02 mW, 1.08% on VDD and 1.41% on VSS, which leaves
 the chip 1.65% and 1.24%.
+
+14. Speed grade at 1.1 GHz
+==========================
+
+The configuration ``sugarbird_axe_s6_g1100`` is the ECO configuration's
+function implemented again for ``core_clk`` at 0.909 ns (1.1 GHz) at SS.
+Its outline, pins, pin order, keep-out, M9 straps and bump feed points
+are the derivative's, so the chip's floorplan, bumps and routing take it
+in the derivative's place. Below M9 its layout is new. The other clocks
+and the test modes are the derivative's, and MBIST runs at the grade's
+core clock. The figures below are those of the runs named with them
+(run record g1 to g7).
+
+The table lists the drop-in items and what the chip must change.
+
+==========================  ==========================================  ======================
+Item                        Grade                                       Chip change
+==========================  ==========================================  ======================
+Outline, pins, pin order    the derivative's (sign-off frozen check)    none
+Keep-out                    the derivative's                            none
+M9 straps, feed points      the derivative's (frozen M9, floorplan      none
+                            check of the 152 feed points)
+Clock insertion             each interface within 10 ps of run d5's     none
+                            at SS and FF (run g7); the Liberty min
+                            paths are not
+Port budgets                the derivative's in absolute time           none at the block's
+                                                                        pins; the neighbours'
+                                                                        cycle is 0.909 ns
+Supply                      more current through the same bumps, within none
+                            3% with the chip's share (run g7)
+==========================  ==========================================  ======================
+
+Port timing. The budgets of section 6 hold in absolute time: 400 ps on
+the match side and 500 ps on the deparser side of a 0.909 ns cycle, so
+the block keeps 509 ps of a match cycle instead of 600. The raw resets
+and the crossings are bounded to one core period, 909 ps.
+
+Clocks. The trees are built from LVT buffers as the derivative's, and a
+stage after routing delays each clock port, or gives the upper levels of
+a late tree SLVT buffers, until the mean insertion at each interface lies
+nearest run d5's. Run g5's clock report at SS gave ``core_clk`` 302.0 ps
+west, 299.6 ps east and 299.2 ps at the test port, ``ahb_hclk`` 198.4 ps,
+``test_clk`` 351.0 ps and ``shift_clk0`` 539.1 ps, each within 6 ps of
+section 5's d5 column. The fast corner and the Liberty models are judged
+by ``make signoff`` against the figures that the derivative's rebuild
+gives (``runs/d5_clock_insertion.txt`` and
+``runs/d5_liberty_insertion.txt``): in run g7 the clock reports passed
+at both corners, within 6.9 ps, and the Liberty clock tree paths did not,
+their min paths up to 55 ps later than d5's.
+
+Supply. Sign-off power of run g7 is 74.00 mW against d5's 68.02 mW,
+5.98 mW or 8.5 mA more at the typical 0.7 V, almost all of it the
+SRAMs' (61.0 against 55.7 mW). The grade's grid below M8 is strengthened
+over the context row and its peaks, and its static drop is 0.87% on VDD
+and 1.22% on VSS, which leaves the chip 1.91% and 1.47% at 1.25 times
+the power. The chip's own drop to these bumps grows with the block's
+current by 1.088, to 1.80% and 1.35% from d5's 1.65% and 1.24%, so the
+rails sum to 2.88% and 2.87% against the specification's 3%, and the
+chip needs no change to its supply.
