@@ -180,7 +180,7 @@ G1    A grade whose trees arrive earlier or       serious   The mean insertion o
       later than the derivative's breaks the                interface is held within 10 ps of d5's at  SS and FF and the Liberty
       chip's balance (40 ps earlier leaves                  SS and FF; a stage after routing delays a  check of every view, each
       ``hit_*`` 469 ps and takes 40 ps of                   clock port, or gives a late tree's upper   seen to fail on an 11 ps
-      hold from the neighbours at FF).                      levels SLVT buffers, and delays the later  change; run g5 within 6 ps at
+      hold from the neighbours at FF).                      levels SLVT buffers, and delays the later  change; run g7 within 7 ps at
                                                             test registers where the two test          SS
                                                             interfaces drift apart.
 G2    More current through the same bumps        serious   Per rail 1.25 x the grade's drop + k x     run g7's sign-off power and
