@@ -71,6 +71,40 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -apply_ndr $cts_ndr
 
 # ----------------------------------------------------------------------------
+# Divider registers at the root
+# ----------------------------------------------------------------------------
+# The views give test_clk's earliest clock tree path, which is the divider's
+# arrival (run d5: 20.5 ps at SS). The tree builder hangs the divider's
+# registers on leaves of their own from run to run, and run g7's views gave
+# that path 44 ps after d5's, so they go onto the net of the port's root
+# buffer here, and a leaf buffer left without loads is removed.
+foreach {port pattern} $cts_root_registers {
+    set root_net [[$block findBTerm $port] getNet]
+    set root_buffer [lindex [lmap pin [$root_net getITerms] {
+        if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} { $pin getInst } else continue }] 0]
+    if {$root_buffer eq ""} { error "no root buffer on $port" }
+    set trunk [[$root_buffer findITerm Y] getNet]
+    set hung 0
+    set registers [lmap inst [$block getInsts] { if {[string match $pattern [$inst getName]]} { set inst } else continue }]
+    foreach inst $registers {
+        set clock_pin [$inst findITerm CLK]
+        set leaf_net [$clock_pin getNet]
+        if {$leaf_net eq $trunk} continue
+        $clock_pin disconnect
+        $clock_pin connect $trunk
+        incr hung
+        while {$leaf_net ne $trunk && [llength [$leaf_net getITerms]] == 1} {
+            set driver [driver_of $leaf_net]
+            set above [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf_net
+            set leaf_net $above
+        }
+    }
+    puts "cts: $hung registers of $pattern hung on $port's root buffer"
+}
+
+# ----------------------------------------------------------------------------
 # SRAMs and forwarded clocks on the register tree
 # ----------------------------------------------------------------------------
 # Each gets a buffer of its own beside its pin: one register leaf could not
@@ -292,6 +326,35 @@ foreach leaf $register_leaves {
     dict set sinks [$leaf_net getName] [expr {[llength [$leaf_net getITerms]] - 1}]
 }
 
+# Nor does a leaf's net grow beyond the largest that the tree builder gave
+# its root, by the half perimeter of its pins. The estimate reads a long
+# leaf net far below its routed slew (run g7's leaf: 33 ps at SS estimated,
+# 68.7 ps at TT routed), so the bound is set by the net's size.
+proc pin_box {net} {
+    set box {}
+    foreach pin [$net getITerms] {
+        lassign [[$pin getInst] getLocation] x y
+        if {$box eq ""} { set box [list $x $y $x $y]; continue }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    return $box
+}
+proc box_size {box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x1 - $x0 + $y1 - $y0}
+}
+set boxes [dict create]
+set largest [dict create]
+foreach leaf $register_leaves {
+    lassign $leaf root x y leaf_net
+    set box [pin_box $leaf_net]
+    dict set boxes [$leaf_net getName] $box
+    if {![dict exists $largest $root] || [box_size $box] > [dict get $largest $root]} {
+        dict set largest $root [box_size $box]
+    }
+}
+
 set moved {}
 set reach [expr {round($cts_port_reach * $dbu)}]
 dict for {name port} $port_registers {
@@ -312,6 +375,9 @@ dict for {name port} $port_registers {
         if {$leaf_root ne $root || [dict get $sinks [$leaf_net getName]] >= $cts_port_leaf_sinks} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance > $reach} continue
+        lassign [dict get $boxes [$leaf_net getName]] x0 y0 x1 y1
+        set grown [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        if {[box_size $grown] > [dict get $largest $root]} continue
         set off [expr {abs($arrival - $mean)}]
         if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $leaf_net] }
     }
@@ -319,10 +385,37 @@ dict for {name port} $port_registers {
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
     dict incr sinks [[lindex $best 1] getName]
-    lappend moved [list $name $port $mean $before [[lindex $best 1] getName]]
+    dict set boxes [[lindex $best 1] getName] [pin_box [lindex $best 1]]
+    lappend moved [list $name $port $mean $before [[lindex $best 1] getName] $net]
 }
 
 estimate_parasitics -placement
+
+# Moves that did not bring a register nearer the mean go back
+# A leaf's arrival is read before its new load. In run g7 a leaf 40 to 58 um
+# from its new registers took 30 of them, which then arrived 15 ps later
+# than on their own leaves, with 68.7 ps of clock slew at TT.
+for {set pass 0} {$pass < 2} {incr pass} {
+    set kept {}
+    set returned 0
+    foreach entry $moved {
+        lassign $entry name port mean before leaf old_net
+        set after [late_arrival "$name/CLK"]
+        if {abs($after - $mean) < abs($before - $mean)} {
+            lappend kept $entry
+            continue
+        }
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        incr returned
+    }
+    set moved $kept
+    puts "cts: $returned moved registers returned to their leaves"
+    if {$returned == 0} break
+    estimate_parasitics -placement
+}
+
 set file [open $stage_dir/port_registers.txt w]
 puts $file "[dict size $port_registers] port registers, [llength $moved] moved"
 foreach entry $moved {

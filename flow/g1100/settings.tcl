@@ -39,6 +39,12 @@ set cts_mux_places       {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Registers hung on the net of their port's root buffer (port, pattern)
+set cts_root_registers   {test_clk u_test.johnson*}
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 # The derivative's mean insertion at each interface (run d5, integration
