@@ -5,7 +5,9 @@
 source flow/g1100/load.tcl
 open_stage
 set ::clock_tree_built 1
-read_mode func
+
+# Shift mode first, for the shift clocks, and the functional mode last
+read_mode shift
 
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
@@ -108,9 +110,11 @@ proc port_score {port} {
 }
 
 # Score of one interface against the rest of its port: how far its offset
-# lies from the mean of the others'
+# lies from the mean of the others'. A held port's interfaces take no port
+# delay, so each branch aims at its own figure.
 proc branch_score {port clock label} {
     set offsets [interface_offsets $port]
+    if {$port in $::eco_insertion_held_ports} { return [expr {abs([dict get $offsets "$clock $label"])}] }
     set others [lmap key [dict keys $offsets] { if {$key eq "$clock $label"} continue; dict get $offsets $key }]
     expr {abs([tcl::mathop::+ {*}$others] / [llength $others] - [dict get $offsets "$clock $label"])}
 }
@@ -160,31 +164,58 @@ set file [open $stage_dir/insertion.txt w]
 set index 0
 set added_cells {}
 
-# Branches first: where the registers of one interface arrive early
-# against the other interfaces of their port, which the port delay
-# cannot mend, those of them that come after their interface's mean
-# take a delay of their own on their clock pins.
-foreach {port clock label} $eco_insertion_branches {
-    set before [branch_score $port $clock $label]
-    interface_means
-    set times [lmap entry [dict get $::interface_pins "$clock $label"] { lindex $entry 1 }]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# ----------------------------------------------------------------------------
+# Shift clocks above the clock multiplexers
+# ----------------------------------------------------------------------------
+# The core and AHB trees carry the shift clocks too, behind the clock
+# multiplexers. Trees that meet d5's insertion in the functional mode took
+# the shift clocks 52 to 110 ps earlier than d5's in run g8 (clock report
+# in shift mode), so each multiplexer's shift input takes delay cells,
+# step by step, until its group's mean in shift mode lies nearest d5's.
+# The functional path through the multiplexer is left as it is.
+
+# Register clock pins below a multiplexer, through buffers and clock gates
+proc group_pins {mux} {
+    set block [ord::get_db_block]
     set pins {}
-    foreach entry [dict get $::interface_pins "$clock $label"] {
-        lassign $entry register time
-        if {$time > $mean} { lappend pins "$register/CLK" }
+    set front [list [[[$block findInst $mux] findITerm Y] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master] || [string match ICG* $master]} {
+                    set out [$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]]
+                    if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                } elseif {[regexp $::clock_report_registers $master]} {
+                    set clock_pin [get_pins "[$inst getName]/CLK"]
+                    if {[llength [get_property $clock_pin clocks]] == 1} { lappend pins $clock_pin }
+                }
+            }
+        }
+        set front $next
     }
-    set cells {}
-    while {[llength $cells] < $eco_insertion_buffers} {
-        set cell [delay_step [list pins $pins] [list branch_score $port $clock $label] clock_branch_buffer_$index]
-        if {$cell eq ""} break
-        lappend cells $cell
-        incr index
-    }
-    lappend added_cells {*}$cells
-    puts $file [format "%-10s %s %s branch on %d registers: %s, %.1f ps from the other interfaces before, %.1f after" \
-        $port $clock $label [llength $pins] [expr {[llength $cells] ? $cells : "none"}] $before \
-        [branch_score $port $clock $label]]
+    return $pins
+}
+
+proc group_score {pins aim} {
+    set times [lmap pin $pins {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2} }]
+    expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $aim)}
+}
+
+proc mean_offset {pins aim} {
+    set times [lmap pin $pins {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2} }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times] - $aim}
+}
+
+# Distance of a register's arrival from a goal
+proc goal_score {pin goal} {
+    set object [get_pins $pin]
+    expr {abs(([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2 - $goal)}
 }
 
 # Clock buffers of a port's tree by depth, from the port down, counting
@@ -220,9 +251,7 @@ proc tree_levels {port} {
     return $levels
 }
 
-# Where a port's interfaces arrive late, the tree's upper levels, which all
-# its registers share, take the SLVT flavour of their buffers level by
-# level, as long as that brings the interfaces nearer their aims.
+# A level of buffers in another flavour
 proc swap_level {level flavour} {
     foreach inst $level {
         set name [[$inst getMaster] getName]
@@ -231,11 +260,106 @@ proc swap_level {level flavour} {
     }
 }
 
+foreach {mux aim} $eco_shift_targets {
+    set pins [group_pins $mux]
+    if {![llength $pins]} { error "no registers below $mux in shift mode" }
+    set input ""
+    foreach iterm [[[ord::get_db_block] findInst $mux] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "$mux/[[$iterm getMTerm] getName]"]
+        foreach clock [get_property $pin clocks] {
+            if {[string match shift_clk* [get_full_name $clock]]} { set input "$mux/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {$input eq ""} { error "no shift clock at an input of $mux" }
+    set before [mean_offset $pins $aim]
+    set cells {}
+    while {[llength $cells] < $eco_insertion_buffers} {
+        set cell [delay_step [list pins [list $input]] [list group_score $pins $aim] clock_shift_buffer_$index]
+        if {$cell eq ""} break
+        lappend cells $cell
+        incr index
+    }
+    lappend added_cells {*}$cells
+    puts $file [format "%-36s shift input: %s, %d registers %.1f ps from d5's mean before, %.1f after, unrouted" \
+        $mux [expr {[llength $cells] ? $cells : "none"}] [llength $pins] $before [mean_offset $pins $aim]]
+}
+
+switch_mode func
+
+# Branches first: where the registers of one interface arrive early
+# against the other interfaces of their port, which the port delay
+# cannot mend, those of them that come after their interface's mean
+# take a delay of their own on their clock pins.
+# A held port's registers are delayed one by one instead, each towards the
+# arrival that puts its interface at its aim, so that the interface keeps
+# a spread like d5's and the views' latest clock tree path with it. In run
+# g8 a shared delay on the later half of the shift_clk0 test registers met
+# the mean, and left the latest 34 ps after d5's. Registers hung at the
+# root keep their arrival.
+foreach {port clock label} $eco_insertion_branches {
+    set before [branch_score $port $clock $label]
+    interface_means
+    set entries [dict get $::interface_pins "$clock $label"]
+    set cells {}
+    if {$port in $eco_insertion_held_ports} {
+        set aim [lindex [lmap {target_clock target_label value} [dict get $eco_insertion_targets $port] {
+            if {"$target_clock $target_label" eq "$clock $label"} { set value } else continue }] 0]
+        set fixed {}
+        set free {}
+        foreach entry $entries {
+            set hung 0
+            foreach {root_port pattern} $cts_root_registers {
+                if {[string match $pattern [lindex $entry 0]]} { set hung 1 }
+            }
+            if {$hung} { lappend fixed [lindex $entry 1] } else { lappend free [lindex $entry 0] }
+        }
+        set goal [expr {([llength $entries] * $aim - [tcl::mathop::+ 0.0 {*}$fixed]) / [llength $free]}]
+        set pins [lmap register $free { string cat $register /CLK }]
+        foreach pin $pins {
+            for {set step 0} {$step < $eco_insertion_buffers} {incr step} {
+                set cell [delay_step [list pins [list $pin]] [list goal_score $pin $goal] clock_branch_buffer_$index]
+                if {$cell eq ""} break
+                lappend cells $cell
+                incr index
+            }
+        }
+    } else {
+        set times [lmap entry $entries { lindex $entry 1 }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set pins {}
+        foreach entry $entries {
+            lassign $entry register time
+            if {$time > $mean} { lappend pins "$register/CLK" }
+        }
+        while {[llength $cells] < $eco_insertion_buffers} {
+            set cell [delay_step [list pins $pins] [list branch_score $port $clock $label] clock_branch_buffer_$index]
+            if {$cell eq ""} break
+            lappend cells $cell
+            incr index
+        }
+    }
+    lappend added_cells {*}$cells
+    set against [expr {$port in $eco_insertion_held_ports ? "its aim" : "the other interfaces"}]
+    puts $file [format "%-10s %s %s branch on %d registers: %s, %.1f ps from %s before, %.1f after" \
+        $port $clock $label [llength $pins] [expr {[llength $cells] ? $cells : "none"}] $before $against \
+        [branch_score $port $clock $label]]
+}
+
+# Where a port's interfaces arrive late, the tree's upper levels, which all
+# its registers share, take the SLVT flavour of their buffers level by
+# level, as long as that brings the interfaces nearer their aims.
+# The port's own first buffer keeps its flavour: it alone sees the chip's
+# input transition, and the views' clock tree paths follow its slope. In
+# run g7 an SLVT root buffer left ahb_hclk's earliest path at 318 ps of
+# input transition 14.7 ps short of d5's.
 foreach port [dict keys $eco_insertion_targets] {
+    if {$port in $eco_insertion_held_ports} continue
     lassign [insertion_offsets $port] low high
     set swapped 0
     if {$low + $high > 0} {
-        foreach level [lrange [tree_levels $port] 0 [expr {$eco_insertion_levels - 1}]] {
+        set first $eco_insertion_first_level
+        foreach level [lrange [tree_levels $port] $first [expr {$first + $eco_insertion_levels - 1}]] {
             set before [port_score $port]
             set masters [lmap inst $level { [$inst getMaster] getName }]
             swap_level $level SL
@@ -252,6 +376,7 @@ foreach port [dict keys $eco_insertion_targets] {
 }
 
 foreach port [dict keys $eco_insertion_targets] {
+    if {$port in $eco_insertion_held_ports} continue
     lassign [insertion_offsets $port] low high
     set cells {}
     while {[llength $cells] < $eco_insertion_buffers} {

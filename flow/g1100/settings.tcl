@@ -59,14 +59,31 @@ set eco_insertion_tolerance 10.0
 set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_insertion_buffers   8
-# Upper tree levels that may take SLVT buffers where a port arrives late
+# Upper tree levels that may take SLVT buffers where a port arrives late,
+# from the first below the port's own buffer
 set eco_insertion_levels    12
+set eco_insertion_first_level 1
+# Ports whose net takes no delay: test_clk's divider hangs at its root and
+# sets the views' earliest test clock path, which a port delay would move
+# (run g7: 44 ps later than d5's with a BUFx8 at the port)
+set eco_insertion_held_ports {test_clk}
 # test_clk's registers at the test pins are the divider, at the root, and
 # four reset registers that the tree balances against the shift clocks, so
 # the means of test_clk and shift_clk0 there move against each other from
 # run to run. The later registers of either may take a delay of their own
 # (port, clock, interface).
 set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test}
+# The derivative's mean insertion of each clock multiplexer's registers in
+# shift mode (run d5's final layout, clock report in shift mode at SS, in
+# ps from the test clock's first edge), aimed at by delays on the
+# multiplexers' shift inputs
+set eco_shift_targets       {
+    {u_test.g_core_mux\[0\].u_mux.u_mux}  510.4
+    {u_test.g_core_mux\[1\].u_mux.u_mux} 3064.0
+    {u_test.g_core_mux\[2\].u_mux.u_mux} 5482.5
+    {u_test.g_core_mux\[3\].u_mux.u_mux} 8022.9
+    u_test.u_ahb_mux.u_mux              8024.6
+}
 # Early and late derates of the constraints
 set eco_derate_early        0.95
 set eco_derate_late         1.05
