@@ -35,9 +35,12 @@ g3        +29.1 ps    +50.4 ps    +24.0 ps     +58.0 ps    +14.5 ps   7 tracks, 
 g4        +29.1 ps    +44.3 ps    +39.8 ps     stopped                2 tracks, 1,004
                                                                       violations left
 g5        -6.5 ps     +24.1 ps    +20.4 ps     +57.0 ps    +16.4 ps   2 tracks, routed
-g6        grid change in the working files              stopped               8 violations left
+g6        not kept    not kept    not kept     stopped                8 violations left
 g7        +21.5 ps    +55.8 ps    +15.2 ps     +56.8 ps    +14.3 ps   3 tracks, routed
 ========  ==========  ==========  ===========  ==========  =========  ==================
+
+Run g6 built a grid change that was in the working files, from the grid
+stage on, and its stage figures were not kept (section 7).
 
 Run g2's layout was signed off for timing alone (``signoff run --only
 slack,electrical``): setup +59.1 ps and hold +16.4 ps at 0.909 ns, and
@@ -216,3 +219,6 @@ on a working copy; run g7's build of the committed grid routed clean.
   a clock report was asked of make, which rebuilt the layout from the
   grid stage.
 - The release run was not made.
+
+The clock slew, the views' insertion and the release are taken up in the
+run record of runs g8 and g9.

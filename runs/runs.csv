@@ -107,3 +107,21 @@ d6_rebuild,2026-12-24,7afd0a7,eco,60.3,0.0,14.1,,0,10236.7
 d6_rebuild,2026-12-24,7afd0a7,final,60.3,0.0,14.1,,0,10236.7
 e2_eco,2026-12-24,ef88749,final,51.8,0.0,14.1,,0,10236.7
 e1_eco,2026-12-24,346d8f1,final,51.8,0.0,14.1,,0,10236.7
+g7_grade,2026-12-24,fe825c9,place,21.5,0.0,-8.0,,,9555.2
+g7_grade,2026-12-24,fe825c9,cts,55.8,0.0,9.8,,,9994.1
+g7_grade,2026-12-24,fe825c9,global_route,15.2,0.0,7.1,3,,10145.6
+g7_grade,2026-12-24,fe825c9,detail_route,29.7,0.0,7.8,,0,10145.6
+g7_grade,2026-12-24,fe825c9,eco,56.8,0.0,14.3,,0,10446.9
+g7_grade,2026-12-24,fe825c9,final,56.8,0.0,14.3,,0,10446.9
+g8_grade,2026-12-24,1444374,place,21.5,0.0,-8.0,,,9555.2
+g8_grade,2026-12-24,1444374,cts,29.9,0.0,9.9,,,10024.7
+g8_grade,2026-12-24,1444374,global_route,18.1,0.0,4.1,4,,10176.0
+g8_grade,2026-12-24,1444374,detail_route,41.0,0.0,5.1,,0,10176.0
+g8_grade,2026-12-24,1444374,eco,50.4,0.0,15.4,,0,10333.9
+g8_grade,2026-12-24,1444374,final,50.4,0.0,15.4,,0,10333.9
+g9_grade,2026-12-24,914e21a,place,21.5,0.0,-8.0,,,9555.2
+g9_grade,2026-12-24,914e21a,cts,29.9,0.0,9.9,,,10024.7
+g9_grade,2026-12-24,914e21a,global_route,18.1,0.0,4.1,4,,10176.0
+g9_grade,2026-12-24,914e21a,detail_route,41.0,0.0,5.1,,0,10176.0
+g9_grade,2026-12-24,914e21a,eco,50.5,0.0,15.4,,0,10461.7
+g9_grade,2026-12-24,914e21a,final,50.5,0.0,15.4,,0,10461.7
