@@ -173,29 +173,31 @@ MBIST modes worked at their clocks and the crossings, resets, ports,
 drop-in, power and area budgets recomputed. The findings are listed
 below with the runs of the grade's run record.
 
-====  ==========================================  ========  ==========================================  ==============================
+====  ==========================================  ========  ==========================================  ==================================
 No.   Failing case                                Severity  Fix                                         Covered by
-====  ==========================================  ========  ==========================================  ==============================
-G1    A grade whose trees arrive earlier or       serious   The mean insertion of each clock at each    the clock-insertion check at
-      later than the derivative's breaks the                interface is held within 10 ps of d5's at  SS and FF and the Liberty
-      chip's balance (40 ps earlier leaves                  SS and FF; a stage after routing delays a  check of every view, each
-      ``hit_*`` 469 ps and takes 40 ps of                   clock port, or gives a late tree's upper   seen to fail on an 11 ps
-      hold from the neighbours at FF).                      levels SLVT buffers, and delays the later  change; run g7 within 7 ps at
-                                                            test registers where the two test          SS
-                                                            interfaces drift apart.
-G2    More current through the same bumps        serious   Per rail 1.25 x the grade's drop + k x     run g7's sign-off power and
-      takes the chip's share: at 75 to 80 mW                d5's share <= 3%, reached by M6 and M7     drop (2.88% VDD, 2.87% VSS;
-      the same grid sums to 3.31 to 3.53%.                  pairs over the context row and its peaks   3.26% and 3.23% on d5's grid in
-                                                            and straps at rail ends.                   run g2); integration notes,
-                                                                                                        section 14
-G3    The frozen table held neither the M9       serious   ``layers = ["M9"]`` in the frozen table,   the sign-off frozen check of
-      straps nor the bump feed points.                      and the floorplan check compares the       the grade; the floorplan check
-                                                            grade's feed points with the               (seen to fail on a point moved
-                                                            derivative's.                              by 0.5 um)
-G4    A larger synthesis raises the starting     moderate  The starting utilization is held within    the floorplan check (48.43%
-      utilization of the fixed outline past the             one point of 48.4% by the floorplan        against 48.4 +- 1; seen to fail
-      48% rule.                                             check.                                     against a 47.0 target)
-G5    The budget named too few path classes      moderate  Every endpoint under +141 ps at 1.0 ns is  the run record's class table,
-      and leaned on useful skew.                            a class with its own lever; useful skew    d5 against run g5
+====  ==========================================  ========  ==========================================  ==================================
+G1    A grade whose trees arrive earlier or       serious   The mean insertion of each clock at each    the clock-insertion check at SS
+      later than the derivative's breaks the                interface is held within 10 ps of d5's at   and FF and the Liberty check of
+      chip's balance (40 ps earlier leaves                  SS and FF; a stage after routing delays a   every view, each seen to fail on
+      ``hit_*`` 469 ps and takes 40 ps of hold              clock port, or gives a late tree's upper    an 11 ps change; run g9's clock
+      from the neighbours at FF).                           levels below its first buffer SLVT          reports within 8.9 ps; its Liberty
+                                                            buffers; the divider hangs at the test      check fails on max paths (run
+                                                            clock's root, the test registers are        record g8 and g9)
+                                                            delayed one by one, and the shift inputs
+                                                            of the clock multiplexers take the delay
+                                                            that the shared trees lost.
+G2    More current through the same bumps takes   serious   Per rail 1.25 x the grade's drop + k x      run g9's sign-off power and drop
+      the chip's share: at 75 to 80 mW the same             d5's share <= 3%, reached by M6 and M7      (2.89% VDD, 2.88% VSS; 3.26% and
+      grid sums to 3.31 to 3.53%.                           pairs over the context row and its peaks    3.23% on d5's grid in run g2);
+                                                            and straps at rail ends.                    integration notes, section 14
+G3    The frozen table held neither the M9        serious   ``layers = ["M9"]`` in the frozen table,    the sign-off frozen check of the
+      straps nor the bump feed points.                      and the floorplan check compares the        grade; the floorplan check (seen
+                                                            grade's feed points with the derivative's.  to fail on a point moved by 0.5
+                                                                                                        um)
+G4    A larger synthesis raises the starting      moderate  The starting utilization is held within     the floorplan check (48.43%
+      utilization of the fixed outline past the             one point of 48.4% by the floorplan check.  against 48.4 +- 1; seen to fail
+      48% rule.                                                                                         against a 47.0 target)
+G5    The budget named too few path classes and   moderate  Every endpoint under +141 ps at 1.0 ns is   the run record's class table, d5
+      leaned on useful skew.                                a class with its own lever; useful skew     against run g5
                                                             only where the other side has slack.
-====  ==========================================  ========  ==========================================  ==============================
+====  ==========================================  ========  ==========================================  ==================================

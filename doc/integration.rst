@@ -829,8 +829,8 @@ Its outline, pins, pin order, keep-out, M9 straps and bump feed points
 are the derivative's, so the chip's floorplan, bumps and routing take it
 in the derivative's place. Below M9 its layout is new. The other clocks
 and the test modes are the derivative's, and MBIST runs at the grade's
-core clock. The figures below are those of the runs named with them
-(run record g1 to g7).
+core clock. The figures below are those of run g9, the grade's sign-off
+(run records g1 to g7 and g8 and g9).
 
 The table lists the drop-in items and what the chip must change.
 
@@ -842,39 +842,87 @@ Keep-out                    the derivative's                            none
 M9 straps, feed points      the derivative's (frozen M9, floorplan      none
                             check of the 152 feed points)
 Clock insertion             each interface within 10 ps of run d5's     none
-                            at SS and FF (run g7); the Liberty min
-                            paths are not
+                            at SS and FF; the Liberty min paths and
+                            functional max rise paths within 10 ps,
+                            some max fall paths not
 Port budgets                the derivative's in absolute time           none at the block's
                                                                         pins; the neighbours'
                                                                         cycle is 0.909 ns
-Supply                      more current through the same bumps, within none
-                            3% with the chip's share (run g7)
+Supply                      more current through the same bumps,        none
+                            within 3% with the chip's share
 ==========================  ==========================================  ======================
 
 Port timing. The budgets of section 6 hold in absolute time: 400 ps on
 the match side and 500 ps on the deparser side of a 0.909 ns cycle, so
 the block keeps 509 ps of a match cycle instead of 600. The raw resets
-and the crossings are bounded to one core period, 909 ps.
+and the crossings are bounded to one core period, 909 ps. Sign-off gave
++53.3 ps of setup at SS, on ``hnd_take`` into ``u_goto.handles_live``,
+and +15.2 ps of hold at FF.
 
-Clocks. The trees are built from LVT buffers as the derivative's, and a
-stage after routing delays each clock port, or gives the upper levels of
-a late tree SLVT buffers, until the mean insertion at each interface lies
-nearest run d5's. Run g5's clock report at SS gave ``core_clk`` 302.0 ps
-west, 299.6 ps east and 299.2 ps at the test port, ``ahb_hclk`` 198.4 ps,
-``test_clk`` 351.0 ps and ``shift_clk0`` 539.1 ps, each within 6 ps of
-section 5's d5 column. The fast corner and the Liberty models are judged
-by ``make signoff`` against the figures that the derivative's rebuild
-gives (``runs/d5_clock_insertion.txt`` and
-``runs/d5_liberty_insertion.txt``): in run g7 the clock reports passed
-at both corners, within 6.9 ps, and the Liberty clock tree paths did not,
-their min paths up to 55 ps later than d5's.
+Clocks. The trees are built from LVT buffers as the derivative's. The
+test clock's divider hangs on the root buffer of ``test_clk``, as in d5.
+A stage after routing gives the upper levels of a late tree, below the
+port's own buffer, SLVT buffers, delays an early port, and delays the
+test registers one by one, until the mean insertion at each interface
+lies nearest run d5's. ``test_clk`` takes no delay at its port, so that
+its divider keeps d5's arrival. The shift input of each clock
+multiplexer takes the delay that the shared trees lost, so that the
+groups in shift mode lie near d5's. The table gives the clock report of
+run g9 beside section 5's d5 column.
 
-Supply. Sign-off power of run g7 is 74.00 mW against d5's 68.02 mW,
-5.98 mW or 8.5 mA more at the typical 0.7 V, almost all of it the
-SRAMs' (61.0 against 55.7 mW). The grade's grid below M8 is strengthened
-over the context row and its peaks, and its static drop is 0.87% on VDD
-and 1.22% on VSS, which leaves the chip 1.91% and 1.47% at 1.25 times
-the power. The chip's own drop to these bumps grows with the block's
-current by 1.088, to 1.80% and 1.35% from d5's 1.65% and 1.24%, so the
-rails sum to 2.88% and 2.87% against the specification's 3%, and the
-chip needs no change to its supply.
+============  ==========  ==========  ==========  ==========  ==========
+Clock         Interface   d5, SS      g9, SS      d5, FF      g9, FF
+============  ==========  ==========  ==========  ==========  ==========
+core_clk      west        299.2       299.3       182.0       186.3
+core_clk      east        294.1       298.8       180.9       189.8
+core_clk      test        300.2       296.1       182.9       180.6
+ahb_hclk      AHB         204.1       202.4       120.7       123.3
+test_clk      test        349.0       349.5       200.5       201.3
+shift_clk0    test        536.0       538.9       286.3       290.7
+============  ==========  ==========  ==========  ==========  ==========
+
+The Liberty models' clock tree paths, the earliest and latest register
+of each clock pin, are compared with the derivative's rebuild
+(``runs/d5_liberty_insertion.txt``). The min paths of every pin, mode and
+corner, and the max rise paths in the functional and MBIST modes, lie
+within 10 ps. The max fall paths do not: ``core_clk`` +16.8 ps and
+``test_clk`` +10.6 ps in func at SS, and ``test_clk`` +36.0 ps in shift
+and capture at SS, where its max rise at FF is also +11.1 ps. The chip
+times and balances the rising edge, which every register uses, so a
+chip tree balanced to d5's rising paths takes the grade as it is; a tree
+built to the fall tables must allow for these figures.
+
+Supply. Sign-off power of run g9 is 74.07 mW against d5's 68.02 mW,
+6.05 mW or 8.6 mA more at the typical 0.7 V. The table gives its parts.
+
+=============  ==========  ==========
+Part           e2          g9
+=============  ==========  ==========
+Total          68.02 mW    74.07 mW
+Internal       61.21 mW    66.94 mW
+Switching      5.09 mW     5.38 mW
+Leakage        1.72 mW     1.76 mW
+Clock          3.79 mW     4.00 mW
+Macros         55.68 mW    60.99 mW
+=============  ==========  ==========
+
+Run e2 is the ECO on d5's layout, whose sign-off power equals d5's
+68.02 mW; d5's own run kept the total alone. The SRAMs take 5.31 mW of
+the 6.05 mW, since the kit's views charge each macro on every clock
+edge, and the rest is the cells' internal and switching power at the
+faster clock. Leakage rose by 0.04 mW, with SLVT at 5.9% of the cells
+against 3.2%.
+
+The grade's grid below M8 is strengthened over the context row and its
+peaks, and its static drop is 0.87% on VDD and 1.22% on VSS, which leaves the chip 1.91% and
+1.47% at 1.25 times the power. The chip's own drop to these bumps grows
+with the block's current by k = 1.089, to 1.80% and 1.35% from d5's
+1.65% and 1.24%, so the rails sum to 2.89% and 2.88% against the
+specification's 3%, and the chip needs no change to its supply.
+
+Views. The model check of run g9 passed 112 of 112 group comparisons,
+96 within 5 ps (largest 1.9 ps, ``nxt`` setup in shift and capture at
+SS) and 16 excepted. The largest single-port differences are 12.1 ps in
+setup and 12.6 ps in hold at ``test_scan_in[14]`` in shift and capture at
+SS (d5: 14.8 and 13.2 ps), and 3.0 ps in setup and 3.3 ps in hold at
+``hit_hdr[374]`` in func and mbist.
