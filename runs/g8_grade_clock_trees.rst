@@ -148,12 +148,19 @@ judged at global route:
   the repair there put in 2,484 hold buffers and took the overflow from 2
   to 5 tracks, leaving the margin to the ECO's sessions on extracted
   wires: 5 tracks after the full reroute, worse than g8.
-- The context row's added M6 pair at half width, since two of the four
-  gcells lie on M6 in the row: the grid stage stopped, because the kit
-  allows M6 widths of 0.032, 0.160, 0.288, 0.416 and 0.544 um only
-  (PDN-0114), so this attempt was not judged.
+- The context row's added M6 pair narrower, since two of the four
+  gcells lie on M6 in the row. Half width (0.144 um) stopped the grid
+  stage, because the kit allows M6 widths of 0.032, 0.160, 0.288, 0.416
+  and 0.544 um only (PDN-0114); at 0.160 um, rebuilt from the grid
+  stage, the global route had 3 tracks before the repair, 8 after it and
+  4 after the full reroute, the same as g8. The drop of that grid was
+  not run.
 
-The target stays open with g8's and g9's figure of 4 tracks.
+With the routability-driven placement of run g2 that makes three
+attempts, none of which removed the overflow, so the target stays open
+with g8's and g9's figure of 4 tracks. What limits it is the hold repair
+at global route, whose buffers add 2 to 5 tracks in every run, beside
+macro edges where the tracks are fewest.
 
 One trial of the insertion stage ran the shift delays in a session of
 their own after the functional one. Its ECO then repaired 116 setup ends
