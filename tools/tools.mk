@@ -78,6 +78,9 @@ SIM_GATE := -nospecify
 # sim_activity FILE SCOPE FROM_NS: toggle counts of SCOPE from FROM_NS on, as SAIF
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000
 
+# sim_dump FILE: every signal's changes, as VCD
+sim_dump = -vcd $(1)
+
 # sim_run FILE_LIST TOP PLUSARGS LOG [OPTIONS]
 define sim_run
 	$(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
