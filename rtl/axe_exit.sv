@@ -66,7 +66,7 @@ module axe_exit
     {from_tag, past_tag} <= tag_masks(tag_offset);
     outer_hot            <= 64'b1 << (7'(tag_offset) + 7'd3);
     outer_ok             <= tag_offset <= 6'd60;
-    tag_hot              <= {9'b1 << (tag_offset[5:3] + 3'd1), 8'b1 << tag_offset[2:0]};
+    tag_hot              <= {9'b1 << ({1'b0, tag_offset[5:3]} + 4'd1), 8'b1 << tag_offset[2:0]};
   end
 
   // --------------------------------------------------------------------------

@@ -119,13 +119,19 @@ module axe_test (
   logic        fail_sync;
   logic        sel_q;
   logic        shifted;
+  logic        start_now;
   logic        start_q;
+  logic        hold_result;
+  logic        idle_seen;
+  logic        result_ok;
   logic [35:0] shift_reg;
   logic        shift_gclk;
 
   axe_sync u_busy_sync (.clk (shift_clk[0]), .d (busy), .q (busy_sync));
   axe_sync u_done_sync (.clk (shift_clk[0]), .d (done), .q (done_sync));
   axe_sync u_fail_sync (.clk (shift_clk[0]), .d (fail), .q (fail_sync));
+
+  assign start_now = !test_tdr_sel && sel_q && shifted && shift_reg[0];
 
   always_ff @(posedge shift_clk[0]) begin
     if (port_rst) begin
@@ -135,9 +141,30 @@ module axe_test (
     end else begin
       sel_q   <= test_tdr_sel;
       shifted <= test_tdr_sel && sel_q;
-      start_q <= !test_tdr_sel && sel_q && shifted && shift_reg[0];
+      start_q <= start_now;
     end
   end
+
+  // Own START against the synchronized state
+  // The synchronizers show the engine as it was two edges back, so after
+  // its own START the port reports neither DONE, FAIL nor the signature
+  // until BUSY has been seen low and then high: a run that began after the
+  // START. A START that the engine ignores (a run in progress, a core reset)
+  // keeps the earlier result hidden until the next run begins.
+  always_ff @(posedge shift_clk[0]) begin
+    if (port_rst) begin
+      hold_result <= 1'b0;
+      idle_seen   <= 1'b0;
+    end else if (start_now) begin
+      hold_result <= 1'b1;
+      idle_seen   <= !busy_sync;
+    end else if (hold_result) begin
+      if (!busy_sync) idle_seen <= 1'b1;
+      if (idle_seen && busy_sync) hold_result <= 1'b0;
+    end
+  end
+
+  assign result_ok = done_sync && !hold_result;
 
   axe_clock_gate u_shift_reg_gate (
     .clk     (shift_clk[0]),
@@ -151,7 +178,7 @@ module axe_test (
   // on its reset edges and test_tdr_out starts at 0.
   always_ff @(posedge shift_gclk) begin
     if (!sel_q)
-      shift_reg <= {sig & {32{done_sync}}, fail_sync, done_sync, busy_sync, 1'b0};
+      shift_reg <= {sig & {32{result_ok}}, fail_sync && !hold_result, result_ok, busy_sync, 1'b0};
     else
       shift_reg <= {test_tdr_in, shift_reg[35:1]};
   end
