@@ -507,7 +507,7 @@ congestion: $(ROUTE_DIR)/congestion.csv scripts/congestion_picture.py
 
 # The whole sign-off run, then the project's own checks on the final views.
 # Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-run scan-sim mbist-netlist ir-shift reset-x bench-probes model-check cell-report clock-report
+SIGNOFF_STEPS := signoff-run power-window scan-sim mbist-netlist ir-shift reset-x bench-probes model-check cell-report clock-report
 FINAL_VIEWS   := DFT_NETLIST=$(FINAL_DIR)/$(TOP).v DFT_CHAINS=$(VIEWS_DIR)/$(TOP).scan.def \
     IR_DB=$(FINAL_DIR)/$(TOP).odb IR_SPEF=$(FINAL_DIR)/$(TOP).spef IR_DIR=$(FINAL_DIR)/ir
 
@@ -545,6 +545,27 @@ PROBES_VARS  := ROOT=$(ECO_COPY) TOOLS_MK=$(abspath tools/tools.mk) DESIGN=$(abs
 signoff-run signoff-release signoff-timing reset-x bench-probes: $(PATCHED_SRC)/applied
 signoff-run signoff-release signoff-timing: $(NETLIST)
 endif
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# Sign-off power and the static drop average the workload run over the
+# configuration's window. A dump of the same run on the RTL, which the
+# netlist follows cycle for cycle, shows that the window holds sustained
+# traffic alone.
+WINDOW_DIR := $(BUILD)/power_window
+WINDOW_SRC := $(if $(PATCHED_SRC),$(PATCHED_SRC),.)
+
+.PHONY: power-window
+power-window: $(if $(PATCHED_SRC),$(PATCHED_SRC)/applied) scripts/power_window.py
+	@mkdir -p $(WINDOW_DIR)
+	@{ echo +incdir+$(WINDOW_SRC)/tb; echo +define+$(DEFINES); printf '%s\n' $(RTL); \
+	   ls $(WINDOW_SRC)/sim/macros/*.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; \
+	   echo $(WINDOW_SRC)/tb/sugarbird_axe_tb.sv; } > $(WINDOW_DIR)/files.f
+	$(call sim_run,$(WINDOW_DIR)/files.f,sugarbird_axe_tb,$$(python3 scripts/power_window.py --config signoff/$(CONFIG).toml --plusargs),$(WINDOW_DIR)/workload.log,$(call sim_dump,$(WINDOW_DIR)/workload.vcd))
+	@grep -q '^BENCH PASS' $(WINDOW_DIR)/workload.log || { tail -5 $(WINDOW_DIR)/workload.log; exit 1; }
+	python3 scripts/power_window.py --config signoff/$(CONFIG).toml --vcd $(WINDOW_DIR)/workload.vcd
+	@rm -f $(WINDOW_DIR)/workload.vcd
 
 reset-x:
 	$(MAKE) -C tests/reset_x SLOTS=$(SLOTS) BUILD=$(abspath $(BUILD))/reset_x $(RESET_VARS)

@@ -39,10 +39,13 @@ sdc  = ["constraints/g1100/mbist.sdc"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The sustained workload with core_clk at the grade's period
+# The sustained workload with core_clk at the grade's period, over the
+# bench's 3,000-cycle measurement window alone (8,326.045 to 11,056.045 ns)
 [power]
 workload = "test=workload,period_ns=0.909"
 mode     = "func"
+from_ns  = 8327.0
+to_ns    = 11055.0
 
 # ----------------------------------------------------------------------------
 # Drop-in
