@@ -541,8 +541,9 @@ Reset              Clock           Clears                       Release
 
 A core reset acts from the third ``core_clk`` edge after ``core_rst_n``
 falls, and ``core_rst_n`` must stay low past that edge. It also ends AHB
-accesses to core resources with ERROR. AHB masters keep HTRANS idle while
-``ahb_hresetn`` is low. ``test_clk`` must run while ``test_rst_n`` is low,
+accesses to core resources with ERROR. ``ahb_hresetn`` must stay low across
+at least two rising ``ahb_hclk`` edges, and AHB masters keep HTRANS idle
+while it is low. ``test_clk`` must run while ``test_rst_n`` is low,
 so that the divider and the test register port see their reset. A BIST
 start from the test pins is accepted only while both the raw
 ``test_rst_n`` and the port's own reset are released. ``test_clk`` can
@@ -632,7 +633,9 @@ capture, in either direction, the tester follows these steps:
 
 Memory BIST runs in mbist mode, with ``test_mode`` and ``test_scan_en``
 low and all clocks running. It takes the whole block out of service for
-its run. A run goes as follows:
+its run. The match side offers no hit from START until the tables are
+loaded again, and drops the packets in the loop, whose contexts the run
+destroys. Their handles start new table-0 packets. A run goes as follows:
 
 1. Write START to the test register, from AHB (bit 0 of TR_CTRL) or from
    the test pins through the test register port (the interface

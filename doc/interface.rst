@@ -90,10 +90,12 @@ expired (1.4).
 
 ``hnd`` is valid/ready with a raw ready: ``hnd_id`` is taken on an edge
 where ``hnd_valid`` and ``hnd_take`` are both high, and the next free
-handle is shown from that edge on. Handles can be taken at one per cycle.
-The order in which free handles are shown is not specified. A handle
-freed by a packet's ``dp`` transfer can be shown again from the cycle after
-that transfer.
+handle is shown from that edge on. ``hnd_id`` holds until it is taken.
+Handles can be taken at one per cycle. The order in which free handles are
+shown is not specified. A handle freed by a packet's ``dp`` transfer can be
+shown again from the cycle after that transfer. While ``hnd_valid`` is
+low, a handle freed by a ``dp`` transfer is shown by the second cycle
+after that transfer.
 
 1.3 Deparser stop
 -----------------
@@ -121,7 +123,10 @@ The AHB-Lite slave accepts 32-bit single transfers (``ahb_hsize`` = 2,
 ``ahb_haddr[1:0]`` = 0). A burst is taken as a sequence of single
 transfers. Any other size, a misaligned or unmapped address, an access to
 a core resource during a core reset and a bank access during a BIST run
-end with a two-cycle ERROR response. Every access to a core resource
+end with a two-cycle ERROR response. ID reads and lane writes other than
+the last are answered in the AHB domain and end OKAY during a core reset
+or a BIST run. Every other access is to a core resource, and a bank access
+is a bank read or a last-lane write. Every access to a core resource
 crosses into the core clock domain and inserts wait states.
 
 The map is given below. Offsets are byte addresses.
@@ -144,9 +149,10 @@ Offset            Name              Type  Contents
 0xA000-0xBFFC     AB1[e] lane l     RW    0xA000 + 0x20 e + 4 l (Write-Actions)
 ================  ================  ====  ===========================================
 
-The counters are 16 bits wide, saturate at 0xFFFF and are cleared by a
-core reset. CONFIG is reset by a core reset. The field-offset table is not
-reset and must be written before traffic.
+Bits outside a register's fields read as 0, and writes to them are
+ignored. The counters are 16 bits wide, saturate at 0xFFFF and are cleared
+by a core reset. CONFIG is reset by a core reset. The field-offset table
+is not reset and must be written before traffic.
 
 Lane ``l`` of a bank word holds bits ``[32l+31 : 32l]``. A write to a lane
 goes to the staging register. A write to the last lane (3 for an
@@ -154,7 +160,8 @@ instruction bank, 7 for an action bank) commits the whole staging register
 to the addressed word: the configuration port asks for one bubble, and the
 write uses the bank when the bubble reaches it. Software writes every lane
 of a word before its last lane. A read of any lane reads the whole word in
-a bubble and returns that lane.
+a bubble and returns that lane. A read leaves the staging register
+unchanged.
 
 2.1 Test register
 -----------------
@@ -172,31 +179,48 @@ each rising edge with ``test_tdr_sel`` high it shifts one place toward bit
 the first edge with ``test_tdr_sel`` low after a shift, bit 0 of the shift
 register is taken as START.
 
+After the port itself takes START, its captures read DONE, FAIL and TR_SIG
+as 0, with BUSY captured from its synchronizer and not held, until the port
+has seen BUSY low and then high, which marks a run begun after that START.
+A START that the engine ignores (a run in progress, or a core reset while
+it crosses) therefore hides the earlier result from the port until the next
+run begins, and a test reset clears the hold.
+
 3. Ordering rules
 =================
 
 This section gives the outcome, or that the order is free, wherever two
 requests meet on one resource.
 
-================================  =============================================
-Requests                          Outcome
-================================  =============================================
-AHB bank commit and hits          a hit accepted before the bubble reads the
-                                  whole old word, one accepted after it the
-                                  whole new word
-AHB field-offset write and hits   free: a hit in flight may see either entry
-Context read and c8 write         the reading hit sees the write (bypass)
-Two hits of one handle in flight  the later one is dropped and counted
-``hnd_take`` and a handle freed   a handle freed at an edge is shown from the
-at the same edge                  next cycle at the earliest
-BIST start and traffic            hits accepted before the drain complete
-                                  normally; no hit is accepted until the run
-                                  ends
-BIST start from AHB and pins      both start the same run; a start during a
-                                  run is ignored
-Core reset and traffic            see the specification, resets
-AHB reset and core traffic        the core is unaffected; a bank commit in
-                                  flight completes
-Test reset and traffic            the core is unaffected; a BIST run in
-                                  progress completes
-================================  =============================================
+================================================  =============================================
+Requests                                          Outcome
+================================================  =============================================
+AHB bank commit and hits                          a hit accepted before the bubble reads the
+                                                  whole old word, one accepted after it the
+                                                  whole new word
+AHB field-offset write and hits                   free: a hit in flight may see either entry,
+                                                  and one accepted after the write's OKAY sees
+                                                  the new entry
+AHB CONFIG write and hits                         free: a hit in flight may see the old or the
+                                                  new value, each at a different step, and one
+                                                  accepted after the write's OKAY sees the new
+                                                  value
+Context read and c8 write                         the reading hit sees the write (bypass)
+Two hits of one handle in flight                  the later one is dropped and counted
+``hnd_take`` and a handle freed at the same edge  a handle freed at an edge is shown from the
+                                                  next cycle at the earliest
+BIST start and traffic                            hits accepted before the drain complete
+                                                  normally; no hit is accepted until the run
+                                                  ends
+BIST start from AHB and pins                      both start the same run; a start during a
+                                                  run is ignored
+BIST start from AHB and a read from the pins      a capture at the first two ``shift_clk0``
+                                                  edges after the START's OKAY may show the
+                                                  state before the START, as the hold of
+                                                  section 2.1 follows only the port's own START
+Core reset and traffic                            see the specification, resets
+AHB reset and core traffic                        the core is unaffected; a bank commit in
+                                                  flight completes
+Test reset and traffic                            the core is unaffected; a BIST run in
+                                                  progress completes
+================================================  =============================================

@@ -168,13 +168,17 @@ Tags are 4 bytes long and are pushed and popped at the tag offset
 addresses). The outer TTL is the last byte of the outermost tag, byte
 ``TAG_OFFSET + 3``. The inner TTL is the byte at ``CONFIG.TTL_OFFSET``
 (22 after reset, the IPv4 TTL of an untagged frame), corrected for the net
-shift as any field.
+shift as any field. A COPY_TTL_IN or COPY_TTL_OUT whose outer or inner TTL
+place lies outside 0 to 63 changes no byte.
 
-A push inserts its 4 bytes at the tag offset, moves every later byte 4
-places toward the end and drops the last 4 bytes. A pop removes the 4 bytes
-at the tag offset, moves every later byte 4 places toward the start and
-fills the last 4 bytes with zeros. The executor does not parse the header:
-a pop on a frame without a tag removes 4 bytes all the same.
+A push inserts its 4-byte value at the tag offset, ``value[31:24]`` first,
+moves every later byte 4 places toward the end and drops the last 4 bytes.
+A pop removes the 4 bytes at the tag offset, moves every later byte 4
+places toward the start and fills the last 4 bytes with zeros. The executor
+does not parse the header: a pop on a frame without a tag removes 4 bytes
+all the same. Every tag offset from 0 to 63 is legal. A push at a tag
+offset of 61 to 63 drops the tag bytes that fall past byte 63 and leaves
+bytes 0 to ``TAG_OFFSET - 1`` unchanged.
 
 3.6 Net shift
 -------------
@@ -200,8 +204,9 @@ and the header vector. The executor:
 
 1. reads instruction word ``IB[t][index]``, then action word
    ``AB0[apply_addr]`` and ``AB1[write_addr]``;
-2. loads the packet's context: the empty context for a table-0 hit,
-   otherwise the context written by the packet's previous hit;
+2. loads the packet's context: the empty context (metadata 0, net shift 0,
+   an empty action set) for a table-0 hit, otherwise the context written by
+   the packet's previous hit;
 3. runs the Apply-Actions on the header vector, in list order;
 4. clears the action set if ``clear`` is set, then merges the
    Write-Actions into it in list order;
@@ -275,10 +280,15 @@ for a set with neither output nor group.
 
 The executor keeps a map of the 128 handles. A handle is allocated when
 the match side takes it from ``hnd`` and is freed when its packet leaves
-on ``dp``. A hit whose handle already has a hit in the pipeline, or whose
+on ``dp``. A table-0 hit may carry the handle taken from ``hnd`` at the
+same edge. A hit whose handle already has a hit in the pipeline, or whose
 handle is not allocated, is dropped: it produces no output, changes no
 state and is counted in ``ERR_DUP`` or ``ERR_FREE``. A hit is in the
-pipeline from its acceptance to its commit (7 cycles).
+pipeline for the 6 cycles after its acceptance, so a hit on its handle 1
+to 6 cycles later is a duplicate. The match side sends no hit on a handle
+whose packet has left on ``dp`` until it takes the handle again. A hit on
+such a handle 7 cycles after the exiting hit is not detected, and the
+handle is then freed twice.
 
 A packet that misses in a later table never comes back. The match side
 reuses its handle by sending a new table-0 hit on it, which starts a new
@@ -349,14 +359,17 @@ Clock             Period      Source       Registers
 ``shift_clk0-3``  10.0 ns     ``u_test``   shift and capture; test port
 ================  ==========  ===========  ============================
 
-``ahb_hclk`` is asynchronous to ``core_clk``. The divider is a 2-bit
-Johnson counter on ``test_clk``, and the four shift clocks are its two
-outputs and their inverses, each behind a gate. ``shift_clkN`` rises
-``2.5 N`` ns after ``shift_clk0``. In the functional modes four clock
-multiplexers pass ``core_clk`` to the four register groups, and a fifth
-passes ``ahb_hclk`` to the AHB registers. With ``test_mode`` high, group
-``N`` takes ``shift_clkN`` and the AHB registers join group 3. The test
-register port runs on ``shift_clk0`` in every mode.
+``core_clk`` runs at 1.0 GHz, or at up to 1.1 GHz in the speed grade
+``sugarbird_axe_s6_g1100``, and ``ahb_hclk`` and ``test_clk`` at or below
+the frequencies of the table. ``ahb_hclk`` is asynchronous to
+``core_clk``. The divider is a 2-bit Johnson counter on ``test_clk``, and
+the four shift clocks are its two outputs and their inverses, each behind
+a gate. ``shift_clkN`` rises ``2.5 N`` ns after ``shift_clk0``. In the
+functional modes four clock multiplexers pass ``core_clk`` to the four
+register groups, and a fifth passes ``ahb_hclk`` to the AHB registers.
+With ``test_mode`` high, group ``N`` takes ``shift_clkN`` and the AHB
+registers join group 3. The test register port runs on ``shift_clk0`` in
+every mode.
 
 6.2 Modes
 ---------
@@ -399,11 +412,13 @@ to the port, and the three reset synchronizers. Each is bounded to 1.0 ns
 with no hold check. The port reset of the test register, on ``test_clk``,
 gates START ahead of its synchronizer's first stage, so that one path takes
 the same bound and no hold check; timed as a ``test_clk`` path it had drawn
-two hold buffers.
+two hold buffers. A START that meets a core or test reset while it
+crosses may be lost, or may start a run once the core is open again.
 
 A test reset alone resets the divider first and releases the test register
-port two ``shift_clk0`` edges after the divider, so that the port sees its
-reset with a running clock. ``test_clk`` must run while ``test_rst_n`` is
+port later, so that the port sees its reset with a running clock. The port
+can first capture at the third ``shift_clk0`` rising edge after the
+divider leaves reset. ``test_clk`` must run while ``test_rst_n`` is
 low. A BIST start from the test port is accepted only while both the raw
 ``test_rst_n`` and the port's own reset are released.
 
@@ -440,6 +455,9 @@ a 32-bit MISR with the polynomial ``x^32 + x^22 + x^2 + x + 1``, cleared at
 the start of a run. The address term keeps the fault-free signature away
 from zero, since every solid background folds to zero. A fault-free run
 takes 2,577 cycles from START to DONE and gives the signature 0xE4FE18E9.
+``hit_ready`` is low for exactly these cycles. It falls before the OKAY
+response of an AHB START ends, and within 6 ``core_clk`` cycles after the
+``shift_clk0`` edge at which the test register port takes START.
 
 A run is started by writing START to the test register, from AHB or from
 the test pins. The engine holds ``hit_ready`` low for 10 cycles to drain
