@@ -535,8 +535,10 @@ Reset              Clock           Clears                       Release
 ``core_rst_n``     ``core_clk``    pipeline, handles, counters  within 8 ``core_clk`` edges of the rise
                                    and CONFIG
 ``ahb_hresetn``    ``ahb_hclk``    AHB-Lite slave               two ``ahb_hclk`` edges after the rise
-``test_rst_n``     ``test_clk``    divider, test register port  divider first, the port two
-                                                                ``shift_clk0`` edges later
+``test_rst_n``     ``test_clk``    divider, test register port  the divider first, and the port can first
+                                                                capture at the third ``shift_clk0``
+                                                                rising edge after the divider leaves
+                                                                reset
 =================  ==============  ===========================  ==========================================
 
 A core reset acts from the third ``core_clk`` edge after ``core_rst_n``
