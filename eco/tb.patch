@@ -105,10 +105,10 @@
  endfunction
  
  localparam logic [31:0] TOP_SLOT_VALUE   = 32'hA5C3_3C5A;
-@@ -480,3 +484,66 @@
-     load(1, t, 21, {128'd0, instr(0, 21 + t, 0, 1, 0, 0, t < 3, t + 1)});
+@@ -504,3 +508,66 @@
    end
- endtask
+   return h;
+ endfunction
 +
 +// ----------------------------------------------------------------------------
 +// Expiry image: DEC_TTL at every TTL source, and where it is not planned
@@ -187,7 +187,7 @@
    start_traffic(TRAFFIC_DIRECTED);
    wait_directed(28);
    drain();
-@@ -857,3 +858,141 @@
+@@ -971,3 +972,141 @@
    bring_up();
    run_vectors();
  endtask

@@ -480,3 +480,27 @@ task automatic load_directed_tables();
     load(1, t, 21, {128'd0, instr(0, 21 + t, 0, 1, 0, 0, t < 3, t + 1)});
   end
 endtask
+
+// ----------------------------------------------------------------------------
+// Exit push near the end of the vector
+// ----------------------------------------------------------------------------
+
+localparam logic [31:0] END_PUSH_TAG   = 32'hA1A2_A3A4;
+localparam int          END_PUSH_ENTRY = 30;
+
+// Push and output in the action set, no goto
+task automatic load_end_push_entry();
+  load(3, 0, END_PUSH_ENTRY, alist(act(OP_PUSH_TAG, 0, END_PUSH_TAG), act(OP_OUTPUT, 0, 1)));
+  load(1, 0, END_PUSH_ENTRY, {128'd0, instr(0, END_PUSH_ENTRY, 0, 1, 0, 0, 0, 0)});
+endtask
+
+// Ramp header after a push at offset; tag bytes beyond byte 63 are lost
+function automatic logic [511:0] ramp_pushed(input int offset, input logic [31:0] tag);
+  logic [511:0] h;
+  for (int i = 0; i < 64; i++) begin
+    if (i < offset)          h[511-8*i -: 8] = 8'h80 + 8'(i);
+    else if (i < offset + 4) h[511-8*i -: 8] = tag[31-8*(i-offset) -: 8];
+    else                     h[511-8*i -: 8] = 8'h80 + 8'(i - 4);
+  end
+  return h;
+endfunction

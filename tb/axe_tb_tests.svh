@@ -415,6 +415,51 @@ task automatic test_directed();
   // Freed handles come back: all 128 can be taken
   take_all_handles("directed");
   check_counters("directed, every handle taken");
+
+  // Exit push at the last tag offsets, 55 as a control
+  load_end_push_entry();
+  wait_quiet_bubbles();
+  for (int tag = 55; tag <= 63; tag++) run_end_push(tag);
+  check_counters("directed, exit push at the last tag offsets");
+endtask
+
+// Bytes of a header that differ from the expected one, the first four shown
+function automatic string byte_differences(input logic [511:0] seen, input logic [511:0] want);
+  string shown;
+  int count;
+  shown = "";
+  count = 0;
+  for (int i = 0; i < 64; i++)
+    if (seen[511-8*i -: 8] !== want[511-8*i -: 8]) begin
+      if (count < 4)
+        shown = {shown, $sformatf(", byte %0d %02h (expected %02h)", i, seen[511-8*i -: 8],
+                                  want[511-8*i -: 8])};
+      count++;
+    end
+  return $sformatf("%0d of 64 bytes differ%s", count, shown);
+endfunction
+
+// One packet through the exit push at a tag offset, dp_hdr checked byte by byte
+task automatic run_end_push(input int tag);
+  logic [511:0] want;
+  longint deadline;
+  int count;
+  write_config(tag, 5);
+  want  = ramp_pushed(tag, END_PUSH_TAG);
+  count = directed_done + 1;
+  add_directed(END_PUSH_ENTRY, 0, 0, 0);
+  start_traffic(TRAFFIC_DIRECTED);
+
+  deadline = core_cycle + 200;
+  do @(negedge core_clk);
+  while (dp_valid !== 1'b1 && core_cycle < deadline);
+  if (dp_valid !== 1'b1)
+    bench_error($sformatf("push at tag offset %0d: no dp transfer", tag));
+  else if (dp_hdr !== want)
+    bench_error($sformatf("push at tag offset %0d: dp_hdr %s", tag, byte_differences(dp_hdr, want)));
+
+  wait_directed(count);
+  drain();
 endtask
 
 // Fields 18 up in every slot, the top one rewritten
@@ -769,6 +814,75 @@ task automatic test_mbist();
   ahb_check(ADDR_TR_CTRL, 32'h0, 32'hF, "TR_CTRL after a core reset in a run");
   ahb_check(ADDR_STATUS, 32'h0, 32'h1FF, "STATUS after a core reset in a run");
   core_cycles(200);
+
+  // A finished run, then START from the pins with a capture right after it.
+  // The pins are read well after the AHB START, because a capture within two
+  // shift_clk0 edges of its OKAY may still show the earlier result.
+  bist_begin();
+  ahb_write(ADDR_TR_CTRL, 32'h1);
+  bist_wait_low();
+  core_cycles(100);
+  deadline = core_cycle + 20000;
+  do tdr_access(1'b0, captured);
+  while (captured[2] !== 1'b1 && core_cycle < deadline);
+  check_tdr(captured, 1'b0, 1'b1, 1'b1, "pins, after the run from AHB that follows the core reset");
+  bist_end("BIST from AHB after a core reset", first_run);
+  for (int gap = 1; gap <= 2; gap++) own_start_capture(gap, first_run);
+endtask
+
+// START through the pins, taken at shift_clk0 edge E0, then a capture at
+// edge E1 (gap 1, the next edge) or later
+task automatic tdr_start_capture(input int gap, output logic [35:0] start_word,
+                                 output logic [35:0] capture_word);
+  @(negedge test_phase);
+  test_tdr_sel = 1'b1;
+  test_tdr_in  = 1'b1;
+  for (int e = 1; e <= 37; e++) begin
+    @(posedge test_phase);
+    @(negedge test_phase);
+    if (e <= 36) start_word[e-1] = test_tdr_out;
+  end
+
+  test_tdr_sel = 1'b0;
+  test_tdr_in  = 1'b0;
+  repeat (gap) begin
+    @(posedge test_phase);
+    @(negedge test_phase);
+  end
+
+  test_tdr_sel = 1'b1;
+  for (int e = 1; e <= 37; e++) begin
+    @(posedge test_phase);
+    @(negedge test_phase);
+    if (e <= 36) capture_word[e-1] = test_tdr_out;
+  end
+  test_tdr_sel = 1'b0;
+  @(posedge test_phase);
+  @(negedge test_phase);
+endtask
+
+// The capture after the port's own START shows no earlier result. BUSY is
+// not checked there, because it is the synchronized state of the engine.
+task automatic own_start_capture(input int gap, input longint reference);
+  logic [35:0] earlier;
+  logic [35:0] captured;
+  longint deadline;
+  string when;
+  when = $sformatf("pins, START with the capture at E%0d", gap);
+  bist_begin();
+  tdr_start_capture(gap, earlier, captured);
+  check_tdr(earlier, 1'b0, 1'b1, 1'b1, {when, ", read before START"});
+  if (captured[0] !== 1'b0 || captured[2] !== 1'b0 || captured[3] !== 1'b0 || captured[35:4] !== 32'h0)
+    bench_error($sformatf("%s: read %09h (DONE %0b FAIL %0b TR_SIG %08h), expected DONE 0 FAIL 0 TR_SIG 0",
+                          when, captured, captured[2], captured[3], captured[35:4]));
+
+  // The new run finishes normally and shows its result
+  bist_wait_low();
+  deadline = core_cycle + 20000;
+  do tdr_access(1'b0, captured);
+  while (captured[2] !== 1'b1 && core_cycle < deadline);
+  check_tdr(captured, 1'b0, 1'b1, 1'b1, {when, ", after the run"});
+  bist_end($sformatf("BIST from the pins, capture at E%0d", gap), reference);
 endtask
 
 // A stuck cell named by +fault for the macro models; +signature gives the
