@@ -128,9 +128,12 @@ export TOP CONFIG SETTINGS KIT CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL
 # ----------------------------------------------------------------------------
 # A stage's stamp is rewritten only when the content of its inputs or of its
 # section in the settings files changes, so stages redo on content, not dates.
-# A section runs from its ruled title to the next ruled title.
-settings_section = awk -v title='$(1)' 'FNR == 1 { on = 0; last = "" } last ~ /^\# -+$$/ && /^\# / { on = ($$0 == "\# " title) } \
-    { last = $$0 } on' $(SETTINGS)
+# A section runs from its ruled title to the next ruled title. The line
+# after a title's closing rule is the section's first line, even where it is
+# a comment.
+settings_section = awk -v title='$(1)' 'FNR == 1 { on = 0; last = ""; closing = 0 } \
+    last ~ /^\# -+$$/ && /^\# / && !/^\# -+$$/ && !closing { on = ($$0 == "\# " title); closing = 3 } \
+    { if (closing) closing--; last = $$0 } on' $(SETTINGS)
 
 define stamp
 	@mkdir -p $(@D)
