@@ -209,6 +209,18 @@ set x1 [expr {[[[$block findInst [lindex $ab_names 0]] getBBox] xMax] / double($
 create_blockage -soft -region [list $x1 [expr {$south_y + $ab_h - $fp_mouth_depth}] \
     [expr {$x1 + $fp_ab_channel}] [expr {$south_y + $ab_h + $fp_mouth_depth}]]
 
+# The context banks' pins face west, where their data, the bypass and the
+# hold buffers on their inputs meet. Where a strip is set, the first spread
+# keeps off it too.
+if {$fp_ctx_mouth > 0} {
+    foreach name $ctx_names {
+        set box [[$block findInst $name] getBBox]
+        set x2 [expr {[$box xMin] / double($dbu)}]
+        create_blockage -soft -region [list [expr {$x2 - $fp_ctx_mouth}] [expr {[$box yMin] / double($dbu)}] \
+            $x2 [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

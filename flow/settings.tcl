@@ -19,6 +19,7 @@ set fp_ib_channel        12.0
 set fp_ab_channel        30.0
 set fp_ctx_gap           12.0
 set fp_ctx_channel       10.0
+set fp_ctx_mouth         3.0
 # The context row stands one eight-row step south of the band's middle:
 # the band's north half, with the exit's tag shifter, was the fuller one
 # in every global route, and its last tracks of overflow lay there.

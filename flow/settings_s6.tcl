@@ -13,6 +13,9 @@ set fp_die_height        272.160
 set fp_ctx_gap           12.5
 # The taller band routes without overflow with the row in its middle.
 set fp_ctx_shift         0.0
+# A strip beside the pins left the derivative's one track of overflow in
+# place and cost setup at global route (run d7), so it has none.
+set fp_ctx_mouth         0.0
 
 # ----------------------------------------------------------------------------
 # Power grid
