@@ -89,6 +89,10 @@ set eco_derate_early        0.95
 set eco_derate_late         1.05
 # Straps and scan inputs, held by case analysis, which keep no port buffer
 set eco_held_ports          {test_mode test_scan_en test_scan_in*}
+# The insertion stage's delays on the shift inputs of the clock
+# multiplexers leave up to 490 hold ends in each test mode (run g10), which
+# the last repair mends in that mode's session.
+set eco_max_endpoints       600
 
 # ----------------------------------------------------------------------------
 # Floorplan check
