@@ -1,212 +1,215 @@
 # base_digest.py: placement and base layers of sugarbird_axe
-components 193895 73ccab7c5b5b8bf0c1380345168e5145b385d35453c98200b6dd5107f56ebb94
-block 0 b8ece39d2c92
-block 1 207b4c437b1a
-block 2 13da395a1530
-block 3 0c1bbc85bb7d
-block 4 450cbb5ed1c2
-block 5 36339d0b10e8
-block 6 ff2e293677c0
-block 7 0de6d886ae8f
-block 8 b4811ff59ad2
-block 9 0ad1a38fea41
-block 10 770320c6a56f
-block 11 3af77837e49a
-block 12 eaab48d616b9
-block 13 8f255192ccc2
-block 14 0c5fae4aad7f
-block 15 7457d74de5f4
-block 16 ff8702165576
-block 17 f52fa8d70461
-block 18 68c6f56e2b97
-block 19 277c4a42cc45
-block 20 b3815007dce3
-block 21 83f01606c8b5
-block 22 5131162dda67
-block 23 78e6aeee9dea
-block 24 287b94b9b798
-block 25 3d0df24c0a69
-block 26 874e16c4a66c
-block 27 30a204acfcaa
-block 28 bc58820bc767
-block 29 ae97cc809fdb
-block 30 a8e69d6b419c
-block 31 1d103f0c54b8
-block 32 33ebe5c92607
-block 33 a6a46b41a3ea
-block 34 f7d491855f0d
-block 35 a62398723c47
-block 36 eb2d7ac59d3f
-block 37 e0df74220639
-block 38 90d8df8b421f
-block 39 58b00655eb86
-block 40 73e4cc1835f9
-block 41 3fb50477511d
-block 42 8cc4b0026fb4
-block 43 711843f981c2
-block 44 2ab248748b22
-block 45 3631e2efbf1d
-block 46 4e5092ff0dd3
-block 47 2a4f2a0c7c59
-block 48 c4a39ec7941d
-block 49 fa4c696465a3
-block 50 bcd580b55807
-block 51 975dea5abdd4
-block 52 0c82bd054fb3
-block 53 3b94b51ae8c2
-block 54 288c14e8d73c
-block 55 24d515dedcfc
-block 56 ea3a632a6258
-block 57 738d5d070e0c
-block 58 599fe0dc5582
-block 59 17b1b29c8a4b
-block 60 570bcdc433cd
-block 61 e76eb1e6a31a
-block 62 eae885c0a73e
-block 63 f103d439515c
-block 64 a42abba1d59f
-block 65 944e66721c0e
-block 66 50ee02aa2600
-block 67 5bdb7d52cdfe
-block 68 a598c8942080
-block 69 9a4f4b3e88bc
-block 70 4cf05cbe1df3
-block 71 4a4f8eb734f8
-block 72 8133b0f73018
-block 73 f87dea49e0fd
-block 74 8aa5435d075e
-block 75 fd57a5ff3782
-block 76 ed4d71d2adce
-block 77 71a090123015
-block 78 a9b59be45771
-block 79 77112b546c42
-block 80 3dd8b86f5a82
-block 81 539d114ba68c
-block 82 f4e5934fce76
-block 83 5fb74f88f758
-block 84 857f4bda6f06
-block 85 976c4f9c4cab
-block 86 1f36c935c734
-block 87 ccc182fb5752
-block 88 06257e637af9
-block 89 775691156956
-block 90 a25a44e5c7d2
-block 91 ca0164fbc1fe
-block 92 92f199ed9ff6
-block 93 4067a3901942
-block 94 d26a3a035122
-block 95 b099dac68f9f
-block 96 f1d21db2138c
-block 97 1c4ae55542ce
-block 98 5463020628ce
-block 99 68e502f11573
-block 100 f397d21cefaf
-block 101 8020c3dd4687
-block 102 710129d09c33
-block 103 5e29a658d13c
-block 104 e9517cb6c61f
-block 105 cc51a4e0db2f
-block 106 70acb025d08d
-block 107 bc0207fa0660
-block 108 072b0047f8c4
-block 109 d539c319eff6
-block 110 d326a7b0501c
-block 111 32a34d5eca98
-block 112 ec9b3f2f994c
-block 113 449d01593383
-block 114 52120077c939
-block 115 a7535599ca79
-block 116 643d96f851e5
-block 117 02695364c7f0
-block 118 fd0be9628a2f
-block 119 6f40f3c2735a
-block 120 fe780b4abcb1
-block 121 a035f709e26f
-block 122 d8eee795a855
-block 123 62c4041516bd
-block 124 63a5643ed193
-block 125 55f908c828e5
-block 126 6ffb01dca886
-block 127 fcd2f514674d
-block 128 44e38d129bd8
-block 129 a5e8b1d3457e
-block 130 ff578c84ed18
-block 131 c798b956435a
-block 132 de15aad1c819
-block 133 80345e6318ad
-block 134 96da355dfe81
-block 135 04dccf4b17dc
-block 136 df7f7ef36aeb
-block 137 117ab6e6732c
-block 138 847345877e78
-block 139 03ef841bb333
-block 140 4fddbe30bb37
-block 141 b8df2c5b90e4
-block 142 611539ec17c6
-block 143 706d836d20b9
-block 144 04274009ee06
-block 145 69827c841457
-block 146 251a7a6f2ebf
-block 147 103751f7b0ce
-block 148 917d520a0696
-block 149 33926da99bc3
-block 150 9958c750cd7f
-block 151 502fd1a7da0d
-block 152 2ad04e321bae
-block 153 724e4ab2cca7
-block 154 ea7a831f1913
-block 155 4f34a25f65fc
-block 156 7e3a98b8d0b7
-block 157 d517a91d4c2e
-block 158 254ea5ab97d8
-block 159 085ab6c5f780
-block 160 d53212226a9e
-block 161 2c62f8c476b8
-block 162 84a232776808
-block 163 9911fdacd083
-block 164 9c3897298759
-block 165 358153f6cfa4
-block 166 48022792d3bb
-block 167 65c80f838213
-block 168 160a8dfcdbd7
-block 169 18eb6d7ea976
-block 170 465dd0562228
-block 171 8f3d9d99d188
-block 172 247c81ed9206
-block 173 50f4526ea16e
-block 174 bc36bd171168
-block 175 d30a88367412
-block 176 dd79451c14e4
-block 177 f37119461e72
-block 178 975eac3eff87
-block 179 2d0b60c04b49
-block 180 81fcee3add78
-block 181 4b7d936d793e
-block 182 7e7b3fb8c280
-block 183 173328732c49
-block 184 3c4b71cb9e11
-block 185 ee51fba078f6
-block 186 4af52042d0bb
-block 187 b149155d9445
-block 188 bd74d8949114
-block 189 a1b946b20102
-block 190 d660aad6cb33
-block 191 22dce2b875d9
-block 192 1c3516976b5b
-block 193 59b98d37d66d
-layer 1/0 8bfa65a87c10209d71a43340ddea334418bcae3e58eef4f90165dff7c6f2141d well drawing
-layer 1/251 c6f98f55e778bf183aa945b59db57cb3032be179e8acfe4616e7244e999afca7 well pin
-layer 2/0 6c71561748a01cc244e061ec6258645eec0a413afcbe1b268eeb5d5788518d39 fin drawing
-layer 3/251 4a44833c5524825764b21205dc441f258f90783e7964268c9b96986c2d20c2d7 P_SUB pin
-layer 7/0 51ebf1d178127d78f1cb59cd2918d76c80551f46c7b14f6fb5bc6406b4cdf9f3 GATE
-layer 10/0 2cf574af3749772e4ef1c2d282e4e40da26dee40efd1c5ced7519c8121ac2496 GCut drawing
-layer 11/0 14e3b50195659ab6f780530f6c80a35b0fb33d38b20d35e287ed17f363f0aa4a Active drawing
-layer 12/0 b2e63ea3520839c091eb766419ff95cf4788263d83241812fae5c59c0a745be7 Nselect drawing
-layer 13/0 8f01451e41707184d6d7d14441f167b588100e85705b260e29be568056d9c689 Pselect drawing
-layer 16/0 89b53c6cadad5dc077ff1f5482c6d45c657126da7b98baf6c6c4239accb56b81 LIG drawing
-layer 17/0 3196832306ef036f8ee4f075b88d263b196f943914fd4419716e9bb9c87d86ce LISD drawing
-layer 88/0 abee0e86b056d5f38f73c29cc2f5c837b3a4ea0c0486b364a06a53f263dab82d SDT drawing
-layer 97/0 e3ada9652015fe775020e2648adeeee55ecbf607ca1a1b9f6fb073ed2b788e66 SLVT drawing
-layer 98/0 46bff3a755b0eba4901b22c475ba596b2d95ae203c4689dc7d36ccebef396f27 LVT drawing
-layer 100/0 ceb0ea84e7e0c15ac1ac3dd3b0940add4d3b5106a8d27df7e0d87447efc76586 BOUNDARY
+components 196581 9e14c96eb89797306769dc0d61c1abf89e6b843860ab4194c3475da1a267a507
+block 0 2334f8ca51c0
+block 1 cc9e91d0685e
+block 2 7d65ef23fd67
+block 3 d50604c706b2
+block 4 6955ab788933
+block 5 f5312cd98b76
+block 6 5ee84bbb369f
+block 7 554d350a14d3
+block 8 213976aabc9c
+block 9 f75daa54d63b
+block 10 31829faa5608
+block 11 aabf886814f7
+block 12 7ef070b36725
+block 13 7eb5116b7d08
+block 14 071be2520a44
+block 15 a19e82ad7ab1
+block 16 9ba1c7ed898a
+block 17 50aefc85554a
+block 18 a76c80090303
+block 19 01733bc36413
+block 20 8cc51c71867c
+block 21 f24cedd5a223
+block 22 221d221c8f48
+block 23 aa08562b9897
+block 24 b2258ea91055
+block 25 f9c056cc0759
+block 26 28751d07daf1
+block 27 eb7084f2bec9
+block 28 3470cf987383
+block 29 0c4642a544fc
+block 30 a6fbaac70d58
+block 31 ef3ef285b1e8
+block 32 4d47f677f132
+block 33 f153e6051c70
+block 34 f38a29af3619
+block 35 145fed0202de
+block 36 64f84745ec1b
+block 37 4e9c7afb090e
+block 38 ab28fb566b38
+block 39 68e5c7fe0a08
+block 40 c123c5c7af6c
+block 41 0809ab77aac7
+block 42 79be9621ea0d
+block 43 736654fefd05
+block 44 26671f48dc70
+block 45 7aaec1e0ef7b
+block 46 bcd4b434dafd
+block 47 b788fbe9d6ea
+block 48 a18a6dd86380
+block 49 598c7f7315a2
+block 50 828a3de44d8c
+block 51 237cfe252305
+block 52 884196196e0b
+block 53 e125ed465b81
+block 54 a9e877d3abe0
+block 55 c80dcb4ba933
+block 56 19ceed1675f1
+block 57 9c20082b9302
+block 58 df9a84552b4f
+block 59 73209bf35a93
+block 60 35e35762a84d
+block 61 415e865027c7
+block 62 23b9002ff412
+block 63 4a0eb48f4dd6
+block 64 3a88373f43c4
+block 65 7113433bad16
+block 66 64db2fec8b0e
+block 67 5971916647f8
+block 68 7f57c495226c
+block 69 08a09075cb96
+block 70 a0762fdc0422
+block 71 c4c79dced5c8
+block 72 072592f626c8
+block 73 668058fdacdc
+block 74 0869f46c19a4
+block 75 4ffc26aeacec
+block 76 189ee1940b22
+block 77 52d417f02467
+block 78 998d8fc162dc
+block 79 968cef6d040f
+block 80 55ee314de470
+block 81 306c9af3f289
+block 82 edb704a2e9d6
+block 83 19d5c3d139ff
+block 84 0bdf034134bf
+block 85 551be0dc001b
+block 86 df269f675d70
+block 87 b5f0d0d37bc6
+block 88 69394a198e7f
+block 89 3ee4b1f84841
+block 90 b3ccb2248d91
+block 91 905f46ab7a65
+block 92 07889f004dd5
+block 93 49c0c9e5f632
+block 94 12d8959e8537
+block 95 793141233646
+block 96 d18925641e5f
+block 97 6ca622ac4289
+block 98 59ce90ba517c
+block 99 dc6591b3a197
+block 100 9b501ce99dd6
+block 101 07b3b268fb5d
+block 102 9e0cfc984888
+block 103 819eb3e48db7
+block 104 05f1f8aaa038
+block 105 d8d2d0711f6d
+block 106 181b09725c35
+block 107 cad1c7c7a36f
+block 108 6fe7f1b4664b
+block 109 60cba10b2759
+block 110 8d34d5f0490c
+block 111 658ac17e4512
+block 112 03e71d3e0450
+block 113 616fd774e80c
+block 114 dbbdbf2695e3
+block 115 165cdb7c2c84
+block 116 a79e8c17f6c2
+block 117 a5888c024748
+block 118 efd6cbedbba3
+block 119 bdd65810a362
+block 120 afb69755c13b
+block 121 9f4c0a5dfdc2
+block 122 8d02c59e1258
+block 123 4287501bd3ff
+block 124 3c8e99260f62
+block 125 fe620f07f785
+block 126 3a29617c751e
+block 127 d35bb5479111
+block 128 475552f7f33c
+block 129 51ccb09b8d2f
+block 130 3b86e741afe6
+block 131 85f4a64bbab3
+block 132 ba9f83248761
+block 133 fe670eed8450
+block 134 9ecc55c784ba
+block 135 d3401856d5e5
+block 136 941805e74851
+block 137 db2ba5f6b5b7
+block 138 96fa637e36e3
+block 139 22909e6a704d
+block 140 21cbd88dbc87
+block 141 2de53ad7dc03
+block 142 226b8cf8a8b3
+block 143 5ce74e23516c
+block 144 1cb6669eb12f
+block 145 942c5bb9dd91
+block 146 bd1ad041944b
+block 147 2cfd7977431d
+block 148 0d31cd65645c
+block 149 756ab21f9a46
+block 150 7ed392a3c001
+block 151 bed026f27429
+block 152 83f0db680bff
+block 153 5bb578e52366
+block 154 4f85945f48bc
+block 155 1cefb89a097f
+block 156 6f3815ebbd8b
+block 157 7a217f61ef4a
+block 158 cc927321f604
+block 159 b6bbd83790e1
+block 160 023e9819b82b
+block 161 0b0cc3eec768
+block 162 d7bc63ce9041
+block 163 f7a61e578089
+block 164 30c505f69b78
+block 165 169cfafea9a3
+block 166 01c36673e14d
+block 167 9a4ab0ade6e9
+block 168 da348aa5b8ea
+block 169 474b8af496f4
+block 170 1081f4fd6c9e
+block 171 c379c7d0b70b
+block 172 09077473db9c
+block 173 73587997f544
+block 174 0846c89e61cc
+block 175 f0a9795764de
+block 176 f78def16af7e
+block 177 e8d59b5d4c06
+block 178 d726ff53c609
+block 179 a57bb35fffe1
+block 180 f9ce56329d17
+block 181 a8f179f67b68
+block 182 98cbfc2a4363
+block 183 957ee2c0a51c
+block 184 04f05e947ba5
+block 185 b20632aeb46e
+block 186 05453dea9774
+block 187 9c5cb832beea
+block 188 1a9c141ef3d1
+block 189 f91af8bf0b40
+block 190 350a4773f27d
+block 191 48dca0ef325e
+block 192 61e840456592
+block 193 27612e2a1518
+block 194 237dfcf5f798
+block 195 c54c5ec8cb8f
+block 196 460c23bafc80
+layer 1/0 280f3e82944760dfe496b70cbb2ebe27567b7f5d1ada6a95ad441e2f784ac0ee well drawing
+layer 1/251 a4e9bb258bda2f7980514c3bd59fab4015aaf35dea5300190b937ffdbcc78a6e well pin
+layer 2/0 16ce447e2b34c98043ceabd98d7cf24f528576938464b92fc3907d972b2f21ca fin drawing
+layer 3/251 d84111d3ca633f8e640fec0929f51e2a7deb663b4468dc26668cb8385f9e97ee P_SUB pin
+layer 7/0 85fefe9a6abd8c09774d2a4dbcaf87d86e45ca1eba2e7421f1db229fbd7a3646 GATE
+layer 10/0 efc464ed81f50f40e093e688d28b0bfacca3bfb8e81b90bff0dfa7acfbc12deb GCut drawing
+layer 11/0 0e8646c3ee11d4f3524cf14f81f6b4cac5bba6f53c5b7cb5df824035cd132bc3 Active drawing
+layer 12/0 4d7a77f8240ad3c03dcadd5d67a7300b01a50a8daee6d7dfc5ad426bd440da1b Nselect drawing
+layer 13/0 975ac040c60c28a73b0225195960c7cb7d27df42c3cad56f5692588cc9259538 Pselect drawing
+layer 16/0 b5666b3a7a2dcda0996d0ee9e309e47531ecc4da6bb106da4fcf018b4b7402d2 LIG drawing
+layer 17/0 9b8f93ad32bcd73728029c0b37d777d9b325346e397633bad7a9c64c3d0f3261 LISD drawing
+layer 88/0 8a5a1a4348198f84e1192b2d49a51a69ebbe939a6b5bcd17b676761b5c00cd25 SDT drawing
+layer 97/0 05837eacae315dbbc53f2bae63381b6a4bdf5991654eed8a8f88aa8337e3a807 SLVT drawing
+layer 98/0 c3f14b089c52cdd6b0dbfcbd590541375622664fa7d1bca210dace930757a6d7 LVT drawing
+layer 100/0 af622d14c1048a7249215485f59f0e778f8951ae14f2ccee1b4564fdffb2bff7 BOUNDARY
 layer 235/0 142b8ca1aba2e19f87f4a5a98208c4f201b1f03c0b739e6d7621a497d2cbd3d6 DIEAREA
