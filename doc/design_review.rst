@@ -201,3 +201,21 @@ G5    The budget named too few path classes and   moderate  Every endpoint under
       leaned on useful skew.                                a class with its own lever; useful skew     against run g5
                                                             only where the other side has slack.
 ====  ==========================================  ========  ==========================================  ==================================
+
+The sign-off power analysis was reviewed against the requirements, the
+bench's workload run and each configuration's sign-off settings, with the
+run's hits, table loads and drain counted cycle by cycle. The finding is
+listed below with the run that covers it.
+
+====  ==========================================  ========  ==========================================  ==================================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==================================
+P2    Sign-off power averaged the whole           serious   Every configuration's power takes the       the power window check (seen to
+      ``workload`` run, about three quarters of             bench's 3,000-cycle measurement window,     fail on a window from 6,000 ns,
+      it table loading over AHB-Lite and drain              checked by a project step from a dump of    inside the table loading); the
+      (3,048 hits in 11,611 cycles), so the                 the run; power, drop and the chip's share   sign-off power and drop of runs
+      cells' traffic power was diluted about                of every released layout are measured       r15, d7, e3 and g10 over the
+      four times, and the drop and the chip's               again over it, and any miss is listed.      window
+      share were judged below the sustained
+      current.
+====  ==========================================  ========  ==========================================  ==================================
