@@ -132,7 +132,18 @@ set setup_failing [expr {$mode eq "func" ? [sta::endpoint_violation_count max] :
 set setup_short   [expr {$mode eq "func" && [worst_slack -max] < $eco_setup_margin}]
 set hold_failing  [sta::endpoint_violation_count min]
 set hold_short    [expr {[worst_slack -min] < $eco_hold_margin}]
-set slew_failing  [expr {$mode eq "func" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+
+# Sign-off also judges slew on the nets that the straps hold constant, such
+# as the scan enable tree, which case analysis hides from the count and the
+# repair, so the functional session counts and repairs with the straps free.
+set straps [get_ports {test_mode test_scan_en test_scan_in[*]}]
+proc slew_violations {} {
+    unset_case_analysis $::straps
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 $::straps
+    return $count
+}
+set slew_failing  [expr {$mode eq "func" ? [slew_violations] : 0}]
 
 # The forwarded clock is data at its port, which repair_timing leaves alone.
 # The tree stage aims its hold in func, where only the test port's registers
@@ -189,7 +200,11 @@ if {$failing == 0} {
     }
     # Rebuffering by the earlier repairs can leave a slew over the limit on
     # extracted wires.
-    if {$slew_failing} { repair_design -slew_margin $eco_slew_margin }
+    if {$slew_failing} {
+        unset_case_analysis $straps
+        repair_design -slew_margin $eco_slew_margin
+        set_case_analysis 0 $straps
+    }
     if {$hold_failing || $hold_short} { repair_timing -hold -hold_margin $eco_hold_margin }
     if {$setup_failing || $setup_short} { repair_timing -setup -setup_margin $eco_setup_margin }
     detailed_placement -max_displacement $dp_max_displacement
