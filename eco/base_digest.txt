@@ -1,177 +1,177 @@
 # base_digest.py: placement and base layers of sugarbird_axe
-components 196581 9e14c96eb89797306769dc0d61c1abf89e6b843860ab4194c3475da1a267a507
+components 196581 3751b55370966460c66e1fceca0115a105d3d867cf3f972a2ffa128a951f2402
 block 0 2334f8ca51c0
 block 1 cc9e91d0685e
 block 2 7d65ef23fd67
 block 3 d50604c706b2
 block 4 6955ab788933
-block 5 f5312cd98b76
-block 6 5ee84bbb369f
-block 7 554d350a14d3
-block 8 213976aabc9c
-block 9 f75daa54d63b
-block 10 31829faa5608
-block 11 aabf886814f7
-block 12 7ef070b36725
-block 13 7eb5116b7d08
-block 14 071be2520a44
-block 15 a19e82ad7ab1
-block 16 9ba1c7ed898a
-block 17 50aefc85554a
-block 18 a76c80090303
-block 19 01733bc36413
-block 20 8cc51c71867c
-block 21 f24cedd5a223
-block 22 221d221c8f48
-block 23 aa08562b9897
-block 24 b2258ea91055
-block 25 f9c056cc0759
-block 26 28751d07daf1
-block 27 eb7084f2bec9
-block 28 3470cf987383
-block 29 0c4642a544fc
-block 30 a6fbaac70d58
-block 31 ef3ef285b1e8
-block 32 4d47f677f132
-block 33 f153e6051c70
-block 34 f38a29af3619
-block 35 145fed0202de
-block 36 64f84745ec1b
-block 37 4e9c7afb090e
-block 38 ab28fb566b38
-block 39 68e5c7fe0a08
-block 40 c123c5c7af6c
-block 41 0809ab77aac7
-block 42 79be9621ea0d
-block 43 736654fefd05
-block 44 26671f48dc70
-block 45 7aaec1e0ef7b
-block 46 bcd4b434dafd
-block 47 b788fbe9d6ea
-block 48 a18a6dd86380
-block 49 598c7f7315a2
-block 50 828a3de44d8c
-block 51 237cfe252305
-block 52 884196196e0b
-block 53 e125ed465b81
-block 54 a9e877d3abe0
-block 55 c80dcb4ba933
-block 56 19ceed1675f1
-block 57 9c20082b9302
-block 58 df9a84552b4f
-block 59 73209bf35a93
-block 60 35e35762a84d
-block 61 415e865027c7
-block 62 23b9002ff412
-block 63 4a0eb48f4dd6
-block 64 3a88373f43c4
-block 65 7113433bad16
-block 66 64db2fec8b0e
-block 67 5971916647f8
-block 68 7f57c495226c
-block 69 08a09075cb96
-block 70 a0762fdc0422
-block 71 c4c79dced5c8
-block 72 072592f626c8
-block 73 668058fdacdc
-block 74 0869f46c19a4
-block 75 4ffc26aeacec
-block 76 189ee1940b22
-block 77 52d417f02467
-block 78 998d8fc162dc
-block 79 968cef6d040f
-block 80 55ee314de470
-block 81 306c9af3f289
-block 82 edb704a2e9d6
-block 83 19d5c3d139ff
-block 84 0bdf034134bf
-block 85 551be0dc001b
-block 86 df269f675d70
-block 87 b5f0d0d37bc6
-block 88 69394a198e7f
-block 89 3ee4b1f84841
-block 90 b3ccb2248d91
-block 91 905f46ab7a65
-block 92 07889f004dd5
-block 93 49c0c9e5f632
-block 94 12d8959e8537
-block 95 793141233646
-block 96 d18925641e5f
-block 97 6ca622ac4289
-block 98 59ce90ba517c
-block 99 dc6591b3a197
-block 100 9b501ce99dd6
-block 101 07b3b268fb5d
-block 102 9e0cfc984888
-block 103 819eb3e48db7
-block 104 05f1f8aaa038
-block 105 d8d2d0711f6d
-block 106 181b09725c35
-block 107 cad1c7c7a36f
-block 108 6fe7f1b4664b
-block 109 60cba10b2759
-block 110 8d34d5f0490c
-block 111 658ac17e4512
-block 112 03e71d3e0450
-block 113 616fd774e80c
-block 114 dbbdbf2695e3
-block 115 165cdb7c2c84
-block 116 a79e8c17f6c2
-block 117 a5888c024748
-block 118 efd6cbedbba3
-block 119 bdd65810a362
-block 120 afb69755c13b
-block 121 9f4c0a5dfdc2
-block 122 8d02c59e1258
-block 123 4287501bd3ff
-block 124 3c8e99260f62
-block 125 fe620f07f785
-block 126 3a29617c751e
-block 127 d35bb5479111
-block 128 475552f7f33c
-block 129 51ccb09b8d2f
-block 130 3b86e741afe6
-block 131 85f4a64bbab3
-block 132 ba9f83248761
-block 133 fe670eed8450
-block 134 9ecc55c784ba
-block 135 d3401856d5e5
-block 136 941805e74851
-block 137 db2ba5f6b5b7
-block 138 96fa637e36e3
-block 139 22909e6a704d
-block 140 21cbd88dbc87
-block 141 2de53ad7dc03
-block 142 226b8cf8a8b3
-block 143 5ce74e23516c
-block 144 1cb6669eb12f
-block 145 942c5bb9dd91
-block 146 bd1ad041944b
-block 147 2cfd7977431d
-block 148 0d31cd65645c
-block 149 756ab21f9a46
-block 150 7ed392a3c001
-block 151 bed026f27429
-block 152 83f0db680bff
-block 153 5bb578e52366
-block 154 4f85945f48bc
-block 155 1cefb89a097f
-block 156 6f3815ebbd8b
-block 157 7a217f61ef4a
-block 158 cc927321f604
-block 159 b6bbd83790e1
-block 160 023e9819b82b
-block 161 0b0cc3eec768
-block 162 d7bc63ce9041
-block 163 f7a61e578089
-block 164 30c505f69b78
-block 165 169cfafea9a3
-block 166 01c36673e14d
-block 167 9a4ab0ade6e9
-block 168 da348aa5b8ea
+block 5 1f6e44de3774
+block 6 1315f7a789b3
+block 7 4ac965ba0dcc
+block 8 2a7005e07845
+block 9 8f1addc58d4c
+block 10 865dabeeb11e
+block 11 9464777a1da2
+block 12 38e58dba94a1
+block 13 3339a4fa91a7
+block 14 68b8b98a1a37
+block 15 01a4eec262d1
+block 16 3a0407333aea
+block 17 1003651eec7b
+block 18 35289d1364b5
+block 19 e41e7d922f41
+block 20 c6b04bf15db5
+block 21 17dfa1bb2215
+block 22 5d16a9121f5a
+block 23 e0759f603d4c
+block 24 ab68f2f90434
+block 25 4d23a94e9cf9
+block 26 4f57f288bba5
+block 27 a08566982b73
+block 28 f54cfabdcce6
+block 29 f428d8014870
+block 30 9b4c53d14a1b
+block 31 bcc3745f52a2
+block 32 a32fb9a331d8
+block 33 14a887db139c
+block 34 1baff899f659
+block 35 dab6b4dad7c9
+block 36 c13fe1715522
+block 37 b0a94803f0e7
+block 38 87a76949143c
+block 39 b4142ab26971
+block 40 85422433868c
+block 41 7a1ff2c4b632
+block 42 7353d290bdeb
+block 43 791f95f476df
+block 44 06b9049a0e96
+block 45 23f78acf0fe3
+block 46 1a07ed21fb86
+block 47 0782a21d7d8e
+block 48 05d15e3e92db
+block 49 c725510901a7
+block 50 701cb5abc2d7
+block 51 d898a984e638
+block 52 5980123710e5
+block 53 c71c7fc5777f
+block 54 169077bc45ad
+block 55 d7515c769bc3
+block 56 55e2b0fe1ea0
+block 57 5b16b48fa7f3
+block 58 2df9adca7f27
+block 59 849ed97bc621
+block 60 04a0c1db9f0b
+block 61 94eb53b5e739
+block 62 9a502b1f41b1
+block 63 311756c5c36a
+block 64 6c4611755d1e
+block 65 28005da5bda9
+block 66 d98d91e6389c
+block 67 a1714f3a5c61
+block 68 b543a43060e2
+block 69 9e27b281fe5e
+block 70 edb30c84b0fd
+block 71 1b2e4640e777
+block 72 b1b80d704443
+block 73 1311b7a0fb7f
+block 74 5dd67d9c90ba
+block 75 ef89151491f1
+block 76 32a71d0a807a
+block 77 516e7211de63
+block 78 9503054f9533
+block 79 846040557d82
+block 80 03507abb9eff
+block 81 c7ce59dc9a66
+block 82 2887cef3f12e
+block 83 4eddc245ef6c
+block 84 ac1b26d2b56b
+block 85 b9fd9975319d
+block 86 19d401daebb4
+block 87 8b2fb15642ed
+block 88 928829ca3b26
+block 89 586b56a9e051
+block 90 a1949b500c41
+block 91 bcd74de1ff73
+block 92 6071db69f5eb
+block 93 208dccd1d878
+block 94 6977a5e117a6
+block 95 1bc5a2eff662
+block 96 1bb933fe4172
+block 97 8cbe32b04ee7
+block 98 e1a4eaabb6f2
+block 99 5bbf325e3d21
+block 100 675b19599e86
+block 101 f083829083d2
+block 102 74d7740978db
+block 103 81e76fc141cd
+block 104 7db62d00fb4f
+block 105 d635e545aecf
+block 106 09166184d552
+block 107 4a9cb7aa1839
+block 108 71c3f98acd2d
+block 109 66f3b1600922
+block 110 75910e928893
+block 111 c618742e4a7e
+block 112 119e5996c051
+block 113 1c1ce8a54e2a
+block 114 caa424540b1d
+block 115 d4f54fbcb58a
+block 116 381aefc005f5
+block 117 9394364fb059
+block 118 497f80167d54
+block 119 bf2aa19206e6
+block 120 72c704a90f63
+block 121 a731518f9521
+block 122 19e034b95a4f
+block 123 a5e82e14cec4
+block 124 174c6e90e1f7
+block 125 ba7f71301f98
+block 126 9cdec0351868
+block 127 16e62fdfeed8
+block 128 6783f6d3cc68
+block 129 4a16bc2c0a6f
+block 130 8900878fbf12
+block 131 0982525b70de
+block 132 8c9df90b57cd
+block 133 f78031204de3
+block 134 948f22286557
+block 135 314680472940
+block 136 8cf2f8cc7217
+block 137 c431fc564752
+block 138 0844b58981f3
+block 139 4e3447cf06ab
+block 140 3def01f4014d
+block 141 3fff2f3b4479
+block 142 3267584c5ed3
+block 143 6c73cf744bfb
+block 144 e0d5c8e0c9d7
+block 145 d0f4b5eedfa9
+block 146 0ce68e8a50a4
+block 147 3e789b76c66c
+block 148 27900b1e1c5e
+block 149 0d8df3be3ead
+block 150 d85da4161696
+block 151 0ac1a3d62e6c
+block 152 1fde711ec79c
+block 153 dfadb69509ad
+block 154 94caecef5753
+block 155 e6ce4c28caf1
+block 156 6478f5b4d86e
+block 157 9b5fe9ab4663
+block 158 615918691e85
+block 159 fb3ddce4c300
+block 160 f512509ce518
+block 161 2c9d772af1d3
+block 162 3b36006912d6
+block 163 7fe8c41b43ed
+block 164 441d8a09aacf
+block 165 acb42232b5fb
+block 166 cc415649c68b
+block 167 4383ed6f5b1b
+block 168 3a8ab467d3d5
 block 169 474b8af496f4
-block 170 1081f4fd6c9e
-block 171 c379c7d0b70b
+block 170 39a54c948a8d
+block 171 aa7ce5914aad
 block 172 09077473db9c
 block 173 73587997f544
 block 174 0846c89e61cc
@@ -197,19 +197,19 @@ block 193 27612e2a1518
 block 194 237dfcf5f798
 block 195 c54c5ec8cb8f
 block 196 460c23bafc80
-layer 1/0 280f3e82944760dfe496b70cbb2ebe27567b7f5d1ada6a95ad441e2f784ac0ee well drawing
-layer 1/251 a4e9bb258bda2f7980514c3bd59fab4015aaf35dea5300190b937ffdbcc78a6e well pin
-layer 2/0 16ce447e2b34c98043ceabd98d7cf24f528576938464b92fc3907d972b2f21ca fin drawing
-layer 3/251 d84111d3ca633f8e640fec0929f51e2a7deb663b4468dc26668cb8385f9e97ee P_SUB pin
-layer 7/0 85fefe9a6abd8c09774d2a4dbcaf87d86e45ca1eba2e7421f1db229fbd7a3646 GATE
-layer 10/0 efc464ed81f50f40e093e688d28b0bfacca3bfb8e81b90bff0dfa7acfbc12deb GCut drawing
-layer 11/0 0e8646c3ee11d4f3524cf14f81f6b4cac5bba6f53c5b7cb5df824035cd132bc3 Active drawing
-layer 12/0 4d7a77f8240ad3c03dcadd5d67a7300b01a50a8daee6d7dfc5ad426bd440da1b Nselect drawing
-layer 13/0 975ac040c60c28a73b0225195960c7cb7d27df42c3cad56f5692588cc9259538 Pselect drawing
-layer 16/0 b5666b3a7a2dcda0996d0ee9e309e47531ecc4da6bb106da4fcf018b4b7402d2 LIG drawing
-layer 17/0 9b8f93ad32bcd73728029c0b37d777d9b325346e397633bad7a9c64c3d0f3261 LISD drawing
-layer 88/0 8a5a1a4348198f84e1192b2d49a51a69ebbe939a6b5bcd17b676761b5c00cd25 SDT drawing
-layer 97/0 05837eacae315dbbc53f2bae63381b6a4bdf5991654eed8a8f88aa8337e3a807 SLVT drawing
+layer 1/0 c3ca3a9935b4f95e7d128de46d91b8529f0f297e821e43fe3364e9e838023d14 well drawing
+layer 1/251 efbfc6f3af5d2566bf48510950b9a916ca2d6d90c840ccc934479e4e7197b647 well pin
+layer 2/0 2985bdf0f302d0ca79b07368aea67e9b6045d1e2ebdb25dc13b3f6281bbb7642 fin drawing
+layer 3/251 ace74ce10848858390fb9d6ec493ddfbc949ff77fc1eff8ed0499c79a418ea49 P_SUB pin
+layer 7/0 4bf6c7aaee82ed547c031f4a94949d998fbeca45cd38ed7cdac902bb716512f9 GATE
+layer 10/0 921042cf12f0220d299783ee242348f4a430ad3a88b537c0be4567c8e232ccd7 GCut drawing
+layer 11/0 7f52e6d260969079d6df701d90bd7ea9573e3450fb59337912afbd07a69b227d Active drawing
+layer 12/0 22c7b8b5298d55c633c66a9cf3e08d5581810311e216447e37ba417bb1c47c48 Nselect drawing
+layer 13/0 b4f3d8f7390b6d68a9d961eefb8c1a5dbddd41e1637d8c785003dfcb5e32cba6 Pselect drawing
+layer 16/0 db4bf4a011bca124f5a729ad03f307d9f07c6cca2d5ee00200ae2046ce752961 LIG drawing
+layer 17/0 d875aac890874b38c3e035993de11c38e3f6385fd92fa1ff35f554e8f756f635 LISD drawing
+layer 88/0 32e2f9d105e0a0b94cabd89753a94e466e657b8354c7303a4519cddddba7ad31 SDT drawing
+layer 97/0 59d29c7ebe9decd9d501392f21a18912021b6091aea8c1cea0d0496dbd1886d8 SLVT drawing
 layer 98/0 c3f14b089c52cdd6b0dbfcbd590541375622664fa7d1bca210dace930757a6d7 LVT drawing
-layer 100/0 af622d14c1048a7249215485f59f0e778f8951ae14f2ccee1b4564fdffb2bff7 BOUNDARY
+layer 100/0 86e8246f2c427f6d85b06ef02782a278f8da783afc81bfe8962a3ad5e0f7fbb5 BOUNDARY
 layer 235/0 142b8ca1aba2e19f87f4a5a98208c4f201b1f03c0b739e6d7621a497d2cbd3d6 DIEAREA
