@@ -2,19 +2,19 @@ name,figure,value
 sugarbird_axe,bench_cycles,3000
 sugarbird_axe,bench_hit_rate_pct,100
 sugarbird_axe,bench_latency_cycles,8
-sugarbird_axe,cell_area_um2,9259.58
+sugarbird_axe,cell_area_um2,9325.4
 sugarbird_axe,core_area_um2,42066.3
 sugarbird_axe,die_area_um2,42522.3
-sugarbird_axe,excepted_endpoints,5076
+sugarbird_axe,excepted_endpoints,5420
 sugarbird_axe,exceptions,22
-sugarbird_axe,hold_slack_ns,0.016393
+sugarbird_axe,hold_slack_ns,0.01439
 sugarbird_axe,max_delays_ns,1
 sugarbird_axe,period_ns,1
-sugarbird_axe,power_mw,61.7706
-sugarbird_axe,setup_slack_ns,0.079594
-sugarbird_axe,synth_cells,53185
-sugarbird_axe,timed_endpoints,91576
-sugarbird_axe,wire_length_um,797842
+sugarbird_axe,power_mw,81.5121
+sugarbird_axe,setup_slack_ns,0.064308
+sugarbird_axe,synth_cells,53443
+sugarbird_axe,timed_endpoints,91592
+sugarbird_axe,wire_length_um,801276
 sugarbird_axe_s6,bench_cycles,3000
 sugarbird_axe_s6,bench_hit_rate_pct,100
 sugarbird_axe_s6,bench_latency_cycles,8
