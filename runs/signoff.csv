@@ -18,19 +18,19 @@ sugarbird_axe,wire_length_um,801276
 sugarbird_axe_s6,bench_cycles,3000
 sugarbird_axe_s6,bench_hit_rate_pct,100
 sugarbird_axe_s6,bench_latency_cycles,8
-sugarbird_axe_s6,cell_area_um2,10236.7
+sugarbird_axe_s6,cell_area_um2,10420.2
 sugarbird_axe_s6,core_area_um2,44178.4
 sugarbird_axe_s6,die_area_um2,44648.4
-sugarbird_axe_s6,excepted_endpoints,5092
+sugarbird_axe_s6,excepted_endpoints,5108
 sugarbird_axe_s6,exceptions,22
-sugarbird_axe_s6,hold_slack_ns,0.013303
+sugarbird_axe_s6,hold_slack_ns,0.015715
 sugarbird_axe_s6,max_delays_ns,1
 sugarbird_axe_s6,period_ns,1
-sugarbird_axe_s6,power_mw,68.0182
-sugarbird_axe_s6,setup_slack_ns,0.065615
-sugarbird_axe_s6,synth_cells,59120
-sugarbird_axe_s6,timed_endpoints,97704
-sugarbird_axe_s6,wire_length_um,892107
+sugarbird_axe_s6,power_mw,88.92
+sugarbird_axe_s6,setup_slack_ns,0.054814
+sugarbird_axe_s6,synth_cells,59226
+sugarbird_axe_s6,timed_endpoints,97720
+sugarbird_axe_s6,wire_length_um,912037
 sugarbird_axe_s6_eco1,bench_cycles,3000
 sugarbird_axe_s6_eco1,bench_hit_rate_pct,100
 sugarbird_axe_s6_eco1,bench_latency_cycles,8
