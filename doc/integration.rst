@@ -22,12 +22,11 @@ is given beside release 1.0's. A third configuration,
 metal layers, and section 13 gives what differs for it.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r14 and the derivative's from run d5, the release builds
-at commit f755e21, and each of the two layouts passed the whole sign-off
-and every project check. Their global routes are identical to those of
-runs r12 and d3. The layouts differ from the ECO on, where the clock
-buffer of each SRAM macro is moved onto a strap pair of the grid
-(section 4.1).
+come from run r15 and the derivative's from run d7, and each of the two
+layouts passed the whole sign-off and every project check. Runs r15 and
+d7 keep the outline, pins, macros, keep-out and grid of runs r14 and d5,
+so the figures of sections 1 to 4.1 are those measured on r14 and d5 and
+name those runs.
 
 1. Outline and placement
 ========================
@@ -359,23 +358,26 @@ in the derivative, and routes its nets again.
 ---------------------
 
 Two workloads were measured. The functional workload is sustained
-four-table traffic at one hit per cycle, taken from the testbench run
-``workload`` by the sign-off power analysis. The shift workload is 1,000
-cycles of scan shift with random fill on the final netlist, taken by the
-project's shift IR run. The SRAM power rests on typical-only views and is
-an estimate in both. The functional figure uses the kit's Liberty power
-of the macros, which is above the specification's estimate (section 11),
-and the shift figure uses the specification's estimate of 0.1 mW per
-macro. The power of a memory BIST run was not measured. The table gives
-both workloads in each configuration (runs r14 and d5).
+four-table traffic at one hit per cycle. The sign-off power analysis
+takes it over the testbench's 3,000-cycle measurement window of run
+``workload``, from 8,415 to 11,414 ns at a 1.0 ns clock, and
+``make power-window`` checks that the window holds one hit per cycle
+and no other traffic. The shift workload is 1,000 cycles of scan shift
+with random fill on the final netlist, taken by the project's shift IR
+run. The SRAM power rests on typical-only views and is an estimate in
+both. The functional figure uses the kit's Liberty power of the macros,
+which is above the specification's estimate (section 11), and the shift
+figure uses the specification's estimate of 0.1 mW per macro. The power
+of a memory BIST run was not measured. The table gives both workloads in
+each configuration (runs r15 and d7).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r14   sign-off power   TT, 0.70 V      11.62 mW   50.16 mW         61.77 mW
-Functional traffic      d5    sign-off power   TT, 0.70 V      12.34 mW   55.68 mW         68.02 mW
-Scan shift              r14   shift IR run     SS, 0.63 V      4.95 mW    1.20 mW          6.15 mW
-Scan shift              d5    shift IR run     SS, 0.63 V      5.37 mW    1.30 mW          6.67 mW
+Functional traffic      r15   sign-off power   TT, 0.70 V      30.85 mW   50.67 mW         81.51 mW
+Functional traffic      d7    sign-off power   TT, 0.70 V      32.75 mW   56.17 mW         88.92 mW
+Scan shift              r15   shift IR run     SS, 0.63 V      4.87 mW    1.20 mW          6.07 mW
+Scan shift              d7    shift IR run     SS, 0.63 V      5.65 mW    1.30 mW          6.95 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -391,46 +393,47 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r14 and d5). Percentages
+and what is left for the chip on each rail (runs r15 and d7). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r14   VDD   10.9 mV     1.56%      1.94%          1.06%
-Functional, sign-off        r14   VSS   13.8 mV     1.97%      2.46%          0.54%
-Functional, sign-off        d5    VDD   7.55 mV     1.08%      1.35%          1.65%
-Functional, sign-off        d5    VSS   9.84 mV     1.41%      1.76%          1.24%
-Shift, shift IR run         r14   VDD   1.27 mV     0.20%      0.25%          2.75%
-Shift, shift IR run         r14   VSS   1.58 mV     0.25%      0.31%          2.69%
-Shift, shift IR run         d5    VDD   1.17 mV     0.19%      0.23%          2.77%
-Shift, shift IR run         d5    VSS   1.39 mV     0.22%      0.28%          2.72%
+Functional, sign-off        r15   VDD   11.7 mV     1.68%      2.10%          0.90%
+Functional, sign-off        r15   VSS   15.7 mV     2.24%      2.80%          0.20%
+Functional, sign-off        d7    VDD   9.69 mV     1.38%      1.73%          1.27%
+Functional, sign-off        d7    VSS   14.8 mV     2.11%      2.64%          0.36%
+Shift, shift IR run         r15   VDD   1.11 mV     0.18%      0.22%          2.78%
+Shift, shift IR run         r15   VSS   1.32 mV     0.21%      0.26%          2.74%
+Shift, shift IR run         d7    VDD   1.05 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         d7    VSS   1.26 mV     0.20%      0.25%          2.75%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 1.06% on VDD and 0.54% on VSS (run r14).
-That is 0.01% less on each rail than release 1.1's layout left (1.07%
-and 0.55%), so a chip budget drawn from release 1.1 is checked again
-against these figures. The derivative leaves the chip 1.65% on VDD and
-1.24% on VSS (run d5), against 1.35% and 1.23% in release 1.1, and more
-than release 1.0 on both rails.
+Release 1.0 leaves the chip 0.90% on VDD and 0.20% on VSS (run r15),
+and the derivative 1.27% and 0.36% (run d7). Release 1.1 left 1.07% and
+0.55% with release 1.0's configuration, and 1.35% and 1.23% with the
+derivative. Neither configuration leaves the chip release 1.1's share
+on either rail. Release 1.1's figures were taken over the whole workload
+run, at lower power, so the top level checks its budget against the
+figures above.
 
-In both configurations the functional drop peaks at the supply pins of a
-context bank. Release 1.0 peaks at context bank 3 on VDD, at (92.7,
-127.1) um, and at context bank 0 on VSS, at (31.6, 126.7) um (run r14).
-These are two of the three banks (0, 3 and 4) that only one core M5 strap
-pair crosses. The derivative's context banks carry the denser M5 straps
-of section 4.1, and it peaks at context bank 3 on VDD, at (82.5, 135.7)
-um, and at context bank 6 on VSS, at (145.1, 135.4) um (run d5). Both
-pins lie near a bump of the other net, bank 3's near the VSS bump at (75,
-125) um and bank 6's near the VDD bump at (125, 125) um, and 40 to 44 um
-from the nearest bump of their own net.
-In run d3 both rails of the derivative peaked at the clock buffer of
-context bank 4, which stood on rails fed from one side. Every SRAM clock
-buffer now stands on a strap pair (section 4.1), and the largest drop at
-one of them is 5.9 mV on VDD and 7.3 mV on VSS (run d5).
+Release 1.0's functional drop peaks at the supply pins of a context bank,
+at context bank 3 on VDD, at (92.7, 127.1) um, and at context bank 0 on
+VSS, at (31.6, 126.7) um (run r15). These are two of the three banks (0,
+3 and 4) that only one core M5 strap pair crosses. The derivative's
+context banks carry the denser M5 straps of section 4.1, and their
+supply pins reach 8.5 mV on VDD (bank 3) and 11.2 mV on VSS (bank 0).
+The derivative peaks elsewhere (run d7). On VDD the peak is at the clock
+buffer ``clkbuf_2_1__f__012296_`` in the context row, at (68.6, 129.3)
+um, 8 um from the VSS bump at (75, 125) um and 44 um from the nearest
+VDD bump. On VSS it is at the inverter ``rebuffer7283`` beside the west
+pins, at (0.8, 120.4) um, west of the first M5 strap and 51 um from the
+nearest VSS bump. Every SRAM clock buffer stands on a strap pair
+(section 4.1), and the largest drop at one of them is 8.0 mV on VDD and
+8.3 mV on VSS in run r15, and 7.1 mV and 9.6 mV in run d7.
 
 The derivative's drop is lower than release 1.0's on both rails,
-although its functional power is 6.2 mW higher. The top level keeps its
+although its functional power is 7.4 mW higher. The top level keeps its
 drop to the block's bumps, at 1.25 times the workload power, within the
 last column for the configuration it uses, which is tightest for
 functional traffic on VSS in both.
@@ -464,19 +467,19 @@ The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS.
 The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
-30.5 ps (``shift_clk0``), so the top level takes the figures of the
+15.3 ps (``ahb_hclk``), so the top level takes the figures of the
 configuration it uses. The table gives the insertion in ps of both (runs
-r14 and d5). Where the register counts differ, r14's comes first.
+r15 and d7). Where the register counts differ, r15's comes first.
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r14  Range, r14       Mean, d5   Range, d5
+Clock           Interface    Registers  Mean, r15  Range, r15       Mean, d7   Range, d7
 ==============  ===========  =========  =========  ===============  =========  ===============
-``core_clk``    west         1,365      312.3      298.8 to 338.2   299.2      292.9 to 317.7
-``core_clk``    east         621        307.0      303.9 to 312.6   294.1      289.8 to 303.3
-``core_clk``    test         1          308.6      308.6            300.2      300.2
-``ahb_hclk``    AHB          333, 330   223.9      215.2 to 226.5   204.1      199.0 to 207.3
-``shift_clk0``  test         5          505.5      502.8 to 506.9   536.0      519.7 to 546.8
-``test_clk``    test         6          341.0      46.5 to 476.9    349.0      45.7 to 496.6
+``core_clk``    west         1,365      310.1      301.8 to 352.4   309.7      298.2 to 342.6
+``core_clk``    east         621        306.1      303.7 to 308.2   310.9      306.7 to 314.9
+``core_clk``    test         1          310.4      310.4            303.4      303.4
+``ahb_hclk``    AHB          331, 333   193.4      189.9 to 199.3   178.1      170.1 to 182.7
+``shift_clk0``  test         7          511.2      495.3 to 523.7   502.6      497.2 to 509.0
+``test_clk``    test         6          323.8      50.7 to 454.5    334.1      50.2 to 469.8
 ==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
@@ -601,15 +604,15 @@ constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
 the configuration in the chip. The 43 spare registers are left out of the
-chains and of these counts. The table gives the chain figures (runs r14
-and d5).
+chains and of these counts. The table gives the chain figures (runs r15
+and d7).
 
 ========================  ==============  ==============
-Figure                    r14             d5
+Figure                    r15             d7
 ========================  ==============  ==============
-Scan flip-flops           10,004          10,730
+Scan flip-flops           10,006          10,732
 Chain length              613 to 642      653 to 682
-Inverting chains          8               6
+Inverting chains          6               4
 ========================  ==============  ==============
 
 11.2 Shift and capture
@@ -655,10 +658,10 @@ destroys. Their handles start new table-0 packets. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r14 and d5).
+ways. The table gives the figures (runs r15 and d7).
 
 ========================  ==============  ==============
-Figure                    r14             d5
+Figure                    r15             d7
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -761,29 +764,29 @@ and of a single scan port (``test_scan_in`` and ``test_scan_out``) over
 all modes and both corners.
 
 ==========================  ======================================  ======================================
-Figure                      r14                                     d5
+Figure                      r15                                     d7
 ==========================  ======================================  ======================================
 Group comparisons passed    112 of 112, 96 within 5 ps and 16       112 of 112, 96 within 5 ps and 16
                             excepted                                excepted
-Largest group difference    2.7 ps, ``nxt`` setup, shift and        2.6 ps, ``dp`` setup, shift and
+Largest group difference    3.1 ps, ``nxt`` setup, shift and        3.0 ps, ``hnd`` setup, shift and
                             capture at SS                           capture at SS
-Functional port, setup      2.7 ps at ``nxt_hdr[85]``, shift and    5.0 ps at ``hit_hdr[75]``, shift and
-                            capture at SS                           capture at FF
-Functional port, hold       2.4 ps at ``hit_valid``, every mode     5.2 ps at ``hit_hdr[79]``, shift and
-                            at FF                                   capture at FF
-Scan port, setup            9.4 ps at ``test_scan_in[14]``, shift   14.8 ps at ``test_scan_in[14]``, shift
-                            and capture at SS                       and capture at SS
-Scan port, hold             8.7 ps at ``test_scan_in[14]``, shift   13.2 ps at ``test_scan_in[14]``, shift
+Functional port, setup      3.6 ps at ``hit_hdr[411]``, shift and   3.8 ps at ``hit_hdr[332]``, every
+                            capture at SS                           mode at FF
+Functional port, hold       3.3 ps at ``hit_hdr[379]``, every mode  3.9 ps at ``hit_hdr[332]``, func and
+                            at FF                                   mbist at SS and FF
+Scan port, setup            9.7 ps at ``test_scan_in[10]``, shift   10.0 ps at ``test_scan_in[11]``, shift
+                            and capture at SS and FF                and capture at SS
+Scan port, hold             9.1 ps at ``test_scan_in[12]``, shift   8.7 ps at ``test_scan_in[11]``, shift
                             and capture at SS                       and capture at SS
 ==========================  ======================================  ======================================
 
 The other test ports, apart from ``test_phase``, stay within 2.1 ps in
 both runs. At the largest differences the model is optimistic in hold
 and pessimistic in setup. On the functional, scan and other test ports
-its setup slack lies at most 1.0 ps above the flat block's. Its hold
-slack lies at most 5.2 ps above on a functional port and 13.2 ps above on
-a scan input in the derivative, and 2.4 ps and 8.7 ps above in release
-1.0. The top level keeps 14 ps of hold margin on the scan inputs.
+its setup slack lies at most 1.4 ps above the flat block's. Its hold
+slack lies at most 3.3 ps above on a functional port and 9.1 ps above on
+a scan input in release 1.0, and 3.9 ps and 8.7 ps above in the
+derivative. The top level keeps 14 ps of hold margin on the scan inputs.
 
 13. Functional ECO configuration
 ================================
@@ -795,7 +798,8 @@ new masks for the layers that the table lists and the views written
 again. The die, pins, pin order, keep-out, bump pattern, clock trees and
 every base layer are those of ``sugarbird_axe_s6``, so the floorplan,
 power and clock sections above hold for it with the derivative's
-figures. The figures below are those of run e2.
+figures. The figures below are those of run e3, the ECO on run d7's
+layout.
 
 The table lists the masks of the ECO against the derivative's.
 
@@ -806,24 +810,27 @@ base layers, V0       unchanged    none
 M1, V1                new          pin vias of the rewired spares
 M2 to M5, V2 to V4    new          38 nets: 21 existing nets whose pins changed
                                    and 17 new ones
-V5 to M9              unchanged    none
+V5 to M7              new          the M6 and M7 wiring of three of those nets
+                                   (``_026392_``, ``_055430_``, ``_055606_``)
+                                   removed, which the ECO must not change
+V7 to M9              unchanged    none
 ====================  ===========  ==============================================
 
 ``make views CONFIG=sugarbird_axe_s6_eco1`` writes the same set of files
 as the derivative into ``build/s6_eco1/final/views``. The Liberty models,
-SPEF and SDC come from the ECO's layout, and the model check of run e2
+SPEF and SDC come from the ECO's layout, and the model check of run e3
 passed 112 comparisons, within 5 ps or excepted, with the largest
-differences on single ports as in run d5. Chain 10 of ``shift_clk2`` holds
+differences on single ports as in run d7. Chain 11 of ``shift_clk2`` holds
 683 flip-flops, one more than in the derivative, and its inversion parity
 is the opposite of the derivative's, as the scan DEF and protocol state.
 The spare-cell list adds a column ``eco_signal`` that names what each of
 the 17 used spares carries. The other 757 spares stay free for a later
 fix.
 
-Setup slack at SS is +64.4 ps and hold slack +13.3 ps, against +65.6 and
-+13.3 ps in run d5. Power and static drop are the derivative's within the
-figures' rounding: 68.02 mW, 1.08% on VDD and 1.41% on VSS, which leaves
-the chip 1.65% and 1.24%.
+Setup slack at SS is +56.8 ps and hold slack +15.7 ps, against +54.8
+and +15.7 ps in run d7 (partial sign-off runs of slack and electrical).
+Power over the sustained traffic is 88.93 mW, and the static drop 1.38%
+on VDD and 2.11% on VSS, which leaves the chip 1.27% and 0.36%.
 
 14. Speed grade at 1.1 GHz
 ==========================
@@ -834,8 +841,7 @@ Its outline, pins, pin order, keep-out, M9 straps and bump feed points
 are the derivative's, so the chip's floorplan, bumps and routing take it
 in the derivative's place. Below M9 its layout is new. The other clocks
 and the test modes are the derivative's, and MBIST runs at the grade's
-core clock. The figures below are those of run g9, the grade's sign-off
-(run records g1 to g7 and g8 and g9).
+core clock. The figures below are those of run g10.
 
 The table lists the drop-in items and what the chip must change.
 
@@ -846,23 +852,25 @@ Outline, pins, pin order    the derivative's (sign-off frozen check)    none
 Keep-out                    the derivative's                            none
 M9 straps, feed points      the derivative's (frozen M9, floorplan      none
                             check of the 152 feed points)
-Clock insertion             each interface within 10 ps of run d5's     none
-                            at SS and FF; the Liberty min paths and
-                            functional max rise paths within 10 ps,
-                            some max fall paths not
+Clock insertion             each interface within 10 ps of run d5's     the chip's tree allows
+                            at SS, and at FF all but ``core_clk``       for the differences
+                            west (+12.4 ps); of the Liberty clock       under Clocks below
+                            tree paths, 192 points more than 10 ps
+                            late
 Port budgets                the derivative's in absolute time           none at the block's
                                                                         pins; the neighbours'
                                                                         cycle is 0.909 ns
-Supply                      more current through the same bumps,        none
-                            within 3% with the chip's share
+Supply                      more current through the same bumps,        VDD drop to the
+                            within 3% with the chip's share on VSS,     block's bumps within
+                            3.16% on VDD                                1.24% at the grade's
+                                                                        current
 ==========================  ==========================================  ======================
 
 Port timing. The budgets of section 6 hold in absolute time: 400 ps on
 the match side and 500 ps on the deparser side of a 0.909 ns cycle, so
 the block keeps 509 ps of a match cycle instead of 600. The raw resets
 and the crossings are bounded to one core period, 909 ps. Sign-off gave
-+53.3 ps of setup at SS, on ``hnd_take`` into ``u_goto.handles_live``,
-and +15.2 ps of hold at FF.
++57.1 ps of setup at SS and +14.2 ps of hold at FF.
 
 Clocks. The trees are built from LVT buffers as the derivative's. The
 test clock's divider hangs on the root buffer of ``test_clk``, as in d5.
@@ -873,61 +881,77 @@ lies nearest run d5's. ``test_clk`` takes no delay at its port, so that
 its divider keeps d5's arrival. The shift input of each clock
 multiplexer takes the delay that the shared trees lost, so that the
 groups in shift mode lie near d5's. The table gives the clock report of
-run g9 beside section 5's d5 column.
+run g10 beside run d5's, in ps.
 
 ============  ==========  ==========  ==========  ==========  ==========
-Clock         Interface   d5, SS      g9, SS      d5, FF      g9, FF
+Clock         Interface   d5, SS      g10, SS     d5, FF      g10, FF
 ============  ==========  ==========  ==========  ==========  ==========
-core_clk      west        299.2       299.3       182.0       186.3
-core_clk      east        294.1       298.8       180.9       189.8
-core_clk      test        300.2       296.1       182.9       180.6
-ahb_hclk      AHB         204.1       202.4       120.7       123.3
-test_clk      test        349.0       349.5       200.5       201.3
-shift_clk0    test        536.0       538.9       286.3       290.7
+core_clk      west        299.2       307.6       182.0       194.4
+core_clk      east        294.1       296.6       180.9       185.1
+core_clk      test        300.2       293.8       182.9       186.4
+ahb_hclk      AHB         204.1       207.7       120.7       126.8
+test_clk      test        349.0       344.5       200.5       199.6
+shift_clk0    test        536.0       535.0       286.3       289.8
 ============  ==========  ==========  ==========  ==========  ==========
+
+At FF the mean of ``core_clk`` at the west interface lies 12.4 ps after
+d5's, over the 10 ps that the clock insertion check allows, and the
+check fails. Every other interface lies within 10 ps at both corners.
 
 The Liberty models' clock tree paths, the earliest and latest register
 of each clock pin, are compared with the derivative's rebuild
-(``runs/d5_liberty_insertion.txt``). The min paths of every pin, mode and
-corner, and the max rise paths in the functional and MBIST modes, lie
-within 10 ps. The max fall paths do not: ``core_clk`` +16.8 ps and
-``test_clk`` +10.6 ps in func at SS, and ``test_clk`` +36.0 ps in shift
-and capture at SS, where its max rise at FF is also +11.1 ps. The chip
-times and balances the rising edge, which every register uses, so a
-chip tree balanced to d5's rising paths takes the grade as it is; a tree
-built to the fall tables must allow for these figures.
+(``runs/d5_liberty_insertion.txt``) at each of their 8 input
+transitions. The min rise paths of every pin, mode and corner and all
+paths of ``ahb_hclk`` (at most +9.9 ps) lie within 10 ps. The check
+fails on 192 points, all later than d5's:
 
-Supply. Sign-off power of run g9 is 74.07 mW against d5's 68.02 mW,
-6.05 mW or 8.6 mA more at the typical 0.7 V. The table gives its parts.
+- ``core_clk`` in func and mbist: max rise and max fall +16.8 to
+  +22.5 ps at SS and FF, the worst a max rise at FF, and min fall
+  +10.0 to +10.3 ps at SS.
+- ``test_clk`` in func and mbist: max fall +20.6 to +25.3 ps at SS, and
+  max rise and max fall +11.6 to +14.6 ps at FF.
+- ``test_clk`` in shift and capture: max rise +24.9 to +26.7 ps and max
+  fall +56.1 to +57.9 ps at SS, and max rise +19.1 to +20.9 ps and max
+  fall +23.9 to +25.8 ps at FF.
+
+A chip tree balanced to d5's paths therefore sees the latest
+``core_clk`` and ``test_clk`` registers of the grade later than d5's,
+on the rising edge too, which every register uses.
+
+Supply. Sign-off power of run g10 is 97.53 mW against run d7's
+88.92 mW, 8.61 mW or 12.3 mA more at the typical 0.7 V. The grade's
+figure is taken over the bench's window of sustained traffic at its own
+clock, from 8,327 to 11,055 ns at 0.909 ns. The table gives its parts.
 
 =============  ==========  ==========
-Part           e2          g9
+Part           d7          g10
 =============  ==========  ==========
-Total          68.02 mW    74.07 mW
-Internal       61.21 mW    66.94 mW
-Switching      5.09 mW     5.38 mW
-Leakage        1.72 mW     1.76 mW
-Clock          3.79 mW     4.00 mW
-Macros         55.68 mW    60.99 mW
+Total          88.92 mW    97.53 mW
+Internal       72.59 mW    79.82 mW
+Switching      14.58 mW    15.97 mW
+Leakage        1.75 mW     1.74 mW
+Clock          7.13 mW     7.99 mW
+Macros         56.17 mW    61.57 mW
 =============  ==========  ==========
 
-Run e2 is the ECO on d5's layout, whose sign-off power equals d5's
-68.02 mW; d5's own run kept the total alone. The SRAMs take 5.31 mW of
-the 6.05 mW, since the kit's views charge each macro on every clock
-edge, and the rest is the cells' internal and switching power at the
-faster clock. Leakage rose by 0.04 mW, with SLVT at 5.9% of the cells
-against 3.2%.
+The SRAMs take 5.40 mW of the 8.61 mW, since the kit's views charge each
+macro on every clock edge, and the rest is the cells' internal and
+switching power at the faster clock. Leakage is 0.01 mW lower, with SLVT
+at 4.9% of the cells against 6.4%.
 
 The grade's grid below M8 is strengthened over the context row and its
-peaks, and its static drop is 0.87% on VDD and 1.22% on VSS, which leaves the chip 1.91% and
-1.47% at 1.25 times the power. The chip's own drop to these bumps grows
-with the block's current by k = 1.089, to 1.80% and 1.35% from d5's
-1.65% and 1.24%, so the rails sum to 2.89% and 2.88% against the
-specification's 3%, and the chip needs no change to its supply.
+peaks, and its static drop is 1.41% on VDD and 1.95% on VSS, which
+leaves the chip 1.24% and 0.56% at 1.25 times the power. The chip's own
+drop to these bumps grows with the block's current by k = 1.097, to
+1.39% and 0.40% from d7's 1.27% and 0.36%. The rails therefore sum to
+3.16% on VDD, over the specification's 3%, and 2.83% on VSS, within it.
+A chip that takes the grade keeps its drop to the block's VDD bumps
+within 1.24% at the grade's current, which is 1.13% at the derivative's.
 
-Views. The model check of run g9 passed 112 of 112 group comparisons,
-96 within 5 ps (largest 1.9 ps, ``nxt`` setup in shift and capture at
-SS) and 16 excepted. The largest single-port differences are 12.1 ps in
-setup and 12.6 ps in hold at ``test_scan_in[14]`` in shift and capture at
-SS (d5: 14.8 and 13.2 ps), and 3.0 ps in setup and 3.3 ps in hold at
-``hit_hdr[374]`` in func and mbist.
+Views. The model check of run g10 passed 112 of 112 group comparisons,
+96 within 5 ps (largest 1.9 ps, setup of ``hit`` and ``nxt`` in func
+and mbist) and 16 excepted. The largest single-port differences are
+9.2 ps in setup at ``test_scan_in[14]`` in shift and capture at FF and
+9.0 ps in hold at the same port at SS (d7: 10.0 and 8.7 ps), and 4.6 ps
+in setup at FF and 4.4 ps in hold at SS at ``hit_hdr[334]`` in shift
+and capture.

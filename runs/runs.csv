@@ -125,3 +125,49 @@ g9_grade,2026-12-24,914e21a,global_route,18.1,0.0,4.1,4,,10176.0
 g9_grade,2026-12-24,914e21a,detail_route,41.0,0.0,5.1,,0,10176.0
 g9_grade,2026-12-24,914e21a,eco,50.5,0.0,15.4,,0,10461.7
 g9_grade,2026-12-24,914e21a,final,50.5,0.0,15.4,,0,10461.7
+r15_first,2026-12-25,c582ae7,place,34.3,0.0,-8.0,,,8685.2
+r15_first,2026-12-25,c582ae7,cts,72.7,0.0,3.7,,,8925.8
+r15_first,2026-12-25,c582ae7,global_route,32.4,0.0,3.4,4,,9060.6
+r15_first,2026-12-25,c582ae7,detail_route,62.9,0.0,1.7,,0,9060.6
+r15_first,2026-12-25,c582ae7,eco,62.9,0.0,16.2,,0,9209.0
+r15_first,2026-12-25,c582ae7,final,62.9,0.0,16.2,,0,9209.0
+r15_trial_density,2026-12-25,c582ae7,place,49.6,0.0,-8.0,,,8625.7
+r15_trial_density,2026-12-25,c582ae7,cts,66.5,0.0,10.0,,,8979.7
+r15_trial_density,2026-12-25,c582ae7,global_route,25.3,0.0,10.7,2,,9159.0
+r15_trial_padding,2026-12-25,c582ae7,place,52.6,0.0,-8.0,,,8758.6
+r15_trial_padding,2026-12-25,c582ae7,cts,67.9,0.0,10.0,,,9084.7
+r15_trial_padding,2026-12-25,c582ae7,global_route,30.3,0.0,8.6,0,,9159.2
+r15_trial_strip,2026-12-25,c582ae7,place,56.4,0.0,-8.0,,,8759.4
+r15_trial_strip,2026-12-25,c582ae7,cts,22.9,0.0,10.0,,,9036.6
+r15_trial_strip,2026-12-25,c582ae7,global_route,34.7,0.0,11.4,1,,9175.2
+d7_trial_padding,2026-12-25,c582ae7,place,38.1,0.0,-8.0,,,9612.3
+d7_trial_padding,2026-12-25,c582ae7,cts,21.1,0.0,10.0,,,10012.9
+d7_trial_padding,2026-12-25,c582ae7,global_route,20.5,0.0,9.1,3,,10162.0
+d7_trial_strip,2026-12-25,c582ae7,place,43.4,0.0,-8.0,,,9583.0
+d7_trial_strip,2026-12-25,c582ae7,cts,6.2,0.0,10.0,,,10015.6
+d7_trial_strip,2026-12-25,c582ae7,global_route,16.4,0.0,9.4,1,,10163.3
+g10_trial_padding,2026-12-25,c582ae7,place,33.5,0.0,-8.0,,,9712.2
+g10_trial_padding,2026-12-25,c582ae7,cts,25.4,0.0,10.0,,,10109.5
+g10_trial_padding,2026-12-25,c582ae7,global_route,33.3,0.0,10.3,4,,10294.1
+g10_trial_strip,2026-12-25,c582ae7,place,13.1,0.0,-8.0,,,9693.7
+g10_trial_strip,2026-12-25,c582ae7,cts,5.7,0.0,10.0,,,10083.1
+g10_trial_strip,2026-12-25,c582ae7,global_route,28.2,0.0,5.9,6,,10275.1
+r15,2026-12-25,ee1ce7d,place,56.4,0.0,-8.0,,,8759.4
+r15,2026-12-25,ee1ce7d,cts,22.9,0.0,10.0,,,9036.6
+r15,2026-12-25,ee1ce7d,global_route,34.7,0.0,11.4,1,,9175.2
+r15,2026-12-25,ee1ce7d,detail_route,43.1,0.0,6.6,,0,9175.2
+r15,2026-12-25,ee1ce7d,eco,60.3,0.0,16.1,,0,9325.4
+r15,2026-12-25,ee1ce7d,final,60.3,0.0,16.1,,0,9325.4
+d7,2026-12-25,ee1ce7d,place,37.6,0.0,-8.0,,,9688.3
+d7,2026-12-25,ee1ce7d,cts,52.8,0.0,9.7,,,10019.2
+d7,2026-12-25,ee1ce7d,global_route,31.6,0.0,5.8,1,,10116.2
+d7,2026-12-25,ee1ce7d,detail_route,41.4,0.0,7.8,,0,10116.2
+d7,2026-12-25,ee1ce7d,eco,60.5,0.0,16.3,,0,10420.2
+d7,2026-12-25,ee1ce7d,final,60.5,0.0,16.3,,0,10420.2
+e3,2026-12-25,ee1ce7d,final,60.5,0.0,16.3,,0,10420.2
+g10,2026-12-25,ee1ce7d,place,30.1,0.0,-8.0,,,9669.8
+g10,2026-12-25,ee1ce7d,cts,44.5,0.0,0.4,,,10055.0
+g10,2026-12-25,ee1ce7d,global_route,7.6,0.0,-9.7,8,,10236.7
+g10,2026-12-25,ee1ce7d,detail_route,16.5,0.0,-6.3,,0,10236.7
+g10,2026-12-25,ee1ce7d,eco,55.6,0.0,14.4,,0,10549.2
+g10,2026-12-25,ee1ce7d,final,55.6,0.0,14.4,,0,10549.2

@@ -50,16 +50,16 @@ sugarbird_axe_s6_eco1,wire_length_um,892583
 sugarbird_axe_s6_g1100,bench_cycles,3000
 sugarbird_axe_s6_g1100,bench_hit_rate_pct,100
 sugarbird_axe_s6_g1100,bench_latency_cycles,8
-sugarbird_axe_s6_g1100,cell_area_um2,10461.7
+sugarbird_axe_s6_g1100,cell_area_um2,10549.2
 sugarbird_axe_s6_g1100,core_area_um2,44178.4
 sugarbird_axe_s6_g1100,die_area_um2,44648.4
-sugarbird_axe_s6_g1100,excepted_endpoints,5028
+sugarbird_axe_s6_g1100,excepted_endpoints,5072
 sugarbird_axe_s6_g1100,exceptions,22
-sugarbird_axe_s6_g1100,hold_slack_ns,0.015225
+sugarbird_axe_s6_g1100,hold_slack_ns,0.014164
 sugarbird_axe_s6_g1100,max_delays_ns,0.909
 sugarbird_axe_s6_g1100,period_ns,0.909
-sugarbird_axe_s6_g1100,power_mw,74.0686
-sugarbird_axe_s6_g1100,setup_slack_ns,0.053268
-sugarbird_axe_s6_g1100,synth_cells,59176
-sugarbird_axe_s6_g1100,timed_endpoints,97712
-sugarbird_axe_s6_g1100,wire_length_um,911328
+sugarbird_axe_s6_g1100,power_mw,97.5265
+sugarbird_axe_s6_g1100,setup_slack_ns,0.05707
+sugarbird_axe_s6_g1100,synth_cells,61427
+sugarbird_axe_s6_g1100,timed_endpoints,97728
+sugarbird_axe_s6_g1100,wire_length_um,918835
