@@ -312,15 +312,24 @@ $(ROUTE_DIR)/eco1_edit.def: $(ROUTE_DIR)/eco1_edit.sha scripts/scan_plan.py
 	    ECO_TAPS=$(ROUTE_DIR)/taps.txt SPARE_RECORD=$(START_BUILD)/place/spares.txt \
 	    SCAN_FLOPS=$(ROUTE_DIR)/scan_flops.txt)
 
-$(ROUTE_DIR)/eco1_route.sha: $(ROUTE_DIR)/eco1_edit.def flow/eco1_route.tcl $(STAGE_FILES) FORCE
+# Nets with wiring above the ECO's layers keep it, trimmed from the pins
+# that left them.
+$(ROUTE_DIR)/eco1_kept.def: $(ROUTE_DIR)/eco1_edit.def scripts/keep_wiring.py
+	python3 scripts/keep_wiring.py --def $< --kept $(ROUTE_DIR)/eco1_kept.txt --lef $(TECH_LEF) \
+	    --top $$(sed -n 's/^set eco1_top_layer *//p' flow/settings_s6_eco1.tcl) --out $@.new \
+	    > $(ROUTE_DIR)/keep_wiring.log || { cat $(ROUTE_DIR)/keep_wiring.log; exit 1; }
+	@cat $(ROUTE_DIR)/keep_wiring.log
+	@mv $@.new $@
+
+$(ROUTE_DIR)/eco1_route.sha: $(ROUTE_DIR)/eco1_kept.def flow/eco1_route.tcl $(STAGE_FILES) FORCE
 	$(call stamp,ECO routing)
 $(ROUTE_DIR)/eco1_route.def: $(ROUTE_DIR)/eco1_route.sha
-	$(call stage_run,eco1_route,flow/eco1_route.tcl,,STAGE_DEF=$(ROUTE_DIR)/eco1_edit.def \
-	    ECO_NETS=$(ROUTE_DIR)/eco1_nets.txt)
+	$(call stage_run,eco1_route,flow/eco1_route.tcl,,STAGE_DEF=$(ROUTE_DIR)/eco1_kept.def \
+	    ECO_NETS=$(ROUTE_DIR)/eco1_nets.txt ECO_KEPT=$(ROUTE_DIR)/eco1_kept.txt)
 
 $(ROUTE_DIR)/eco1.def: $(ROUTE_DIR)/eco1_route.def scripts/splice_def.py
-	python3 scripts/splice_def.py --base $(ROUTE_DIR)/eco1_edit.def --routed $< \
-	    --nets $(ROUTE_DIR)/eco1_nets.txt --out $@
+	python3 scripts/splice_def.py --base $(ROUTE_DIR)/eco1_kept.def --routed $< \
+	    --nets $(ROUTE_DIR)/eco1_nets.txt --kept $(ROUTE_DIR)/eco1_kept.txt --out $@
 
 # Before timing, every net outside the ECO's and every clock net must have
 # kept its wiring.

@@ -108,6 +108,7 @@ proc sinks {net} {
 
 # Every net whose pins change is routed again, and only those.
 set changed {}
+set moves [dict create]
 proc touch {net} {
     if {$net ne "NULL" && [$net getName] ni $::changed} { lappend ::changed [$net getName] }
 }
@@ -127,8 +128,12 @@ proc rewire {iterm net} {
         if {$wired ne "NULL"} { lift_dont_touch $wired [$wired getName] spare_*_low_* }
     }
     touch [$iterm getNet]
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {[$iterm getNet] ne "NULL"} {
+        dict lappend ::moves [[$iterm getNet] getName] [list leaves $iterm]
+        $iterm disconnect
+    }
     $iterm connect $net
+    dict lappend ::moves [$net getName] [list joins $iterm]
     touch $net
 }
 
@@ -398,10 +403,65 @@ close $file
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
-foreach name $changed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# A net with wiring above the ECO's top layer keeps its wiring, since those
+# masks are frozen. The wiring is trimmed back from the pins that left the
+# net, and the router joins the new pins to what is left. Every other
+# changed net loses its wiring and is routed again.
+proc wire_top_level {wire} {
+    set top 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    return $top
 }
+
+set top_level [[[ord::get_db_tech] findLayer $eco1_top_layer] getRoutingLevel]
+set kept {}
+foreach name $changed {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[wire_top_level $wire] > $top_level} {
+        lappend kept $net
+    } else {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Each kept net's pins: those that stay, leave or join, with their boxes
+proc pin_line {net status iterm} {
+    set box [$iterm getBBox]
+    return [list [$net getName] $status [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set file [open $stage_dir/eco1_kept.txt w]
+puts $file "# net status instance pin x_min y_min x_max y_max (database units)"
+foreach net $kept {
+    set left {}
+    set joined {}
+    foreach move [expr {[dict exists $moves [$net getName]] ? [dict get $moves [$net getName]] : {}}] {
+        lassign $move status iterm
+        if {$status eq "leaves" && [$iterm getNet] ne $net} { lappend left $iterm }
+        if {$status eq "joins" && [$iterm getNet] eq $net} { lappend joined $iterm }
+    }
+    foreach iterm [$net getITerms] {
+        puts $file [join [pin_line $net [expr {$iterm in $joined ? "joins" : "stays"}] $iterm]]
+    }
+    foreach iterm $left { puts $file [join [pin_line $net leaves $iterm]] }
+    if {[llength [$net getBTerms]]} { error "eco1: kept net [$net getName] has a port" }
+    puts [format "eco1: %s keeps its wiring, %d pins join, %d leave" [$net getName] [llength $joined] [llength $left]]
+}
+close $file
 
 set file [open $stage_dir/eco1_nets.txt w]
 foreach name [lsort $changed] { puts $file [string map {[ \\[ ] \\]} $name] }

@@ -57,15 +57,43 @@ def connections(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
 
 
+def escaped(name):
+    """A database name as the DEF writes it, brackets escaped."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+def join_wiring(base, routed):
+    """A kept net's entry: its own pins and wiring, and then the routed
+    session's wiring as further paths."""
+    text = "\n".join(base).rstrip()
+    if not text.endswith(";"):
+        sys.exit("splice: a kept net's entry does not end with a semicolon")
+    added = "\n".join(routed)
+    match = re.search(r"\+\s+ROUTED\s+", added)
+    if not match:
+        sys.exit("splice: a kept net was not routed in the routed session")
+    added = added[match.end():].rstrip()
+    return (text[:-1].rstrip() + "\n      NEW " + added).split("\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="edited DEF, the ECO's nets without wiring")
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--nets", required=True, help="the ECO's nets, one a line, as the DEF writes them")
+    parser.add_argument("--kept", required=True,
+                        help="pins of the nets that keep their wiring, as the spare stage writes them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     names = [line.strip() for line in open(args.nets) if line.strip()]
+    kept = {}
+    for line in open(args.kept):
+        if line.startswith("#") or not line.strip():
+            continue
+        net, status, instance, pin = line.split()[:4]
+        kept.setdefault(escaped(net), {"stays": [], "joins": [], "leaves": []})[status].append(
+            (escaped(instance), pin))
     base = open(args.base).read().split("\n")
     routed = open(args.routed).read().split("\n")
     base_sections = sections(base)
@@ -82,10 +110,24 @@ def main():
             sys.exit(f"splice: net {name} is not in the edited DEF")
         if name not in routed_nets:
             sys.exit(f"splice: net {name} is not among the routed session's nets")
+        wired = any(re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", line) for line in base_nets[name])
+        if name in kept:
+            pins = kept[name]
+            if connections(base_nets[name]) != sorted(pins["stays"] + pins["joins"]):
+                sys.exit(f"splice: kept net {name} connects differently in the edited DEF")
+            routed_pins = [pair for pair in connections(routed_nets[name]) if pair[0] != "PIN"]
+            if routed_pins != sorted(pins["joins"]):
+                sys.exit(f"splice: kept net {name} connects differently in the routed session")
+            if not wired:
+                sys.exit(f"splice: kept net {name} has no wiring in the edited DEF")
+            continue
         if connections(base_nets[name]) != connections(routed_nets[name]):
             sys.exit(f"splice: net {name} connects differently in the routed session")
-        if any(re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", line) for line in base_nets[name]):
+        if wired:
             sys.exit(f"splice: net {name} still has wiring in the edited DEF")
+    for name in kept:
+        if name not in names:
+            sys.exit(f"splice: kept net {name} is not an ECO net")
 
     # Vias that the router defined are added to the edited DEF's own.
     extra_vias = []
@@ -118,7 +160,10 @@ def main():
             out.append(line)
             nets, _ = entries(base, base_sections["NETS"])
             for name in base_order:
-                out.extend(routed_nets[name] if name in wanted else nets[name])
+                if name in kept:
+                    out.extend(join_wiring(nets[name], routed_nets[name]))
+                else:
+                    out.extend(routed_nets[name] if name in wanted else nets[name])
             index = end
             out.append(base[end])
         else:
