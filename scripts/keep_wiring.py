@@ -218,6 +218,9 @@ def main():
         for index in alive:
             if at(items[index][1], leaves):
                 sys.exit(f"keep: net {net} still reaches a pin that left it: {items[index][0]}")
+        for status, instance, pin, box in net_pins:
+            if status == "stays" and not any(at(items[index][1], [box]) for index in alive):
+                sys.exit(f"keep: net {net}'s wiring does not reach {instance}/{pin}, which stays")
         kept = [items[index][0] for index in sorted(alive)]
         text = head.rstrip() + "\n      + ROUTED " + "\n      NEW ".join(kept) + " ;"
         replaced[first] = (last, text.split("\n"))
