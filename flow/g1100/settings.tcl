@@ -77,10 +77,11 @@ set eco_insertion_held_ports {test_clk}
 # (port, clock, interface). core_clk's west registers arrive after its east
 # and test registers at both corners (run g10, against d5's: +8.4, +2.5 and
 # -6.4 ps at SS, +12.4, +4.2 and +3.5 ps at FF), which no port delay or
-# SLVT level can mend, so its test and east registers take branch delays
-# towards the other interfaces.
-set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test
-                             core_clk core_clk east}
+# SLVT level can mend, so its test register takes a branch delay towards
+# the other interfaces. A branch on the later half of the east registers,
+# which hang on many leaf nets, stopped the stage in run g11 (a trial
+# buffer not found after its insertion).
+set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test}
 # The derivative's mean insertion of each clock multiplexer's registers in
 # shift mode (run d5's final layout, clock report in shift mode at SS, in
 # ps from the test clock's first edge), aimed at by delays on the
