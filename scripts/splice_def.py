@@ -62,18 +62,99 @@ def escaped(name):
     return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
 
 
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def statements(text):
+    """The routing statements of a ROUTED wiring text, each as (layer,
+    points, rest), with the points' stars resolved."""
+    result = []
+    for part in re.split(r"\bNEW\s+", text):
+        part = part.strip().rstrip(";").strip()
+        if not part:
+            continue
+        layer, body = part.split(None, 1)
+        if layer not in LAYERS:
+            sys.exit(f"splice: unknown layer in a kept net's wiring: {part}")
+        points = []
+        head = body.split("RECT")[0]
+        for point in re.findall(r"\(\s*([^)]*?)\s*\)", head):
+            values = point.split()
+            if len(values) != 2:
+                sys.exit(f"splice: a point with an extension in a kept net's wiring: {part}")
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+        rest = re.sub(r"^(\s*\([^)]*\))+", "", head).strip()
+        if "RECT" in body:
+            rest = (rest + " RECT" + body.split("RECT", 1)[1]).strip()
+        result.append((layer, points, rest))
+    return result
+
+
+def vertices(items):
+    """Every point at which a statement can meet another, by layer."""
+    found = set()
+    for layer, points, rest in items:
+        for point in points:
+            found.add((layer, point))
+        if rest and not rest.startswith("RECT"):
+            found.add((LAYERS[LAYERS.index(layer) + 1], points[-1]))
+    return found
+
+
+def split(items, points):
+    """Segments cut at every point of another statement that lies inside
+    them, so that the extraction finds each junction at a vertex. The
+    shapes stay as they were."""
+    result = []
+    for layer, line, rest in items:
+        if len(line) < 2:
+            result.append((layer, line, rest))
+            continue
+        pieces = []
+        for (x1, y1), (x2, y2) in zip(line, line[1:]):
+            inside = sorted(point for point_layer, point in points if point_layer == layer
+                            and (x1 == x2 == point[0] and min(y1, y2) < point[1] < max(y1, y2)
+                                 or y1 == y2 == point[1] and min(x1, x2) < point[0] < max(x1, x2)))
+            if (x2, y2) < (x1, y1):
+                inside.reverse()
+            stops = [(x1, y1)] + inside + [(x2, y2)]
+            pieces.extend(zip(stops, stops[1:]))
+        for number, (first, second) in enumerate(pieces):
+            last = number == len(pieces) - 1
+            result.append((layer, [first, second], rest if last else ""))
+    return result
+
+
+def write(item):
+    layer, points, rest = item
+    text = layer + " " + " ".join(f"( {x} {y} )" for x, y in points)
+    return (text + " " + rest).strip()
+
+
 def join_wiring(base, routed):
     """A kept net's entry: its own pins and wiring, and then the routed
-    session's wiring as further paths."""
+    session's wiring as further paths, with segments cut where the two
+    meet."""
     text = "\n".join(base).rstrip()
     if not text.endswith(";"):
         sys.exit("splice: a kept net's entry does not end with a semicolon")
-    added = "\n".join(routed)
-    match = re.search(r"\+\s+ROUTED\s+", added)
+    match = re.search(r"\+\s+ROUTED\s+", text)
+    if not match:
+        sys.exit("splice: a kept net has no wiring in the edited DEF")
+    head = text[:match.start()].rstrip()
+    kept = statements(text[match.end():])
+    added_text = "\n".join(routed)
+    match = re.search(r"\+\s+ROUTED\s+", added_text)
     if not match:
         sys.exit("splice: a kept net was not routed in the routed session")
-    added = added[match.end():].rstrip()
-    return (text[:-1].rstrip() + "\n      NEW " + added).split("\n")
+    added = statements(added_text[match.end():])
+    points = vertices(kept + added)
+    wiring = [write(item) for item in split(kept, points) + split(added, points)]
+    lines = [head, "      + ROUTED " + wiring[0]] + ["      NEW " + line for line in wiring[1:]]
+    lines[-1] += " ;"
+    return lines
 
 
 def main():
