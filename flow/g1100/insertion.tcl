@@ -289,9 +289,8 @@ switch_mode func
 
 # Branches first: where the registers of one interface arrive early
 # against the other interfaces of their port, which the port delay
-# cannot mend, those of them that come at or after their interface's mean
-# take a delay of their own on their clock pins (an interface of one
-# register takes it on that register).
+# cannot mend, those of them that come after their interface's mean
+# take a delay of their own on their clock pins.
 # A held port's registers are delayed one by one instead, each towards the
 # arrival that puts its interface at its aim, so that the interface keeps
 # a spread like d5's and the views' latest clock tree path with it. In run
@@ -331,7 +330,7 @@ foreach {port clock label} $eco_insertion_branches {
         set pins {}
         foreach entry $entries {
             lassign $entry register time
-            if {$time >= $mean} { lappend pins "$register/CLK" }
+            if {$time > $mean} { lappend pins "$register/CLK" }
         }
         while {[llength $cells] < $eco_insertion_buffers} {
             set cell [delay_step [list pins $pins] [list branch_score $port $clock $label] clock_branch_buffer_$index]

@@ -14,11 +14,8 @@ set pg_row_m6            {width 0.288 spacing 0.096 pitch 5.4 offset 3.213}
 # between the core pairs where VDD peaks, over the VSS bump column at x 75,
 # and where VSS peaks, east of its last bump column at x 125. Those that
 # would enter a pin channel are moved out of it, and bank 3's channel has
-# one on each side. The pair at x 1.5 feeds the column of match input
-# buffers along the west edge, which the first core pair reaches only over
-# 6 um of M6 (run g10 over the traffic: 1.41% VDD and 1.95% VSS there,
-# 1.1% elsewhere).
-set pg_m7_added          {1.5 58.324 66.116 74.548 79.156 87.716 130.916 141.716 152.516}
+# one on each side.
+set pg_m7_added          {58.324 66.116 74.548 79.156 87.716 130.916 141.716 152.516}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -74,14 +71,8 @@ set eco_insertion_held_ports {test_clk}
 # four reset registers that the tree balances against the shift clocks, so
 # the means of test_clk and shift_clk0 there move against each other from
 # run to run. The later registers of either may take a delay of their own
-# (port, clock, interface). core_clk's west registers arrive after its east
-# and test registers at both corners (run g10, against d5's: +8.4, +2.5 and
-# -6.4 ps at SS, +12.4, +4.2 and +3.5 ps at FF), which no port delay or
-# SLVT level can mend, so its test register takes a branch delay towards
-# the other interfaces. A branch on the later half of the east registers,
-# which hang on many leaf nets, stopped the stage in run g11 (a trial
-# buffer not found after its insertion).
-set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test}
+# (port, clock, interface).
+set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test}
 # The derivative's mean insertion of each clock multiplexer's registers in
 # shift mode (run d5's final layout, clock report in shift mode at SS, in
 # ps from the test clock's first edge), aimed at by delays on the
