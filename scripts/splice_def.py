@@ -127,6 +127,25 @@ def split(items, points):
     return result
 
 
+def covered(item, kept):
+    """True for a routed segment that runs along a kept segment of its
+    layer, within it. The extraction takes the pair for a loop and lost
+    the routed part beyond it."""
+    layer, line, rest = item
+    if len(line) != 2 or rest:
+        return False
+    (x1, y1), (x2, y2) = line
+    for kept_layer, kept_line, kept_rest in kept:
+        if kept_layer != layer or len(kept_line) != 2 or kept_rest:
+            continue
+        (a1, b1), (a2, b2) = kept_line
+        if x1 == x2 == a1 == a2 and min(b1, b2) <= min(y1, y2) and max(y1, y2) <= max(b1, b2):
+            return True
+        if y1 == y2 == b1 == b2 and min(a1, a2) <= min(x1, x2) and max(x1, x2) <= max(a1, a2):
+            return True
+    return False
+
+
 def write(item):
     layer, points, rest = item
     text = layer + " " + " ".join(f"( {x} {y} )" for x, y in points)
@@ -150,6 +169,7 @@ def join_wiring(base, routed):
     if not match:
         sys.exit("splice: a kept net was not routed in the routed session")
     added = statements(added_text[match.end():])
+    added = [item for item in added if not covered(item, kept)]
     points = vertices(kept + added)
     wiring = [write(item) for item in split(kept, points) + split(added, points)]
     lines = [head, "      + ROUTED " + wiring[0]] + ["      NEW " + line for line in wiring[1:]]
