@@ -214,7 +214,7 @@ P2    Sign-off power averaged the whole           serious   Every configuration'
       ``workload`` run, about three quarters of             bench's 3,000-cycle measurement window,     fail on a window from 6,000 ns,
       it table loading over AHB-Lite and drain              checked by a project step from a dump of    inside the table loading); the
       (3,048 hits in 11,611 cycles), so the                 the run; power, drop and the chip's share   sign-off power and drop of runs
-      cells' traffic power was diluted about                of every released layout are measured       r15, d7, e3 and g10 over the
+      cells' traffic power was diluted about                of every released layout are measured       r15, d7, e4 and g10 over the
       four times, and the drop and the chip's               again over it, and any miss is listed.      window
       share were judged below the sustained
       current.

@@ -171,3 +171,10 @@ g10,2026-12-25,ee1ce7d,global_route,7.6,0.0,-9.7,8,,10236.7
 g10,2026-12-25,ee1ce7d,detail_route,16.5,0.0,-6.3,,0,10236.7
 g10,2026-12-25,ee1ce7d,eco,55.6,0.0,14.4,,0,10549.2
 g10,2026-12-25,ee1ce7d,final,55.6,0.0,14.4,,0,10549.2
+g11,2026-12-25,03bf23f,place,24.0,0.0,-8.0,,,9784.0
+g11,2026-12-25,03bf23f,cts,-28.5,-424.3,-0.7,,,10161.9
+g11,2026-12-25,03bf23f,global_route,-0.4,-0.4,-10.0,7,,10317.8
+g11,2026-12-25,03bf23f,detail_route,12.6,0.0,-6.4,,0,10317.8
+g11,2026-12-25,03bf23f,eco,40.8,0.0,14.2,,0,10597.2
+g11,2026-12-25,03bf23f,final,40.8,0.0,14.2,,0,10597.2
+e4,2026-12-25,d749696,final,60.5,0.0,16.3,,0,10420.2

@@ -34,19 +34,19 @@ sugarbird_axe_s6,wire_length_um,912037
 sugarbird_axe_s6_eco1,bench_cycles,3000
 sugarbird_axe_s6_eco1,bench_hit_rate_pct,100
 sugarbird_axe_s6_eco1,bench_latency_cycles,8
-sugarbird_axe_s6_eco1,cell_area_um2,10236.7
+sugarbird_axe_s6_eco1,cell_area_um2,10420.2
 sugarbird_axe_s6_eco1,core_area_um2,44178.4
 sugarbird_axe_s6_eco1,die_area_um2,44648.4
-sugarbird_axe_s6_eco1,excepted_endpoints,5092
+sugarbird_axe_s6_eco1,excepted_endpoints,5108
 sugarbird_axe_s6_eco1,exceptions,22
-sugarbird_axe_s6_eco1,hold_slack_ns,0.013303
+sugarbird_axe_s6_eco1,hold_slack_ns,0.015703
 sugarbird_axe_s6_eco1,max_delays_ns,1
 sugarbird_axe_s6_eco1,period_ns,1
-sugarbird_axe_s6_eco1,power_mw,68.0212
-sugarbird_axe_s6_eco1,setup_slack_ns,0.064393
-sugarbird_axe_s6_eco1,synth_cells,59431
-sugarbird_axe_s6_eco1,timed_endpoints,97712
-sugarbird_axe_s6_eco1,wire_length_um,892583
+sugarbird_axe_s6_eco1,power_mw,88.9274
+sugarbird_axe_s6_eco1,setup_slack_ns,0.056764
+sugarbird_axe_s6_eco1,synth_cells,59400
+sugarbird_axe_s6_eco1,timed_endpoints,97728
+sugarbird_axe_s6_eco1,wire_length_um,912520
 sugarbird_axe_s6_g1100,bench_cycles,3000
 sugarbird_axe_s6_g1100,bench_hit_rate_pct,100
 sugarbird_axe_s6_g1100,bench_latency_cycles,8
