@@ -123,6 +123,10 @@ Its lines::
     PASS  drc          3 of 3 items passed, 1646 s
     SIGNOFF PASS sugarbird_axe_s6_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release bars on the same build (``make signoff-release``) gave
+``SIGNOFF PASS sugarbird_axe_s6_eco1: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``, with goals 8 of 8 and record 18 of 18.
+
 4. Grade attempt g11
 ====================
 
@@ -163,6 +167,7 @@ sign-off run of power and IR drop; no whole sign-off run was made on it.
 5. Not checked
 ==============
 
-- The release bars (``make signoff-release``) were not run on e4.
+- Run e4 was built and signed off in the working folder, not in a clean
+  clone from an empty build folder.
 - Run g11 had no whole sign-off run, and its Liberty views were not
   compared with d5's.

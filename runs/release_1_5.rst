@@ -37,9 +37,13 @@ signoff CONFIG=... SIGNOFF_FLAGS=--record THREADS=4``:
    run e3, changed V5 to M7, and its mask comparison stopped ``make
    signoff`` ahead of the sign-off run.
 
-The release bars (``make signoff-release``) were not run on these
-layouts. The landing check ran on a clean clone of commit cb67f65 with an
-empty home folder, and passed every step of the four configurations.
+The release bars (``make signoff-release CONFIG=sugarbird_axe_s6_eco1``)
+passed on run e4: ``SIGNOFF PASS sugarbird_axe_s6_eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, with frozen 15 of 15,
+goals 8 of 8 and record 18 of 18. They were not run on r15, d7 and g10.
+The landing check ran on clean clones of commits cb67f65 and 564a1e2
+with an empty home folder, and passed every step of the four
+configurations each time.
 
 2. Open at the release
 ======================
