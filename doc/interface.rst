@@ -123,8 +123,8 @@ The AHB-Lite slave accepts 32-bit single transfers (``ahb_hsize`` = 2,
 ``ahb_haddr[1:0]`` = 0). A burst is taken as a sequence of single
 transfers. Any other size, a misaligned or unmapped address, an access to
 a core resource during a core reset and a bank access during a BIST run
-end with a two-cycle ERROR response. ID reads and lane writes other than
-the last are answered in the AHB domain and end OKAY during a core reset
+end with a two-cycle ERROR response. ID accesses and lane writes other
+than the last are answered in the AHB domain and end OKAY during a core reset
 or a BIST run. Every other access is to a core resource, and a bank access
 is a bank read or a last-lane write. Every access to a core resource
 crosses into the core clock domain and inserts wait states.

@@ -178,7 +178,9 @@ places toward the start and fills the last 4 bytes with zeros. The executor
 does not parse the header: a pop on a frame without a tag removes 4 bytes
 all the same. Every tag offset from 0 to 63 is legal. A push at a tag
 offset of 61 to 63 drops the tag bytes that fall past byte 63 and leaves
-bytes 0 to ``TAG_OFFSET - 1`` unchanged.
+bytes 0 to ``TAG_OFFSET - 1`` unchanged. A pop at a tag offset of 61 to 63
+fills bytes ``TAG_OFFSET`` to 63 with zeros and leaves bytes 0 to
+``TAG_OFFSET - 1`` unchanged.
 
 3.6 Net shift
 -------------
