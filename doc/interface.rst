@@ -181,10 +181,12 @@ register is taken as START.
 
 After the port itself takes START, its captures read DONE, FAIL and TR_SIG
 as 0, with BUSY captured from its synchronizer and not held, until the port
-has seen BUSY low and then high, which marks a run begun after that START.
-A START that the engine ignores (a run in progress, or a core reset while
-it crosses) therefore hides the earlier result from the port until the next
-run begins, and a test reset clears the hold.
+has seen a run begin after that START, however briefly BUSY was low before
+it. A START that the engine ignores (a run in progress, or a core reset
+while it crosses) therefore hides the earlier result from the port until
+the next run begins, and a test reset clears the hold. A run that began in
+the two ``shift_clk0`` periods before the port took START may also end the
+hold.
 
 3. Ordering rules
 =================

@@ -410,8 +410,11 @@ HTRANS idle while ``ahb_hresetn`` is low, as AHB-Lite requires.
 
 The crossings are the AHB request and acknowledge handshake, START from
 the test register port into the core, the BIST status and signature back
-to the port, and the three reset synchronizers. Each is bounded to 1.0 ns
-with no hold check. The port reset of the test register, on ``test_clk``,
+to the port, the run toggle, and the four reset synchronizers. The run
+toggle flips one ``core_clk`` cycle after BUSY rises and tells the port
+that a run has begun (interface, section 2.1). It takes the test reset
+through its own synchronizer on ``core_clk``. Each crossing is bounded to
+1.0 ns with no hold check. The port reset of the test register, on ``test_clk``,
 gates START ahead of its synchronizer's first stage, so that one path takes
 the same bound and no hold check; timed as a ``test_clk`` path it had drawn
 two hold buffers. A START that meets a core or test reset while it

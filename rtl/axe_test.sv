@@ -111,6 +111,33 @@ module axe_test (
   end
 
   // ==========================================================================
+  // Run toggle
+  // ==========================================================================
+  // The toggle flips one core cycle after BUSY rises, so DONE has already
+  // fallen when the port sees it move. It takes the test reset, which also
+  // resets the port, so that a core reset never moves it.
+
+  logic run_rst;
+  logic busy_q;
+  logic run_toggle;
+
+  axe_reset_sync u_run_rst_sync (
+    .clk       (core_gclk[3]),
+    .rst_n_raw (test_rst_n_raw),
+    .rst       (run_rst)
+  );
+
+  always_ff @(posedge core_gclk[3]) begin
+    if (run_rst) begin
+      busy_q     <= 1'b0;
+      run_toggle <= 1'b0;
+    end else begin
+      busy_q <= busy;
+      if (busy && !busy_q) run_toggle <= !run_toggle;
+    end
+  end
+
+  // ==========================================================================
   // Test register port
   // ==========================================================================
 
@@ -122,7 +149,8 @@ module axe_test (
   logic        start_now;
   logic        start_q;
   logic        hold_result;
-  logic        idle_seen;
+  logic        run_sync;
+  logic        start_run;
   logic        result_ok;
   logic [35:0] shift_reg;
   logic        shift_gclk;
@@ -130,6 +158,7 @@ module axe_test (
   axe_sync u_busy_sync (.clk (shift_clk[0]), .d (busy), .q (busy_sync));
   axe_sync u_done_sync (.clk (shift_clk[0]), .d (done), .q (done_sync));
   axe_sync u_fail_sync (.clk (shift_clk[0]), .d (fail), .q (fail_sync));
+  axe_sync u_run_sync  (.clk (shift_clk[0]), .d (run_toggle), .q (run_sync));
 
   assign start_now = !test_tdr_sel && sel_q && shifted && shift_reg[0];
 
@@ -145,22 +174,20 @@ module axe_test (
     end
   end
 
-  // Own START against the synchronized state
-  // The synchronizers show the engine as it was two edges back, so after
-  // its own START the port reports neither DONE, FAIL nor the signature
-  // until BUSY has been seen low and then high: a run that began after the
-  // START. A START that the engine ignores (a run in progress, a core reset)
-  // keeps the earlier result hidden until the next run begins.
+  // Own START against the run toggle
+  // After its own START the port reports neither DONE, FAIL nor the
+  // signature until the run toggle has moved from its value at the START,
+  // which marks a run begun after it. BUSY may be low for less than one
+  // shift_clk0 period between two runs, so BUSY itself cannot show this.
   always_ff @(posedge shift_clk[0]) begin
     if (port_rst) begin
       hold_result <= 1'b0;
-      idle_seen   <= 1'b0;
+      start_run   <= 1'b0;
     end else if (start_now) begin
       hold_result <= 1'b1;
-      idle_seen   <= !busy_sync;
-    end else if (hold_result) begin
-      if (!busy_sync) idle_seen <= 1'b1;
-      if (idle_seen && busy_sync) hold_result <= 1'b0;
+      start_run   <= run_sync;
+    end else if (run_sync != start_run) begin
+      hold_result <= 1'b0;
     end
   end
 
