@@ -32,9 +32,13 @@ global_route -end_incremental
 
 # The incremental router takes three passes at most, which can leave
 # overflow beside the repair's buffers, so every net is routed again with
-# the congestion iterations of the first route.
+# the congestion iterations of the first route. This last route is not
+# timing-driven: with timing it left 2 tracks of overflow in runs r16 and
+# d8, at a context bank's edge and in the standard cells, and without it
+# none. The repairs after detailed routing take back the setup it costs.
 puts "global route: every net routed again after repair"
-global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt
+global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt \
+    -critical_nets_percentage 0
 
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after repair" }
