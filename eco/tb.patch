@@ -1,6 +1,6 @@
 --- a/tb/axe_tb_core.svh
 +++ b/tb/axe_tb_core.svh
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,7 @@ typedef struct {
    bit           check;
    logic [511:0] want_hdr;
    int           want_drop;
@@ -8,7 +8,7 @@
    bit           bypass;
  } directed_t;
  
-@@ -310,6 +311,9 @@
+@@ -310,6 +311,9 @@ function automatic void check_dp(input int slot, output out_t e);
      dp_seen++;
      note_latency(h);
      if (stop_first_edge >= 0) stop_dp_count++;
@@ -20,7 +20,7 @@
                              core_cycle - last_acc[h]));
 --- a/tb/axe_tb_model.svh
 +++ b/tb/axe_tb_model.svh
-@@ -206,14 +206,17 @@
+@@ -206,14 +206,17 @@ function automatic void merge_write(inout ctx_t x, input logic [255:0] w);
    end
  endfunction
  
@@ -41,7 +41,7 @@
  
    // TTL in, pop, push
    if (x.ttl_in) hd[511-8*place_of(ttl_off, shift) -: 8] = hdr_byte(hd, outer);
-@@ -229,8 +232,9 @@
+@@ -229,8 +232,9 @@ function automatic void run_exit(inout logic [511:0] hd, input ctx_t x, inout ou
    // TTL out, decrement
    inner = place_of(ttl_off, shift);
    if (x.ttl_out) hd[511-8*outer -: 8] = hdr_byte(hd, inner);
@@ -52,7 +52,7 @@
      hd[511-8*inner -: 8] = (v == 8'd0) ? 8'd0 : v - 8'd1;
    end
  
-@@ -245,6 +249,14 @@
+@@ -245,6 +249,14 @@ function automatic void run_exit(inout logic [511:0] hd, input ctx_t x, inout ou
    r.q_v    = x.q_v;
    r.q      = x.q;
    r.drop   = !x.out_v && !x.grp_v;
@@ -69,7 +69,7 @@
  // One hit that passed the handle checks; updates context and counters
 --- a/tb/axe_tb_tables.svh
 +++ b/tb/axe_tb_tables.svh
-@@ -319,15 +319,16 @@
+@@ -319,15 +319,16 @@ task automatic add_directed(input int i0, input int i1, input int i2, input int
                              input bit check = 1'b0, input logic [511:0] want = '0,
                              input int want_drop = 0, input bit bypass = 1'b0);
    directed_t d;
@@ -95,7 +95,7 @@
    directed_q.push_back(d);
  endtask
  
-@@ -343,6 +344,9 @@
+@@ -343,6 +344,9 @@ function automatic void check_directed(input int h);
    if (dp_drop !== 1'(d.want_drop))
      bench_error($sformatf("directed packet %0d: dp_drop %b, expected %0d", d.index[0], dp_drop,
                            d.want_drop));
@@ -105,7 +105,7 @@
  endfunction
  
  localparam logic [31:0] TOP_SLOT_VALUE   = 32'hA5C3_3C5A;
-@@ -504,3 +508,66 @@
+@@ -504,3 +508,66 @@ function automatic logic [511:0] ramp_pushed(input int offset, input logic [31:0
    end
    return h;
  endfunction
@@ -174,7 +174,7 @@
 +endtask
 --- a/tb/axe_tb_tests.svh
 +++ b/tb/axe_tb_tests.svh
-@@ -348,9 +348,10 @@
+@@ -348,9 +348,10 @@ task automatic test_directed();
    wait_directed(27);
    drain();
  
@@ -187,7 +187,7 @@
    start_traffic(TRAFFIC_DIRECTED);
    wait_directed(28);
    drain();
-@@ -971,3 +972,141 @@
+@@ -1127,3 +1128,141 @@ task automatic test_vectors();
    bring_up();
    run_vectors();
  endtask
@@ -331,7 +331,7 @@
 +endtask
 --- a/tb/axe_tb_vectors.svh
 +++ b/tb/axe_tb_vectors.svh
-@@ -92,7 +92,7 @@
+@@ -92,7 +92,7 @@ task automatic vector_register_write(input logic [15:0] addr, input logic [31:0]
    else ahb_write(addr, data);
  endtask
  
@@ -340,7 +340,7 @@
  task automatic run_vectors();
    logic [87:0] op;
    int kind;
-@@ -100,7 +100,7 @@
+@@ -100,7 +100,7 @@ task automatic run_vectors();
    int seen_traffic;
    longint deadline;
    string stem;
@@ -351,7 +351,7 @@
    $readmemh({stem, "_stim.hex"}, vec_stim);
 --- a/tb/sugarbird_axe_tb.sv
 +++ b/tb/sugarbird_axe_tb.sv
-@@ -378,6 +378,7 @@
+@@ -378,6 +378,7 @@ module sugarbird_axe_tb;
        "mbist_fault":  test_mbist_fault();
        "backpressure": test_backpressure();
        "vectors":      test_vectors();

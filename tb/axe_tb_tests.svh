@@ -719,12 +719,8 @@ task automatic bist_wait_low();
   end
 endtask
 
-task automatic bist_end(input string when, input longint reference);
-  longint deadline;
-  deadline = core_cycle + 400;
-  while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
-  if (bist_in_low) bench_error($sformatf("%s: hit_ready still low after DONE", when));
-  core_cycles(20);
+// One low stretch of a run's length since bist_begin
+function automatic void bist_judge(input string when, input longint reference);
   if (bist_stretches != 1)
     bench_error($sformatf("%s: hit_ready fell %0d times for one BIST run", when, bist_stretches));
   if (bist_low_cycles < MBIST_CYCLES - 3 || bist_low_cycles > MBIST_CYCLES + 3)
@@ -734,6 +730,15 @@ task automatic bist_end(input string when, input longint reference);
     bench_error($sformatf("%s: run took %0d cycles against %0d for the first; a start during the run was not ignored",
                           when, bist_low_cycles, reference));
   $display("%s: hit_ready low for %0d cycles", when, bist_low_cycles);
+endfunction
+
+task automatic bist_end(input string when, input longint reference);
+  longint deadline;
+  deadline = core_cycle + 400;
+  while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  if (bist_in_low) bench_error($sformatf("%s: hit_ready still low after DONE", when));
+  core_cycles(20);
+  bist_judge(when, reference);
   bist_window = 1'b0;
 endtask
 
@@ -828,6 +833,7 @@ task automatic test_mbist();
   check_tdr(captured, 1'b0, 1'b1, 1'b1, "pins, after the run from AHB that follows the core reset");
   bist_end("BIST from AHB after a core reset", first_run);
   for (int gap = 1; gap <= 2; gap++) own_start_capture(gap, first_run);
+  start_at_run_end(first_run);
 endtask
 
 // START through the pins, taken at shift_clk0 edge E0, then a capture at
@@ -883,6 +889,156 @@ task automatic own_start_capture(input int gap, input longint reference);
   while (captured[2] !== 1'b1 && core_cycle < deadline);
   check_tdr(captured, 1'b0, 1'b1, 1'b1, {when, ", after the run"});
   bist_end($sformatf("BIST from the pins, capture at E%0d", gap), reference);
+endtask
+
+// START from the pins at the end of a run from AHB. The port takes START at
+// shift_clk0 edge E0, 2 to 4 core cycles before hit_ready rises, and the START
+// reaches the engine just after the run has ended and begins a second run.
+// BUSY is then low for less than one shift_clk0 period, which the port cannot
+// sample.
+task automatic start_at_run_end(input longint reference);
+  realtime period;
+  realtime ahb_period;
+  realtime shift_period;
+  realtime shift_edge;
+  realtime edge_time;
+  realtime sync_time;
+  realtime latency;
+  realtime offset;
+  realtime miss;
+  realtime best_miss;
+  realtime run_end;
+  realtime e0;
+  longint length;
+  longint end_cycle;
+  longint deadline;
+  int delay;
+  bit placed;
+  logic [35:0] earlier;
+  logic [35:0] captured;
+  string when;
+  when = "pins, START at the end of a run from AHB";
+
+  // Clock periods and the shift_clk0 phase
+  @(posedge core_clk);
+  edge_time = $realtime;
+  repeat (100) @(posedge core_clk);
+  period = ($realtime - edge_time) / 100.0;
+  @(posedge ahb_hclk);
+  edge_time = $realtime;
+  repeat (10) @(posedge ahb_hclk);
+  ahb_period = ($realtime - edge_time) / 10.0;
+  @(posedge test_phase);
+  shift_edge = $realtime;
+  repeat (10) @(posedge test_phase);
+  shift_period = ($realtime - shift_edge) / 10.0;
+
+  // Runs from AHB are started until one ends 2 to 4 core cycles after a
+  // shift_clk0 edge. A run that misses gives the latency from the AHB edge to
+  // its end, and the next START is delayed by the number of AHB cycles that
+  // puts a shift_clk0 edge closest to three core cycles before the end.
+  length  = reference;
+  latency = 0.0;
+  placed  = 1'b0;
+  for (int attempt = 1; attempt <= 8 && !placed; attempt++) begin
+    @(posedge ahb_hclk);
+    sync_time = $realtime;
+    delay     = 0;
+    if (latency > 0.0) begin
+      best_miss = shift_period;
+      for (int d = 0; d < 5; d++) begin
+        offset = sync_time + d * ahb_period + latency - 3.0 * period - shift_edge;
+        offset = offset - $floor(offset / shift_period) * shift_period;
+        miss   = (offset < shift_period / 2.0) ? offset : shift_period - offset;
+        if (miss < best_miss) begin
+          best_miss = miss;
+          delay     = d;
+        end
+      end
+    end
+    repeat (delay) @(posedge ahb_hclk);
+    #(ahb_period / 4.0);
+
+    bist_begin();
+    ahb_write(ADDR_TR_CTRL, 32'h1);
+    bist_wait_low();
+    @(posedge core_clk);
+    edge_time = $realtime;
+    #(period / 4.0);
+    end_cycle = bist_low_start + length;
+    run_end   = edge_time + real'(end_cycle - core_cycle) * period;
+
+    // Latest shift_clk0 edge at least two core cycles before the end
+    e0 = shift_edge + $floor((run_end - 2.0 * period - shift_edge + 0.001) / shift_period) * shift_period;
+    placed = run_end - e0 < 4.0 * period - 0.05;
+    $display("%t %s: attempt %0d, START %0d AHB cycles late, run to end at %0.3f ns, E0 %0.3f ns (%0.2f core cycles before)%s",
+             $realtime, when, attempt, delay, run_end, e0, (run_end - e0) / period,
+             either(placed, "", ", outside the window"));
+    if (!placed) begin
+      deadline = core_cycle + 2 * length;
+      while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
+      bist_end("BIST from AHB, ending away from a shift_clk0 edge", reference);
+      run_end += real'(bist_low_cycles - length) * period;
+      latency  = run_end - (sync_time + delay * ahb_period);
+      length   = bist_low_cycles;
+    end
+  end
+  if (!placed) begin
+    bench_error($sformatf("%s: no run from AHB ended 2 to 4 core cycles after a shift_clk0 edge", when));
+    return;
+  end
+
+  // Capture and 36 shifts of ones, select low at E0
+  do @(posedge test_phase);
+  while ($realtime < e0 - 38.0 * shift_period - 0.01);
+  @(negedge test_phase);
+  test_tdr_sel = 1'b1;
+  test_tdr_in  = 1'b1;
+  for (int e = 1; e <= 37; e++) begin
+    @(posedge test_phase);
+    @(negedge test_phase);
+    if (e <= 36) earlier[e-1] = test_tdr_out;
+  end
+  test_tdr_sel = 1'b0;
+  test_tdr_in  = 1'b0;
+  @(posedge test_phase);
+  if ($realtime > e0 + 0.01 || $realtime < e0 - 0.01)
+    bench_error($sformatf("%s: START taken at %0.3f ns, planned for %0.3f ns", when, $realtime, e0));
+  e0 = $realtime;
+  check_tdr(earlier, 1'b1, 1'b0, 1'b0, {when, ", read before START"});
+
+  // End of the first run, judged before the second run's first low cycle
+  deadline = end_cycle + 16;
+  while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  end_cycle = bist_low_start + bist_low_cycles;
+  run_end  += real'(bist_low_cycles - length) * period;
+  $display("%t %s: E0 at %0.3f ns, run from AHB ended at %0.3f ns, %0.2f core cycles later",
+           $realtime, when, e0, run_end, (run_end - e0) / period);
+  if (run_end - e0 < 2.0 * period || run_end - e0 >= 4.0 * period)
+    bench_error($sformatf("%s: E0 %0.2f core cycles before the end of the run, outside 2 to 4",
+                          when, (run_end - e0) / period));
+  bist_judge("BIST from AHB, ending as START crossed", reference);
+  bist_begin();
+
+  // The START began a second run
+  deadline = core_cycle + 16;
+  while (!bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  if (!bist_in_low) begin
+    bench_error($sformatf("%s: hit_ready did not fall again after the run ended", when));
+    bist_window = 1'b0;
+    return;
+  end
+  $display("%t %s: hit_ready high for %0d core cycles between the runs", $realtime, when,
+           bist_low_start - end_cycle);
+  ahb_check(ADDR_TR_CTRL, 32'h2, 32'hF, {when, ", TR_CTRL in the second run"});
+  deadline = core_cycle + 2 * length;
+  while (bist_in_low && core_cycle < deadline) @(posedge core_clk);
+  bist_end("BIST from the pins, begun as the run from AHB ended", reference);
+
+  // The port shows the second run's result
+  repeat (2) @(posedge test_phase);
+  tdr_access(1'b0, captured);
+  check_tdr(captured, 1'b0, 1'b1, 1'b1, {when, ", after the second run"});
 endtask
 
 // A stuck cell named by +fault for the macro models; +signature gives the
