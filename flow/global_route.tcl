@@ -15,7 +15,13 @@ foreach {layers adjustment} $fp_layer_adjustment {
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt
+# No route of this stage is timing-driven. With timing, the first and the
+# last route left 2 tracks of overflow in runs r16 and d8, at a context
+# bank's edge and in the standard cells, and the last route alone without
+# it still left 1 or 2; with neither, none. The repairs after detailed
+# routing take back the setup that this costs.
+global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt \
+    -critical_nets_percentage 0
 estimate_parasitics -global_routing
 write_summary routed
 
@@ -32,10 +38,7 @@ global_route -end_incremental
 
 # The incremental router takes three passes at most, which can leave
 # overflow beside the repair's buffers, so every net is routed again with
-# the congestion iterations of the first route. This last route is not
-# timing-driven: with timing it left 2 tracks of overflow in runs r16 and
-# d8, at a context bank's edge and in the standard cells, and without it
-# none. The repairs after detailed routing take back the setup it costs.
+# the congestion iterations of the first route.
 puts "global route: every net routed again after repair"
 global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt \
     -critical_nets_percentage 0
