@@ -287,10 +287,31 @@ foreach {mux aim} $eco_shift_targets {
 
 switch_mode func
 
+# Early macro clocks
+# The buffer that drives each listed macro's clock pin takes the SLVT
+# flavour, in place, so that the macro launches earlier. Its footprint is
+# the same, so no wire changes.
+foreach macro $eco_early_macros {
+    set inst [[ord::get_db_block] findInst $macro]
+    if {$inst eq "NULL"} { error "no macro $macro" }
+    set driver ""
+    foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "no clock buffer drives $macro"
+    }
+    set before [get_property [get_pins $macro/clk] arrival_max_rise]
+    swap_level [list $driver] SL
+    puts $file [format "%-36s clock buffer %s made SLVT, clock %.1f ps before, %.1f after" \
+        $macro [$driver getName] $before [get_property [get_pins $macro/clk] arrival_max_rise]]
+}
+
 # Branches first: where the registers of one interface arrive early
 # against the other interfaces of their port, which the port delay
-# cannot mend, those of them that come after their interface's mean
-# take a delay of their own on their clock pins.
+# cannot mend, those of them that come at or after their interface's mean
+# take a delay of their own on their clock pins (an interface of one
+# register takes it on that register).
 # A held port's registers are delayed one by one instead, each towards the
 # arrival that puts its interface at its aim, so that the interface keeps
 # a spread like d5's and the views' latest clock tree path with it. In run
@@ -330,7 +351,7 @@ foreach {port clock label} $eco_insertion_branches {
         set pins {}
         foreach entry $entries {
             lassign $entry register time
-            if {$time > $mean} { lappend pins "$register/CLK" }
+            if {$time >= $mean} { lappend pins "$register/CLK" }
         }
         while {[llength $cells] < $eco_insertion_buffers} {
             set cell [delay_step [list pins $pins] [list branch_score $port $clock $label] clock_branch_buffer_$index]

@@ -71,8 +71,17 @@ set eco_insertion_held_ports {test_clk}
 # four reset registers that the tree balances against the shift clocks, so
 # the means of test_clk and shift_clk0 there move against each other from
 # run to run. The later registers of either may take a delay of their own
-# (port, clock, interface).
-set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test}
+# (port, clock, interface). core_clk's one test register arrives 20 ps
+# before its east registers at both corners (run g12, against d5's: -11.1
+# and +9.1 ps at SS, -9.3 and +11.5 ps at FF), which no port delay or SLVT
+# level can mend, so it takes a branch delay towards the other interfaces.
+set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test}
+# Macros whose clock buffer takes the SLVT flavour. The apply list's read
+# into u_apply.u_op4 (class c3) is the grade's worst path, and the apply
+# bank's clock comes 64 ps after that register's (run g12: +43.8 ps at
+# 0.909 ns), while the paths into the bank keep 165 ps. An SLVT buffer
+# takes 8 ps off the bank's clock and brings the class to +52.1 ps.
+set eco_early_macros        {u_fetch.u_apply_bank.u_macro}
 # The derivative's mean insertion of each clock multiplexer's registers in
 # shift mode (run d5's final layout, clock report in shift mode at SS, in
 # ps from the test clock's first edge), aimed at by delays on the
