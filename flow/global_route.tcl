@@ -15,11 +15,9 @@ foreach {layers adjustment} $fp_layer_adjustment {
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# No route of this stage is timing-driven. With timing, the first and the
-# last route left 2 tracks of overflow in runs r16 and d8, at a context
-# bank's edge and in the standard cells, and the last route alone without
-# it still left 1 or 2; with neither, none. The repairs after detailed
-# routing take back the setup that this costs.
+# The first route is not timing-driven, and the last one only as far as
+# the settings ask, to keep the fewest tracks of overflow. The repairs after
+# detailed routing take back the setup that this costs.
 global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt \
     -critical_nets_percentage 0
 estimate_parasitics -global_routing
@@ -41,7 +39,7 @@ global_route -end_incremental
 # the congestion iterations of the first route.
 puts "global route: every net routed again after repair"
 global_route -congestion_iterations $gr_iterations -congestion_report_file $stage_dir/congestion.rpt \
-    -critical_nets_percentage 0
+    -critical_nets_percentage $gr_last_critical
 
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after repair" }

@@ -196,6 +196,11 @@ set cr_hold_margin       10
 set gr_iterations        50
 set gr_setup_margin      5
 set gr_hold_margin       5
+# Share of the nets that the last route, after repair, routes by timing.
+# The first route goes without timing. Run r16 kept 2 tracks of overflow
+# with both routes timed and none with this one; with neither timed it kept
+# none, but detailed routing left 3 violations at a pin of context bank 3.
+set gr_last_critical     10
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -22,3 +22,11 @@ set fp_ctx_mouth         0.0
 # ----------------------------------------------------------------------------
 # Four M5 strap pairs over each context bank instead of one or two
 set pg_ctx_m5            {width 0.12 spacing 0.072 pitch 2.16 offset 1.2}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The derivative's last route goes without timing too. Run d8 kept 2 tracks
+# of overflow with both routes timed, 9 with the last one timed, and none
+# with neither.
+set gr_last_critical     0
