@@ -53,8 +53,8 @@ reason = "each raw reset enters a two-stage synchronizer in its own domain, and 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.req_q", "u_config.ack_q", "u_mbist.done", "u_mbist.fail", "u_mbist.running"]
-reason = "request and acknowledge levels of the AHB handshake, and the BIST status levels read at the test register port"
+from   = ["u_config.req_q", "u_config.ack_q", "u_mbist.done", "u_mbist.fail", "u_mbist.running", "u_test.run_toggle"]
+reason = "request and acknowledge levels of the AHB handshake, the BIST status levels read at the test register port, and the run toggle, which flips once a run and holds for the run's 2,577 cycles"
 
 [[crossing]]
 scheme   = "synchroniser"
