@@ -102,6 +102,16 @@ proc driver_point {net} {
     error "eco1: net [$net getName] has no driver"
 }
 
+proc weak_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach pattern $::eco1_weak_drivers {
+            if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc sinks {net} {
     return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
 }
@@ -147,7 +157,8 @@ proc new_net {name} {
 # ----------------------------------------------------------------------------
 # The taps file lists every net that carries a wanted signal or its
 # complement, found by simulating the start netlist. Of several copies the
-# one nearest the TTL byte's drivers and with the fewest sinks is taken.
+# one nearest the TTL byte's drivers and with the fewest sinks is taken,
+# unless its driver is a weak cell.
 set taps {}
 set file [open $::env(ECO_TAPS)]
 foreach line [split [read $file] \n] {
@@ -184,6 +195,7 @@ dict for {name entry} $signals {
     set best_cost Inf
     foreach net_name [tap_nets {*}$entry] {
         set net [find_net $net_name]
+        if {[weak_driver $net]} continue
         set cost [expr {[um [distance [driver_point $net] $byte_centre]] + $eco1_sink_cost_um * [sinks $net]}]
         if {$cost < $best_cost} {
             set best $net
