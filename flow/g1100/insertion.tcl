@@ -57,6 +57,14 @@ proc interface_means {} {
     dict map {key values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 }
 
+# An interface's aim at SS: d5's mean, moved by the interface's correction
+proc aim_of {clock label aim} {
+    if {[dict exists $::eco_insertion_corrections "$clock $label"]} {
+        return [expr {$aim + [dict get $::eco_insertion_corrections "$clock $label"]}]
+    }
+    return $aim
+}
+
 # Offset of each interface of a port from its aim, and the clock pins of the
 # registers behind it that arrive after their interface's mean
 proc interface_offsets {port} {
@@ -64,7 +72,7 @@ proc interface_offsets {port} {
     set offsets [dict create]
     foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
         if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
-        dict set offsets "$clock $label" [expr {[dict get $means "$clock $label"] - $aim}]
+        dict set offsets "$clock $label" [expr {[dict get $means "$clock $label"] - [aim_of $clock $label $aim]}]
     }
     return $offsets
 }
@@ -75,7 +83,7 @@ proc insertion_offsets {port} {
     set offsets {}
     foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
         if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
-        lappend offsets [expr {[dict get $means "$clock $label"] - $aim}]
+        lappend offsets [expr {[dict get $means "$clock $label"] - [aim_of $clock $label $aim]}]
     }
     list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
 }
@@ -326,6 +334,7 @@ foreach {port clock label} $eco_insertion_branches {
     if {$port in $eco_insertion_held_ports} {
         set aim [lindex [lmap {target_clock target_label value} [dict get $eco_insertion_targets $port] {
             if {"$target_clock $target_label" eq "$clock $label"} { set value } else continue }] 0]
+        set aim [aim_of $clock $label $aim]
         set fixed {}
         set free {}
         foreach entry $entries {

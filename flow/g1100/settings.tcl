@@ -56,7 +56,24 @@ set eco_insertion_targets {
     test_clk {test_clk test 349.0 shift_clk0 test 536.0}
 }
 set eco_insertion_tolerance 10.0
-set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Corrections to an interface's aim at SS (ps), by clock and interface.
+# core_clk's east registers arrive 2 to 5 ps later against d5's at FF than
+# at SS (runs g12 and g13: +9.1 and +5.3 ps at SS, +11.5 and +10.4 ps at
+# FF), so they aim 3 ps early. The test port's two registers at the test
+# pins (shift_reg[0] and [35]) arrive 10 ps after the port's others at FF
+# and with them at SS (run g14: 317.3 and 314.8 ps against 305 ps at FF),
+# and set the views' test_clk max rise 11.7 to 14.4 ps after d5's at FF,
+# so the port's shift_clk0 interface aims 5 ps early.
+set eco_insertion_corrections {
+    {core_clk east}    -3.0
+    {shift_clk0 test}  -5.0
+}
+# Delay cells in each flavour, so that a step can end nearer its aim. With
+# LVT cells alone the test port's shift_clk0 registers ended 7 ps before and
+# 10 ps after their goal (run g13), and the latest set the views' test_clk
+# max rise 11.6 ps after d5's at SS and 18.3 ps at FF.
+set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+                             BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_insertion_buffers   8
 # Upper tree levels that may take SLVT buffers where a port arrives late,
