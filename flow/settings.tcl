@@ -149,6 +149,10 @@ set spare_unit_clusters  2
 set spare_tie_cell       TIELOx1_ASAP7_75t_R
 set spare_tie_fanout     12
 set spare_reach          45.0
+# Clusters added where a register lies farther than this from every one
+# (um), at most spare_fill_limit of them; none where it is empty
+set spare_fill_reach     {}
+set spare_fill_limit     6
 set spare_share_min      0.008
 set spare_share_max      0.015
 set spare_cells          {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1

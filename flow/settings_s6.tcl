@@ -18,6 +18,13 @@ set fp_ctx_shift         0.0
 set fp_ctx_mouth         0.0
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Run d8 left a register 46.0 um from every spare cluster, so clusters are
+# added where a register lies farther than 40 um from every one.
+set spare_fill_reach     40.0
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # Four M5 strap pairs over each context bank instead of one or two

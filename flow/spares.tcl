@@ -159,6 +159,39 @@ foreach unit $spare_units {
     }
 }
 
+# Registers out of reach
+# The derivative's placement of run d8 left u_goto.in_flight[27] 46.0 um
+# from every cluster, against the 45 um that the spares must reach. A
+# cluster is added at the free point nearest the register farthest from
+# every cluster, until each lies within spare_fill_reach, where the
+# settings give one.
+if {$spare_fill_reach ne ""} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match $cts_register_pattern [[$inst getMaster] getName]]} { lappend registers [$inst getLocation] }
+    }
+    for {set added 0} {1} {incr added} {
+        set worst ""
+        set worst_distance 0
+        foreach register $registers {
+            lassign $register rx ry
+            set near Inf
+            foreach point $points {
+                lassign $point origin px py
+                set distance [expr {abs($px - $rx) + abs($py - $ry)}]
+                if {$distance < $near} { set near $distance }
+            }
+            if {$near > $worst_distance} { lassign [list $near $register] worst_distance worst }
+        }
+        if {$worst_distance <= $spare_fill_reach * $dbu} break
+        if {$added == $spare_fill_limit} { error "spares: a register stays [expr {$worst_distance / $dbu}] um from every cluster" }
+        set free [spare_nearest_free {*}$worst 40]
+        if {$free eq ""} { error "spares: no free point within 40 um of the register at $worst" }
+        set quiet [spare_quiet {*}$free $spare_unit_reach]
+        lappend points [concat fill [expr {$quiet eq "" ? $free : $quiet}]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Group clocks
 # ----------------------------------------------------------------------------
