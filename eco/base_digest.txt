@@ -1,217 +1,215 @@
 # base_digest.py: placement and base layers of sugarbird_axe
-components 198942 c742893b93662b3c75cd99682981b6b78e6b101aa27387a15cddb746fc5bde09
-block 0 efa5721165b2
-block 1 8ff322cd2823
-block 2 96afb0d9dfd4
-block 3 094a2eacfb91
-block 4 df3c714d2d06
-block 5 00959e38aadc
-block 6 6c3264c089ff
-block 7 db62e65434ed
-block 8 0b59ba5c77f9
-block 9 3ee6e5799659
-block 10 e2c82c353bfc
-block 11 454c898bc28b
-block 12 16117256dac9
-block 13 45e02f59ca3b
-block 14 89ec88a5736a
-block 15 761cd867028c
-block 16 177c5bb75c43
-block 17 90cbe4a5c0ae
-block 18 8eb5ce54ad2f
-block 19 5c7b79d0da43
-block 20 da6c53185597
-block 21 49d8790081b9
-block 22 606da9920de4
-block 23 4966db5c0e84
-block 24 352c497c817e
-block 25 c2e68779bb7e
-block 26 3c35a9d94d80
-block 27 f2452d7bc5e6
-block 28 498905b76863
-block 29 864a19fc45b1
-block 30 66aa1c8404aa
-block 31 bd8ea102ce97
-block 32 442ae4405683
-block 33 c367ce40d3b1
-block 34 f3af38098bcd
-block 35 611db79e6db2
-block 36 cbda1076f683
-block 37 1a0baec0baf5
-block 38 78f2c148e832
-block 39 2fa27785de22
-block 40 c49e754859f3
-block 41 4e8f355bacd7
-block 42 a5134b772977
-block 43 20573c58a45e
-block 44 b2cfc4ad2de0
-block 45 2af53e231012
-block 46 b5d3018176c8
-block 47 8fd4e278efad
-block 48 23724e9c8afa
-block 49 ed9212a5273c
-block 50 76abaa7f61ec
-block 51 fdac76578eb7
-block 52 efec345567ca
-block 53 459317e499e0
-block 54 efdfc4833790
-block 55 a5f8edfd7f96
-block 56 7ca3b42c2d3f
-block 57 d889ba23340a
-block 58 4b62ef6b523b
-block 59 707056ecd785
-block 60 e7c857707086
-block 61 6f95b774e4c3
-block 62 cb6bd0729203
-block 63 dd20fa404b47
-block 64 f806386c19ad
-block 65 9ed4ba9a2290
-block 66 cea2f77bc890
-block 67 87807376c19a
-block 68 48591c496c0d
-block 69 5aef6a5c6664
-block 70 a8e9e7f45b57
-block 71 5846b88a1497
-block 72 c5a7f7e725ff
-block 73 068f063bf4a4
-block 74 faa19e67a1ed
-block 75 db182b7b6b04
-block 76 42835788fadc
-block 77 7202dddc17a6
-block 78 a46888d290f9
-block 79 cbc5b256a92e
-block 80 5755406322dc
-block 81 e05e895d7d04
-block 82 c7755e61c9be
-block 83 6f566af10458
-block 84 d0aca4018ff7
-block 85 41c83fc4fb13
-block 86 7f128f3107bb
-block 87 8849804d58bb
-block 88 592920f2fc59
-block 89 400584365102
-block 90 5ae293f45c1f
-block 91 613ebba3b71f
-block 92 d8df23555cc2
-block 93 fa011620b0bd
-block 94 343aec68e850
-block 95 9e20d434ebb1
-block 96 f1d304f0dd5e
-block 97 4a9166faeabb
-block 98 9796f30d12fe
-block 99 ebe10144dd1e
-block 100 c505127eedc4
-block 101 d308599af06b
-block 102 bb7aa55a5a72
-block 103 775e6f1bb322
-block 104 66f9750f50e8
-block 105 68004f74f561
-block 106 aaa9c4adf9b8
-block 107 ae8a0944613b
-block 108 b52019cdaa42
-block 109 1dd104b84a9a
-block 110 b94d14065c8e
-block 111 66149f812eb1
-block 112 1fa531208630
-block 113 8d7623aad45b
-block 114 91cb73fc8176
-block 115 f1056f59d53f
-block 116 97229240072f
-block 117 1f7e7bc9bd2f
-block 118 a9adec7024d4
-block 119 d6e0a681f785
-block 120 33edb43e23f3
-block 121 3aa3ed665e02
-block 122 7e5357d93f61
-block 123 d2fbf5cd19ba
-block 124 ea6557d74b5a
-block 125 54d0aae5279f
-block 126 f4d9c0c95967
-block 127 c84683027d7e
-block 128 35de6aa941b1
-block 129 d69ce94442ca
-block 130 fcb4afb5ecf7
-block 131 18db0e5ed665
-block 132 8c831b0f571f
-block 133 77d2b29e0645
-block 134 da743873f0d4
-block 135 c36b38271520
-block 136 055aa38ef92b
-block 137 54b5b8eaa42b
-block 138 9b61f3a359cc
-block 139 6b74a204ba7d
-block 140 946fe398896e
-block 141 880bc5578da3
-block 142 1de034c8fdc2
-block 143 5f99d51699bc
-block 144 d05a3390e79d
-block 145 fd2b929f68da
-block 146 a0a6829b1f18
-block 147 1b6222886bdf
-block 148 ea2350d80912
-block 149 e79205152538
-block 150 810fa622e40c
-block 151 35a964bb602c
-block 152 3ae23529b775
-block 153 8cac40a83b2d
-block 154 6fb84b44fccb
-block 155 8061ff91fd74
-block 156 396ec9ebfc1b
-block 157 88919486813c
-block 158 d7d4712c0e4b
-block 159 de2e112c3984
-block 160 31a4a784ec16
-block 161 d505bcb36718
-block 162 2c05dcffed72
-block 163 e9891efa913a
-block 164 f8626d756650
-block 165 6c033b32bf11
-block 166 6e3473c1584c
-block 167 4e1e3ea33c53
-block 168 934fa9e7b6f4
-block 169 992cc5b70148
-block 170 4ca8873672ed
-block 171 b0a633320a4c
-block 172 33708f9430f7
-block 173 9d75f518c482
-block 174 9312c4418bf2
-block 175 be188f8954d9
-block 176 45f3e971d872
-block 177 bd5d17766eb5
-block 178 566ff530bb25
-block 179 dce5270bd1a7
-block 180 24e78ec0e400
-block 181 8ab209160c25
-block 182 76588b14ad1c
-block 183 f783bc7cfe41
-block 184 e77334e7b54b
-block 185 8aa32b721bcd
-block 186 60749be5d40f
-block 187 128bf5583582
-block 188 b623666c21e9
-block 189 ee16454e88c7
-block 190 995a03e2052c
-block 191 961aca14b972
-block 192 9c8499a0727b
-block 193 dc070acf718c
-block 194 6b460060618b
-block 195 7a2d6a3ec556
-block 196 6cfc59994cb2
-block 197 79bf4c8a8c5d
-block 198 4aa127d0cc57
-layer 1/0 f27945b8db410a2acf44ee95c6ddc58ccba07ee916c08d70f788af887a0bd54f well drawing
-layer 1/251 5fc5ac887552e5cfdd4fa4dc8fcb3877f64139806cfc5d7d3d361dac5f5191a0 well pin
-layer 2/0 96cfb9fbec88d25af81e82ff4552ef722a45b60545ea34e8a2e75dc5314057c8 fin drawing
-layer 3/251 c642f16927f2dd005fcf61a366ac2d94aa1cee0277c4fc667bfebd5df1956738 P_SUB pin
-layer 7/0 2497bf07959163be78f188ad921ede455dde71c0d451e329cb78c92836d82347 GATE
-layer 10/0 8ae0d0cee53d7499fa63b6e5a36fcba206d6650c63dd81a15e4f1ff2be04a33d GCut drawing
-layer 11/0 027b791ee54e5c8ea139a100366715297a3fa349530e54d5bb20b37e15caa5b1 Active drawing
-layer 12/0 0887e10b9bde713e9f58a9993a646f80c2bbfbe183be5549609e6934d046d914 Nselect drawing
-layer 13/0 19bf53e7059196f423d0ed769ce33f57135eb9e4c68b39cc4063751a93ba9973 Pselect drawing
-layer 16/0 f66bc67d4d29044158add53f0a3538834bd021084512f37560c253224c93df80 LIG drawing
-layer 17/0 e64daf297438c190cefa3a787749841ba97e8ad95f4c6c4d9d14ecab90494dc9 LISD drawing
-layer 88/0 0fe367076f8ce1bf51ec78c136e015dfeb448a66e6235b5243318ad04e163b2a SDT drawing
-layer 97/0 3368447bf21cf8505a81d4c45aaddf87a8cc9625ac530c268cde913fdc63388f SLVT drawing
-layer 98/0 9d458d0c9a4be3e7531b9c18f706d87f6d9f7127e74d81048151324de512fb3a LVT drawing
-layer 100/0 1a334869ab39d6fe7cfbcd2d8befcaf935b9385f7dc1f2337b8465149c26806b BOUNDARY
+components 196426 0c280f195aa2af1328f2181a1ec049f253f9c797674101a40c40dfc1a9097ef6
+block 0 dc2e97cfd1da
+block 1 817333f904e0
+block 2 06b85a611dae
+block 3 da0c454d4a90
+block 4 ec3719557be7
+block 5 fe7761635231
+block 6 08fd35bd5f87
+block 7 3b105dc5908a
+block 8 b8fa77b74ec0
+block 9 c56eb6e2fab3
+block 10 a17ed16870ab
+block 11 c0bcf0bb59c0
+block 12 998b67133d40
+block 13 d1b24465cab1
+block 14 15da6c7a0d1e
+block 15 427334ca0a6c
+block 16 7a0c94064a22
+block 17 0c17398f69df
+block 18 9877449a3d46
+block 19 0c910d78b0a3
+block 20 1fddda710584
+block 21 d86bde67af3f
+block 22 a7818094de7e
+block 23 e7cf481ec6a9
+block 24 def2796857e7
+block 25 e8d4c9101eb4
+block 26 a22b7d1d731e
+block 27 853e14cdf62a
+block 28 db44659d7b10
+block 29 e9d82d8cf287
+block 30 5945538a6af8
+block 31 c61f9667618f
+block 32 12cceb1c41d1
+block 33 d422e74ad3fb
+block 34 9a6b3a0a98dd
+block 35 5cf6ebb66697
+block 36 0a40638cd06c
+block 37 49d9b284f45f
+block 38 341064dbd6c7
+block 39 f90eb471c4ec
+block 40 c86f9fd56595
+block 41 bbde8da1cf80
+block 42 9f40d4eb67d2
+block 43 3853a9c68266
+block 44 09f41959885b
+block 45 8d824e50d403
+block 46 c94ca83a9a30
+block 47 56853d8a7e50
+block 48 a3c4ff6b5ec5
+block 49 42c28d744c6c
+block 50 7c834896e467
+block 51 9d759f2f0821
+block 52 3371b449cb91
+block 53 75b13baf7f5e
+block 54 9b3e57e02891
+block 55 8db7a1334fea
+block 56 a6498e7124eb
+block 57 dad2f4937d8b
+block 58 22ae372f1542
+block 59 0f515f4b8e15
+block 60 f5a0f2450c57
+block 61 1a76256c7790
+block 62 67c54a89e17a
+block 63 66f32eb13d63
+block 64 4dfd3759121a
+block 65 e1db991181ee
+block 66 37f07a1f5150
+block 67 baf4ebad4afe
+block 68 f1267dff8839
+block 69 c8079f244cb2
+block 70 b75feb1a9ce3
+block 71 53a4db715fa7
+block 72 87ce0dc111ea
+block 73 490c93bf59f4
+block 74 438e9ed3dd9c
+block 75 3d131cfdc39a
+block 76 77c6205da37a
+block 77 9b236883e6e9
+block 78 0ca7e35d44d5
+block 79 b2e0732ad6f9
+block 80 c333347c924b
+block 81 2e00dd0c6050
+block 82 7fa5cd899d27
+block 83 efa32a6e4bb8
+block 84 5582359ce3b2
+block 85 bca31214cadd
+block 86 4326b09ddcf2
+block 87 308da64ee561
+block 88 16c49421251d
+block 89 8c97504e5240
+block 90 484ec2b95fa3
+block 91 5ea02c9ef72e
+block 92 33bf01593b18
+block 93 656fc717eb47
+block 94 384b6c1ea113
+block 95 2bb0253e5796
+block 96 b8af591aafa5
+block 97 14ff2ba8a9d7
+block 98 f3c72f66cdef
+block 99 67aa253bbc88
+block 100 8236351b85d6
+block 101 37ace45b645e
+block 102 e686cb1816fc
+block 103 3ab6b402cb5c
+block 104 c51dc0e7a2f9
+block 105 6f3edc866bc6
+block 106 efafebe578ac
+block 107 d62a52ed9c15
+block 108 8678cdfe7b9e
+block 109 e861b60516c8
+block 110 4ec1aac41b91
+block 111 3c28789adde1
+block 112 6ec7f839363c
+block 113 76199e08bd55
+block 114 0c51ceff7845
+block 115 3bdd7c8ce667
+block 116 789d766a84e7
+block 117 3e31d24e9958
+block 118 0c1fd2cda522
+block 119 73ca02dfef10
+block 120 d1a30d6636a5
+block 121 61e39107fe42
+block 122 750c479fc749
+block 123 ed53cf21633f
+block 124 59a29b1fc8c2
+block 125 eae35a87ec92
+block 126 8274b4e9fe10
+block 127 9ef17b61ed76
+block 128 45c8a6aba16f
+block 129 3f11a827d19c
+block 130 da5b87f563a7
+block 131 9d6e7baac092
+block 132 0214633a9b33
+block 133 ee21f2a13a73
+block 134 9d3452f22662
+block 135 d1f732206611
+block 136 4a1606b56efb
+block 137 12b778e1250d
+block 138 1c3c40f5c837
+block 139 d2d20e4e8fc0
+block 140 de57835cfbd8
+block 141 46b78f5b8484
+block 142 1015d14bc3ed
+block 143 4fdceeea7174
+block 144 0b7e7c0882be
+block 145 5f941b3b1743
+block 146 9979e769f2a5
+block 147 f1bfed6c1943
+block 148 cbc4c9b7bbef
+block 149 3c5ebc529450
+block 150 2b9be391ca27
+block 151 e7db8fc23b31
+block 152 0a0e4f25df09
+block 153 26ba839ca0a2
+block 154 342327d5e3c0
+block 155 916d8cbed303
+block 156 6cd3066b60c4
+block 157 9d4a52964925
+block 158 d4a5a5f03b7a
+block 159 7dde0fa486ab
+block 160 e55ec78a98f6
+block 161 6649d2cc478d
+block 162 54636dd0ae52
+block 163 c3d127919d69
+block 164 104edb6f574e
+block 165 43ef336613d1
+block 166 56d5a8a03073
+block 167 89cffa73642a
+block 168 e12069cae081
+block 169 4718f26100a8
+block 170 f3aaeccbf4f8
+block 171 c4fc4ad2a4c0
+block 172 660e2247d8d9
+block 173 1f4c92f08ae2
+block 174 68dc359a44af
+block 175 caf9d8122a7c
+block 176 09667f149ca3
+block 177 c4b8173c9fa8
+block 178 4855eb3f41bc
+block 179 eee56b033f22
+block 180 4a49289f28dc
+block 181 a3bda532f05f
+block 182 b9d52d5907bd
+block 183 e91e0baaf5a0
+block 184 2651643df8cd
+block 185 2480370a8b91
+block 186 487473863ee4
+block 187 ad5a62de6fec
+block 188 61c62b89c8d0
+block 189 65558b391607
+block 190 afb03eb828b4
+block 191 185e8db1a6a7
+block 192 13c28a93caef
+block 193 c8e2f747b153
+block 194 3ef88a632be6
+block 195 c41e2e851734
+block 196 c2262cf9d6b3
+layer 1/0 2dfddba5fa54f38322ecaee5f278bd075c2baed3d2f4414391b9a802c6975183 well drawing
+layer 1/251 11b490a51bf2c144cdc7171dd3ef4a75ed603c75ce7d4da4412c07c0beaff1c7 well pin
+layer 2/0 7d8da5d5d290455df3b68881d4833edfde9a85dff3a3559613ad870307df2b97 fin drawing
+layer 3/251 000d78234d7625847ea3fcf4efcd580db689a828b5021cf9a69d5e03331590ee P_SUB pin
+layer 7/0 e87179e5045437d4b2a8a7f6802d102f349b0391efeeb4883a1d769a45872b41 GATE
+layer 10/0 ed4dc0304655b8f90e7658ee4c65ced21d465b5edbfb4448cedc8ebc90aec46a GCut drawing
+layer 11/0 67f95b0d380b446852316fd05c9638b60947dda80b4b7cd95e1a5dc6e1394035 Active drawing
+layer 12/0 c63a50a09f6b72db2faede9f14b3b4bbec453daa93b37259dcf73c65a3350921 Nselect drawing
+layer 13/0 56ba62fca021ba88050d4288455731c2bff343d7e9813b4b49f0c7581333a0d5 Pselect drawing
+layer 16/0 f4eb1badd2feb3438b5b3fbc8976e54561a8921b0e4058d72b1ca508ec7d81b4 LIG drawing
+layer 17/0 e13e86b55d653cdc52de79f0abfc8133c4a801fb6653fc7b1e81306759b260d3 LISD drawing
+layer 88/0 14bcf30b234d713f0eb5e9f328880bf670176cc96fb3f3ce097ceef653a6e704 SDT drawing
+layer 97/0 4c32c565b63fa954dd62e5c6b8b99fd5e8a6cd765840c4594a7198972551f09e SLVT drawing
+layer 98/0 7f0d66d2624ccc4aa5363a5bfaaa250cde34f84b881783efb4b10b88aea2a987 LVT drawing
+layer 100/0 7357d4e361f66c96f2620687ce53aa0c0397a9fc3c4daf156f62f3cad99f9f5a BOUNDARY
 layer 235/0 142b8ca1aba2e19f87f4a5a98208c4f201b1f03c0b739e6d7621a497d2cbd3d6 DIEAREA
