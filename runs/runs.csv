@@ -178,3 +178,28 @@ g11,2026-12-25,03bf23f,detail_route,12.6,0.0,-6.4,,0,10317.8
 g11,2026-12-25,03bf23f,eco,40.8,0.0,14.2,,0,10597.2
 g11,2026-12-25,03bf23f,final,40.8,0.0,14.2,,0,10597.2
 e4,2026-12-25,d749696,final,60.5,0.0,16.3,,0,10420.2
+d8,2026-12-25,4c96dbe,place,49.1,0.0,-8.0,,,9681.5
+d8,2026-12-25,4c96dbe,cts,68.6,0.0,10.0,,,10011.5
+d8,2026-12-25,4c96dbe,global_route,-9.5,-9.5,2.7,0,,10168.9
+d8,2026-12-25,4c96dbe,detail_route,42.1,0.0,6.0,,0,10168.9
+d8,2026-12-25,4c96dbe,eco,60.2,0.0,16.8,,0,10489.5
+d8,2026-12-25,4c96dbe,final,60.2,0.0,16.8,,0,10489.5
+r16,2026-12-25,4c96dbe,place,41.7,0.0,-8.0,,,8611.0
+r16,2026-12-25,4c96dbe,cts,65.3,0.0,10.0,,,8981.7
+r16,2026-12-25,4c96dbe,global_route,30.7,0.0,6.4,0,,9084.4
+r16,2026-12-25,4c96dbe,detail_route,43.1,0.0,9.4,,0,9084.4
+r16,2026-12-25,4c96dbe,eco,60.3,0.0,15.5,,0,9374.3
+r16,2026-12-25,4c96dbe,final,60.3,0.0,15.5,,0,9374.3
+d9,2026-12-25,dd318cc,place,49.1,0.0,-8.0,,,9681.5
+d9,2026-12-25,dd318cc,cts,61.9,0.0,10.0,,,9996.6
+d9,2026-12-25,dd318cc,global_route,-30.1,-54.3,4.7,1,,10191.6
+d9,2026-12-25,dd318cc,detail_route,22.4,0.0,6.8,,0,10191.6
+d9,2026-12-25,dd318cc,eco,60.3,0.0,14.6,,0,10366.9
+d9,2026-12-25,dd318cc,final,60.3,0.0,14.6,,0,10366.9
+e5,2026-12-25,a75c6a6,final,60.2,0.0,16.8,,9,10489.5
+g15,2026-12-25,13f36fb,place,15.0,0.0,-8.0,,,9676.6
+g15,2026-12-25,13f36fb,cts,25.8,0.0,8.4,,,10052.4
+g15,2026-12-25,13f36fb,global_route,27.5,0.0,9.8,4,,10176.0
+g15,2026-12-25,13f36fb,detail_route,35.4,0.0,8.9,,0,10176.0
+g15,2026-12-25,13f36fb,eco,54.7,0.0,16.5,,0,10367.4
+g15,2026-12-25,13f36fb,final,54.7,0.0,16.5,,0,10367.4
