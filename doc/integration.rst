@@ -22,9 +22,9 @@ is given beside release 1.0's. A third configuration,
 metal layers, and section 13 gives what differs for it.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r15 and the derivative's from run d7, and each of the two
-layouts passed the whole sign-off and every project check. Runs r15 and
-d7 keep the outline, pins, macros, keep-out and grid of runs r14 and d5,
+come from run r16 and the derivative's from run d9, and each of the two
+layouts passed the whole sign-off and every project check. Runs r16 and
+d9 keep the outline, pins, macros, keep-out and grid of runs r14 and d5,
 so the figures of sections 1 to 4.1 are those measured on r14 and d5 and
 name those runs.
 
@@ -369,15 +369,15 @@ both. The functional figure uses the kit's Liberty power of the macros,
 which is above the specification's estimate (section 11), and the shift
 figure uses the specification's estimate of 0.1 mW per macro. The power
 of a memory BIST run was not measured. The table gives both workloads in
-each configuration (runs r15 and d7).
+each configuration (runs r16 and d9).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r15   sign-off power   TT, 0.70 V      30.85 mW   50.67 mW         81.51 mW
-Functional traffic      d7    sign-off power   TT, 0.70 V      32.75 mW   56.17 mW         88.92 mW
-Scan shift              r15   shift IR run     SS, 0.63 V      4.87 mW    1.20 mW          6.07 mW
-Scan shift              d7    shift IR run     SS, 0.63 V      5.65 mW    1.30 mW          6.95 mW
+Functional traffic      r16   sign-off power   TT, 0.70 V      30.96 mW   50.65 mW         81.61 mW
+Functional traffic      d9    sign-off power   TT, 0.70 V      32.66 mW   56.22 mW         88.88 mW
+Scan shift              r16   shift IR run     SS, 0.63 V      4.92 mW    1.20 mW          6.12 mW
+Scan shift              d9    shift IR run     SS, 0.63 V      5.46 mW    1.30 mW          6.76 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -393,47 +393,50 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r15 and d7). Percentages
+and what is left for the chip on each rail (runs r16 and d9). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r15   VDD   11.7 mV     1.68%      2.10%          0.90%
-Functional, sign-off        r15   VSS   15.7 mV     2.24%      2.80%          0.20%
-Functional, sign-off        d7    VDD   9.69 mV     1.38%      1.73%          1.27%
-Functional, sign-off        d7    VSS   14.8 mV     2.11%      2.64%          0.36%
-Shift, shift IR run         r15   VDD   1.11 mV     0.18%      0.22%          2.78%
-Shift, shift IR run         r15   VSS   1.32 mV     0.21%      0.26%          2.74%
-Shift, shift IR run         d7    VDD   1.05 mV     0.17%      0.21%          2.79%
-Shift, shift IR run         d7    VSS   1.26 mV     0.20%      0.25%          2.75%
+Functional, sign-off        r16   VDD   13.3 mV     1.90%      2.37%          0.63%
+Functional, sign-off        r16   VSS   15.7 mV     2.25%      2.81%          0.19%
+Functional, sign-off        d9    VDD   10.5 mV     1.50%      1.88%          1.12%
+Functional, sign-off        d9    VSS   14.2 mV     2.04%      2.55%          0.45%
+Shift, shift IR run         r16   VDD   1.25 mV     0.20%      0.25%          2.75%
+Shift, shift IR run         r16   VSS   1.14 mV     0.18%      0.23%          2.77%
+Shift, shift IR run         d9    VDD   1.05 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         d9    VSS   1.24 mV     0.20%      0.25%          2.75%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 0.90% on VDD and 0.20% on VSS (run r15),
-and the derivative 1.27% and 0.36% (run d7). Release 1.1 left 1.07% and
+Release 1.0 leaves the chip 0.63% on VDD and 0.19% on VSS (run r16),
+and the derivative 1.12% and 0.45% (run d9). Release 1.1 left 1.07% and
 0.55% with release 1.0's configuration, and 1.35% and 1.23% with the
 derivative. Neither configuration leaves the chip release 1.1's share
 on either rail. Release 1.1's figures were taken over the whole workload
 run, at lower power, so the top level checks its budget against the
 figures above.
 
-Release 1.0's functional drop peaks at the supply pins of a context bank,
-at context bank 3 on VDD, at (92.7, 127.1) um, and at context bank 0 on
-VSS, at (31.6, 126.7) um (run r15). These are two of the three banks (0,
-3 and 4) that only one core M5 strap pair crosses. The derivative's
-context banks carry the denser M5 straps of section 4.1, and their
-supply pins reach 8.5 mV on VDD (bank 3) and 11.2 mV on VSS (bank 0).
-The derivative peaks elsewhere (run d7). On VDD the peak is at the clock
-buffer ``clkbuf_2_1__f__012296_`` in the context row, at (68.6, 129.3)
-um, 8 um from the VSS bump at (75, 125) um and 44 um from the nearest
-VDD bump. On VSS it is at the inverter ``rebuffer7283`` beside the west
-pins, at (0.8, 120.4) um, west of the first M5 strap and 51 um from the
-nearest VSS bump. Every SRAM clock buffer stands on a strap pair
-(section 4.1), and the largest drop at one of them is 8.0 mV on VDD and
-8.3 mV on VSS in run r15, and 7.1 mV and 9.6 mV in run d7.
+Release 1.0's functional drop peaks on VDD at the clock buffer
+``clkbuf_0__011432_`` in the context row, between context banks 2 and 3
+at (85.8, 113.1) um, and on VSS at the supply pin of context bank 0, at
+(31.6, 126.7) um (run r16). Bank 0 is one of the three banks (0, 3 and
+4) that only one core M5 strap pair crosses, and the supply pin of bank 3
+reaches 11.7 mV on VDD. The derivative's context banks carry the denser
+M5 straps of section 4.1, and their supply pins reach 8.5 mV on VDD
+(bank 3) and 11.2 mV on VSS (bank 0). The derivative peaks elsewhere
+(run d9). On VDD the peak is at the clock buffer
+``clkbuf_leaf_0__012225_`` in the context row, between context banks 2
+and 3 at (68.6, 131.0) um, 9 um from the VSS bump at (75, 125) um and
+44 um from the nearest VDD bump. On VSS it is at the input register
+``u_input.q[204]$_DFF_P_`` beside the west pins, at (1.4, 133.9) um,
+west of the first M5 strap and 47 um from the nearest VSS bump. Every
+SRAM clock buffer stands on a strap pair (section 4.1), and the largest
+drop at one of them is 8.4 mV on VDD and 8.6 mV on VSS in run r16, and
+7.0 mV and 9.6 mV in run d9.
 
 The derivative's drop is lower than release 1.0's on both rails,
-although its functional power is 7.4 mW higher. The top level keeps its
+although its functional power is 7.3 mW higher. The top level keeps its
 drop to the block's bumps, at 1.25 times the workload power, within the
 last column for the configuration it uses, which is tightest for
 functional traffic on VSS in both.
@@ -467,19 +470,19 @@ The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS.
 The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
-15.3 ps (``ahb_hclk``), so the top level takes the figures of the
+29.3 ps (``shift_clk0``), so the top level takes the figures of the
 configuration it uses. The table gives the insertion in ps of both (runs
-r15 and d7). Where the register counts differ, r15's comes first.
+r16 and d9). Where the register counts differ, r16's comes first.
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r15  Range, r15       Mean, d7   Range, d7
+Clock           Interface    Registers  Mean, r16  Range, r16       Mean, d9   Range, d9
 ==============  ===========  =========  =========  ===============  =========  ===============
-``core_clk``    west         1,365      310.1      301.8 to 352.4   309.7      298.2 to 342.6
-``core_clk``    east         621        306.1      303.7 to 308.2   310.9      306.7 to 314.9
-``core_clk``    test         1          310.4      310.4            303.4      303.4
-``ahb_hclk``    AHB          331, 333   193.4      189.9 to 199.3   178.1      170.1 to 182.7
-``shift_clk0``  test         7          511.2      495.3 to 523.7   502.6      497.2 to 509.0
-``test_clk``    test         6          323.8      50.7 to 454.5    334.1      50.2 to 469.8
+``core_clk``    west         1,365      309.2      302.0 to 328.1   327.8      312.3 to 347.0
+``core_clk``    east         621        305.0      301.1 to 312.6   318.2      313.5 to 321.5
+``core_clk``    test         2          306.1      305.4 to 306.8   310.7      310.7
+``ahb_hclk``    AHB          332, 331   192.4      177.2 to 194.8   183.0      179.0 to 184.7
+``shift_clk0``  test         7          481.6      468.7 to 486.8   510.9      491.3 to 518.9
+``test_clk``    test         6          314.2      52.0 to 441.2    330.2      50.8 to 469.9
 ==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
@@ -603,15 +606,15 @@ shift clock, with ``test_scan_in[4N+k]`` and ``test_scan_out[4N+k]`` on
 constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
-the configuration in the chip. The 43 spare registers are left out of the
-chains and of these counts. The table gives the chain figures (runs r15
-and d7).
+the configuration in the chip. The spare registers, 43 in release 1.0's
+configuration and 44 in the derivative, are left out of the chains and of
+these counts. The table gives the chain figures (runs r16 and d9).
 
 ========================  ==============  ==============
-Figure                    r15             d7
+Figure                    r16             d9
 ========================  ==============  ==============
-Scan flip-flops           10,006          10,732
-Chain length              613 to 642      653 to 682
+Scan flip-flops           10,012          10,738
+Chain length              614 to 642      654 to 683
 Inverting chains          6               4
 ========================  ==============  ==============
 
@@ -658,10 +661,10 @@ destroys. Their handles start new table-0 packets. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r15 and d7).
+ways. The table gives the figures (runs r16 and d9).
 
 ========================  ==============  ==============
-Figure                    r15             d7
+Figure                    r16             d9
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -707,9 +710,12 @@ configuration. The abstract's size tells the two apart (164.052 by
 259.2 um or 164.052 by 272.16 um), and the manifest of each set holds
 its checksums.
 
-Both configurations carry 43 clusters of spare cells, 774 cells in all,
-for later fixes that need new metal and via masks only (the
-specification, section 10.5). Each cluster holds two ``INVx2``, one each
+Release 1.0's configuration carries 43 clusters of spare cells, 774
+cells in all, and the derivative 44 clusters, 792 cells in all, for later
+fixes that need new metal and via masks only (the specification, section
+10.5). The derivative's extra cluster keeps every register within the
+specification's 45 um of a cluster, and in run d9 the farthest register
+lies 39.4 um from one. Each cluster holds two ``INVx2``, one each
 of ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
 ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``,
 ``SDFHx1``, ``TIEHIx1`` and ``TIELOx1``, and three tie cells that hold
@@ -764,28 +770,28 @@ and of a single scan port (``test_scan_in`` and ``test_scan_out``) over
 all modes and both corners.
 
 ==========================  ======================================  ======================================
-Figure                      r15                                     d7
+Figure                      r16                                     d9
 ==========================  ======================================  ======================================
 Group comparisons passed    112 of 112, 96 within 5 ps and 16       112 of 112, 96 within 5 ps and 16
                             excepted                                excepted
-Largest group difference    3.1 ps, ``nxt`` setup, shift and        3.0 ps, ``hnd`` setup, shift and
+Largest group difference    3.3 ps, ``test`` setup, shift and       2.9 ps, ``nxt`` setup, shift and
                             capture at SS                           capture at SS
-Functional port, setup      3.6 ps at ``hit_hdr[411]``, shift and   3.8 ps at ``hit_hdr[332]``, every
-                            capture at SS                           mode at FF
-Functional port, hold       3.3 ps at ``hit_hdr[379]``, every mode  3.9 ps at ``hit_hdr[332]``, func and
-                            at FF                                   mbist at SS and FF
-Scan port, setup            9.7 ps at ``test_scan_in[10]``, shift   10.0 ps at ``test_scan_in[11]``, shift
-                            and capture at SS and FF                and capture at SS
-Scan port, hold             9.1 ps at ``test_scan_in[12]``, shift   8.7 ps at ``test_scan_in[11]``, shift
+Functional port, setup      3.8 ps at ``hit_handle[1]``, shift and  5.5 ps at ``hit_valid``, func and
+                            capture at FF                           mbist at FF
+Functional port, hold       3.8 ps at ``hit_handle[1]``, shift and  4.6 ps at ``hit_valid``, func and
+                            capture at FF                           mbist at FF
+Scan port, setup            10.0 ps at ``test_scan_in[10]``, shift  10.5 ps at ``test_scan_in[14]``, shift
+                            and capture at SS                       and capture at SS
+Scan port, hold             8.4 ps at ``test_scan_in[10]``, shift   8.9 ps at ``test_scan_in[14]``, shift
                             and capture at SS                       and capture at SS
 ==========================  ======================================  ======================================
 
-The other test ports, apart from ``test_phase``, stay within 2.1 ps in
+The other test ports, apart from ``test_phase``, stay within 2.3 ps in
 both runs. At the largest differences the model is optimistic in hold
 and pessimistic in setup. On the functional, scan and other test ports
-its setup slack lies at most 1.4 ps above the flat block's. Its hold
-slack lies at most 3.3 ps above on a functional port and 9.1 ps above on
-a scan input in release 1.0, and 3.9 ps and 8.7 ps above in the
+its setup slack lies at most 1.9 ps above the flat block's. Its hold
+slack lies at most 3.8 ps above on a functional port and 8.4 ps above on
+a scan input in release 1.0, and 4.6 ps and 8.9 ps above in the
 derivative. The top level keeps 14 ps of hold margin on the scan inputs.
 
 13. Functional ECO configuration
@@ -793,47 +799,47 @@ derivative. The top level keeps 14 ps of hold margin on the scan inputs.
 
 The configuration ``sugarbird_axe_s6_eco1`` is the derivative with the
 expiring-TTL rule (interface, section 1.4), made in the metal and via
-layers of the derivative's layout. For the chip it is the derivative with
-new masks for the layers that the table lists and the views written
-again. The die, pins, pin order, keep-out, bump pattern, clock trees and
-every base layer are those of ``sugarbird_axe_s6``, so the floorplan,
-power and clock sections above hold for it with the derivative's
-figures. The figures below are those of run e4, the ECO on run d7's
-layout.
+layers of the derivative's layout. It has no layout at this release's
+commit. On run d9 its routing stage (run e6) leaves 3 violations beside
+the kept wiring of a tapped net, so the ECO is not signed off. The
+figures of this section are those of run e5, the ECO on run d8, which the
+ECO's scripts build at commit a75c6a6. Run e5 is not signed off either,
+because its sign-off run was stopped.
 
-The table lists the masks of the ECO against the derivative's.
+For the chip the ECO is the derivative with new masks for the layers that
+the table lists and the views written again. The die, pins, pin order,
+keep-out, bump pattern, clock trees and every base layer are those of the
+derivative's layout beneath it, so the floorplan, pin and bump figures
+above hold for it. The table lists the masks of run e5 against those of
+run d8.
 
 ====================  ===========  ==============================================
 Layers                Masks        Change
 ====================  ===========  ==============================================
 base layers, V0       unchanged    none
 M1, V1                new          pin vias of the rewired spares
-M2 to M5, V2 to V4    new          38 nets: 21 existing nets whose pins changed
+M2 to M5, V2 to V4    new          39 nets: 22 existing nets whose pins changed
                                    and 17 new ones
 V5 to M9              unchanged    none
 ====================  ===========  ==============================================
 
-Three of the existing nets (``_026392_``, ``_055430_`` and ``_055606_``)
-ran on M6 and M7 in the derivative. They keep that wiring, and the ECO
-joins their new pins to it on M2 to M5. ``_026392_`` loses only its leg
-to the port bank's D pin below M6, so its M6 run now ends at an M5 stub
-from which the new branch leaves.
+Three of the existing nets (``_054107_``, ``_054267_`` and the scan
+enable branch ``net19355``) run on M6 in run d8. They keep that wiring
+whole, and the ECO joins one new pin of each to it on M2 to M5.
 
 ``make views CONFIG=sugarbird_axe_s6_eco1`` writes the same set of files
-as the derivative into ``build/s6_eco1/final/views``. The Liberty models,
-SPEF and SDC come from the ECO's layout, and the model check of run e4
-passed 112 comparisons, within 5 ps or excepted, with the largest
-differences on single ports as in run d7. Chain 11 of ``shift_clk2`` holds
-683 flip-flops, one more than in the derivative, and its inversion parity
-is the opposite of the derivative's, as the scan DEF and protocol state.
-The spare-cell list adds a column ``eco_signal`` that names what each of
-the 17 used spares carries. The other 757 spares stay free for a later
-fix.
+as the derivative into ``build/s6_eco1/final/views``, with the Liberty
+models, SPEF and SDC of the ECO's own layout, so at this commit the ECO
+has no views. In run e5 chain 10 of
+``shift_clk2`` holds 683 flip-flops, one more than in run d8, and its
+inversion parity is the opposite of d8's, as the scan DEF and protocol
+state. The spare-cell list adds a column ``eco_signal`` that names what
+each of the 17 spares used in run e5 carries, and the other 757 spares
+stay free for a later fix.
 
-Sign-off gives +56.8 ps of setup at SS and +15.7 ps of hold, against
-+54.8 and +15.7 ps in run d7. Power over the sustained traffic is
-88.93 mW, and the static drop 1.38% on VDD and 2.11% on VSS, which leaves
-the chip 1.27% and 0.36%.
+At the flow's final timing run e5 has +60.2 ps of setup at SS and
++16.8 ps of hold. The ECO has no sign-off figures at this release, so no
+sign-off timing, power, static drop or model check is given for it.
 
 14. Speed grade at 1.1 GHz
 ==========================
@@ -844,7 +850,7 @@ Its outline, pins, pin order, keep-out, M9 straps and bump feed points
 are the derivative's, so the chip's floorplan, bumps and routing take it
 in the derivative's place. Below M9 its layout is new. The other clocks
 and the test modes are the derivative's, and MBIST runs at the grade's
-core clock. The figures below are those of run g10.
+core clock. The figures below are those of run g15.
 
 The table lists the drop-in items and what the chip must change.
 
@@ -857,104 +863,103 @@ M9 straps, feed points      the derivative's (frozen M9, floorplan      none
                             check of the 152 feed points)
 Clock insertion             each interface within 10 ps of run d5's     the chip's tree allows
                             at SS, and at FF all but ``core_clk``       for the differences
-                            west (+12.4 ps); of the Liberty clock       under Clocks below
-                            tree paths, 192 points more than 10 ps
+                            east (+10.2 ps); of the Liberty clock       under Clocks below
+                            tree paths, 68 points more than 10 ps
                             late
 Port budgets                the derivative's in absolute time           none at the block's
                                                                         pins; the neighbours'
                                                                         cycle is 0.909 ns
-Supply                      more current through the same bumps,        VDD drop to the
-                            within 3% with the chip's share on VSS,     block's bumps within
-                            3.16% on VDD                                1.24% at the grade's
-                                                                        current
+Supply                      more current through the same bumps,        none
+                            within 3% on both rails with the
+                            derivative's chip share (2.96% VDD,
+                            2.75% VSS)
 ==========================  ==========================================  ======================
 
 Port timing. The budgets of section 6 hold in absolute time: 400 ps on
 the match side and 500 ps on the deparser side of a 0.909 ns cycle, so
 the block keeps 509 ps of a match cycle instead of 600. The raw resets
 and the crossings are bounded to one core period, 909 ps. Sign-off gave
-+57.1 ps of setup at SS and +14.2 ps of hold at FF.
++60.0 ps of setup at SS and +13.3 ps of hold at FF.
 
 Clocks. The trees are built from LVT buffers as the derivative's. The
 test clock's divider hangs on the root buffer of ``test_clk``, as in d5.
 A stage after routing gives the upper levels of a late tree, below the
 port's own buffer, SLVT buffers, delays an early port, and delays the
 test registers one by one, until the mean insertion at each interface
-lies nearest run d5's. ``test_clk`` takes no delay at its port, so that
+lies nearest run d5's. Its delay cells are BUFx2 and BUFx4 of every
+flavour, and the clock buffer of the apply bank
+(``clock_hang_buffer_11``) is given an SLVT cell, which takes 8.3 ps off
+that bank's clock. ``test_clk`` takes no delay at its port, so that
 its divider keeps d5's arrival. The shift input of each clock
 multiplexer takes the delay that the shared trees lost, so that the
 groups in shift mode lie near d5's. The table gives the clock report of
-run g10 beside run d5's, in ps.
+run g15 beside run d5's, in ps.
 
 ============  ==========  ==========  ==========  ==========  ==========
-Clock         Interface   d5, SS      g10, SS     d5, FF      g10, FF
+Clock         Interface   d5, SS      g15, SS     d5, FF      g15, FF
 ============  ==========  ==========  ==========  ==========  ==========
-core_clk      west        299.2       307.6       182.0       194.4
-core_clk      east        294.1       296.6       180.9       185.1
-core_clk      test        300.2       293.8       182.9       186.4
-ahb_hclk      AHB         204.1       207.7       120.7       126.8
-test_clk      test        349.0       344.5       200.5       199.6
-shift_clk0    test        536.0       535.0       286.3       289.8
+core_clk      west        299.2       297.7       182.0       182.1
+core_clk      east        294.1       299.1       180.9       191.1
+core_clk      test        300.2       302.1       182.9       181.4
+ahb_hclk      AHB         204.1       196.7       120.7       117.3
+test_clk      test        349.0       350.2       200.5       200.2
+shift_clk0    test        536.0       531.9       286.3       287.2
 ============  ==========  ==========  ==========  ==========  ==========
 
-At FF the mean of ``core_clk`` at the west interface lies 12.4 ps after
+At FF the mean of ``core_clk`` at the east interface lies 10.2 ps after
 d5's, over the 10 ps that the clock insertion check allows, and the
 check fails. Every other interface lies within 10 ps at both corners.
 
 The Liberty models' clock tree paths, the earliest and latest register
 of each clock pin, are compared with the derivative's rebuild
 (``runs/d5_liberty_insertion.txt``) at each of their 8 input
-transitions. The min rise paths of every pin, mode and corner and all
-paths of ``ahb_hclk`` (at most +9.9 ps) lie within 10 ps. The check
-fails on 192 points, all later than d5's:
+transitions. The min paths of every pin, mode and corner and all paths
+of ``core_clk`` (at most +7.1 ps) and ``ahb_hclk`` (at most 8.9 ps
+early) lie within 10 ps. The check fails on 68 points of ``test_clk``,
+all later than d5's:
 
-- ``core_clk`` in func and mbist: max rise and max fall +16.8 to
-  +22.5 ps at SS and FF, the worst a max rise at FF, and min fall
-  +10.0 to +10.3 ps at SS.
-- ``test_clk`` in func and mbist: max fall +20.6 to +25.3 ps at SS, and
-  max rise and max fall +11.6 to +14.6 ps at FF.
-- ``test_clk`` in shift and capture: max rise +24.9 to +26.7 ps and max
-  fall +56.1 to +57.9 ps at SS, and max rise +19.1 to +20.9 ps and max
-  fall +23.9 to +25.8 ps at FF.
+- func and mbist: max fall +36.1 to +40.8 ps at SS, and max fall +10.1
+  to +14.5 ps and max rise +10.4 ps at FF.
+- shift and capture: max fall +44.6 to +46.6 ps at SS, and max fall
+  +12.8 to +14.9 ps and max rise +10.0 ps at FF.
 
 A chip tree balanced to d5's paths therefore sees the latest
-``core_clk`` and ``test_clk`` registers of the grade later than d5's,
-on the rising edge too, which every register uses.
+``test_clk`` registers of the grade later than d5's, on the rising edge
+too at FF, which every register uses.
 
-Supply. Sign-off power of run g10 is 97.53 mW against run d7's
-88.92 mW, 8.61 mW or 12.3 mA more at the typical 0.7 V. The grade's
+Supply. Sign-off power of run g15 is 97.24 mW against run d9's
+88.88 mW, 8.35 mW or 11.9 mA more at the typical 0.7 V. The grade's
 figure is taken over the bench's window of sustained traffic at its own
 clock, from 8,327 to 11,055 ns at 0.909 ns. The table gives its parts.
 
 =============  ==========  ==========
-Part           d7          g10
+Part           d9          g15
 =============  ==========  ==========
-Total          88.92 mW    97.53 mW
-Internal       72.59 mW    79.82 mW
-Switching      14.58 mW    15.97 mW
-Leakage        1.75 mW     1.74 mW
-Clock          7.13 mW     7.99 mW
-Macros         56.17 mW    61.57 mW
+Total          88.88 mW    97.24 mW
+Internal       72.60 mW    79.67 mW
+Switching      14.56 mW    15.80 mW
+Leakage        1.73 mW     1.77 mW
+Clock          7.13 mW     7.92 mW
+Macros         56.22 mW    61.59 mW
 =============  ==========  ==========
 
-The SRAMs take 5.40 mW of the 8.61 mW, since the kit's views charge each
+The SRAMs take 5.38 mW of the 8.35 mW, since the kit's views charge each
 macro on every clock edge, and the rest is the cells' internal and
-switching power at the faster clock. Leakage is 0.01 mW lower, with SLVT
-at 4.9% of the cells against 6.4%.
+switching power at the faster clock. Leakage is 0.04 mW higher, with
+SLVT at 7.2% of the cells against 4.0%.
 
 The grade's grid below M8 is strengthened over the context row and its
-peaks, and its static drop is 1.41% on VDD and 1.95% on VSS, which
-leaves the chip 1.24% and 0.56% at 1.25 times the power. The chip's own
-drop to these bumps grows with the block's current by k = 1.097, to
-1.39% and 0.40% from d7's 1.27% and 0.36%. The rails therefore sum to
-3.16% on VDD, over the specification's 3%, and 2.83% on VSS, within it.
-A chip that takes the grade keeps its drop to the block's VDD bumps
-within 1.24% at the grade's current, which is 1.13% at the derivative's.
+peaks, and its static drop is 1.38% on VDD and 1.81% on VSS, which
+leaves the chip 1.28% and 0.74% at 1.25 times the power. The chip's own
+drop to these bumps grows with the block's current by k = 1.094, to
+1.23% and 0.49% from d9's 1.12% and 0.45%. The rails therefore sum to
+2.96% on VDD and 2.75% on VSS, within the specification's 3%, so a chip
+that meets the derivative's share takes the grade with no change to its
+supply.
 
-Views. The model check of run g10 passed 112 of 112 group comparisons,
-96 within 5 ps (largest 1.9 ps, setup of ``hit`` and ``nxt`` in func
-and mbist) and 16 excepted. The largest single-port differences are
-9.2 ps in setup at ``test_scan_in[14]`` in shift and capture at FF and
-9.0 ps in hold at the same port at SS (d7: 10.0 and 8.7 ps), and 4.6 ps
-in setup at FF and 4.4 ps in hold at SS at ``hit_hdr[334]`` in shift
-and capture.
+Views. The model check of run g15 passed 112 of 112 group comparisons,
+96 within 5 ps (largest 2.0 ps, setup of ``hnd`` in func and mbist at
+SS) and 16 excepted. The largest single-port differences are 14.0 ps in
+setup and 13.7 ps in hold at ``test_scan_in[14]`` in shift and capture
+at SS (d9: 10.5 and 8.9 ps), and 5.3 ps in setup and 5.6 ps in hold at
+``hit_hdr[361]`` in shift and capture at FF.

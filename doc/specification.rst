@@ -641,10 +641,12 @@ and two more stand beside each of the units where late fixes are
 likeliest: the exit rewrite (``u_exit``), the action-set merge
 (``u_aset``), the handle map (``u_goto``) and the AHB register block
 (``u_config``). Each such unit's cells are split at their middle in x,
-and each half gets a cluster at its centre. That gives 43 clusters and 774
-cells in both configurations, about 1% of the placed cells, and every
-register has a cluster within 45 um (Manhattan distance to the cluster's
-centre). The target check holds the count (0.8% to 1.5% of the cells at
+and each half gets a cluster at its centre. In the derivative a cluster
+is added at the free point nearest any register that lies more than
+40 um from every cluster. That gives 43 clusters and 774 cells in release
+1.0's configuration and 44 and 792 in the derivative, about 1% of the
+placed cells, and every register has a cluster within 45 um (Manhattan
+distance to the cluster's centre). The target check holds the count (0.8% to 1.5% of the cells at
 placement), the full mix in every cluster, the ties and open outputs, and
 the distance.
 
