@@ -77,11 +77,13 @@ proc interface_offsets {port} {
     return $offsets
 }
 
-# The least and the most offset of a port's interfaces from their aims
-proc insertion_offsets {port} {
+# The least and the most offset of a port's interfaces from their aims,
+# leaving out any interface listed in skip
+proc insertion_offsets {port {skip {}}} {
     set means [interface_means]
     set offsets {}
     foreach {clock label aim} [dict get $::eco_insertion_targets $port] {
+        if {"$clock $label" in $skip} continue
         if {![dict exists $means "$clock $label"]} { error "no registers of $clock at the $label interface" }
         lappend offsets [expr {[dict get $means "$clock $label"] - [aim_of $clock $label $aim]}]
     }
@@ -112,8 +114,8 @@ proc take_out {buffer} {
 }
 
 # Score of a port's interfaces: the larger offset from the aims
-proc port_score {port} {
-    lassign [insertion_offsets $port] low high
+proc port_score {port {skip {}}} {
+    lassign [insertion_offsets $port $skip] low high
     expr {max(abs($low), abs($high))}
 }
 
@@ -378,22 +380,27 @@ foreach {port clock label} $eco_insertion_branches {
 
 # Where a port's interfaces arrive late, the tree's upper levels, which all
 # its registers share, take the SLVT flavour of their buffers level by
-# level, as long as that brings the interfaces nearer their aims.
+# level, as long as that brings the interfaces nearer their aims. An
+# interface with a subtree of its own is left to the next step.
 # The port's own first buffer keeps its flavour: it alone sees the chip's
 # input transition, and the views' clock tree paths follow its slope. In
 # run g7 an SLVT root buffer left ahb_hclk's earliest path at 318 ps of
 # input transition 14.7 ps short of d5's.
 foreach port [dict keys $eco_insertion_targets] {
     if {$port in $eco_insertion_held_ports} continue
-    lassign [insertion_offsets $port] low high
+    set skip [lmap {subtree_port clock label} $eco_insertion_subtrees {
+        if {$subtree_port ne $port} continue
+        string cat $clock " " $label
+    }]
+    lassign [insertion_offsets $port $skip] low high
     set swapped 0
     if {$low + $high > 0} {
         set first $eco_insertion_first_level
         foreach level [lrange [tree_levels $port] $first [expr {$first + $eco_insertion_levels - 1}]] {
-            set before [port_score $port]
+            set before [port_score $port $skip]
             set masters [lmap inst $level { [$inst getMaster] getName }]
             swap_level $level SL
-            if {[port_score $port] >= $before - 0.05} {
+            if {[port_score $port $skip] >= $before - 0.05} {
                 foreach inst $level master $masters { $inst swapMaster [[ord::get_db] findMaster $master] }
                 break
             }
@@ -401,7 +408,117 @@ foreach port [dict keys $eco_insertion_targets] {
         }
     }
     puts $file [format "%-10s port: %d tree buffers made SLVT, offsets %.1f to %.1f ps before, %.1f to %.1f ps after" \
-        $port $swapped $low $high {*}[insertion_offsets $port]]
+        $port $swapped $low $high {*}[insertion_offsets $port $skip]]
+    if {$swapped} { lappend added_cells swapped }
+}
+
+# Interface subtrees
+# Where one interface's registers hang below clock buffers of their own,
+# the highest of them and each level below it take the SLVT flavour in
+# turn, as long as that brings the interface nearer its aim.
+set clock_tree_cells {^(BUF|ICG|AO22|AND|OR|INV)}
+proc downstream_registers {net} {
+    set registers {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set sink [$pin getInst]
+                set master [[$sink getMaster] getName]
+                if {[regexp $::clock_report_registers $master]} {
+                    lappend registers [$sink getName]
+                    continue
+                }
+                if {![regexp $::clock_tree_cells $master]} continue
+                foreach out [$sink getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+
+# The buffers of the next level below a net, through clock gates
+proc buffers_below {net} {
+    set buffers {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set sink [$pin getInst]
+                set master [[$sink getMaster] getName]
+                if {[regexp $::clock_report_registers $master]} continue
+                if {[string match BUF* $master]} {
+                    lappend buffers $sink
+                    continue
+                }
+                if {![regexp $::clock_tree_cells $master]} continue
+                foreach out [$sink getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return $buffers
+}
+
+proc interface_offset {port clock label} {
+    expr {abs([dict get [interface_offsets $port] "$clock $label"])}
+}
+
+foreach {port clock label} $eco_insertion_subtrees {
+    interface_means
+    set block [ord::get_db_block]
+    set own [dict create]
+    set other [dict create]
+    dict for {key entries} $::interface_pins {
+        foreach entry $entries {
+            set name [[$block findInst [lindex $entry 0]] getName]
+            if {$key eq "$clock $label"} { dict set own $name 1 } else { dict set other $name 1 }
+        }
+    }
+    set root ""
+    set most 0
+    set level [buffers_below [[$block findBTerm $port] getNet]]
+    while {[llength $level]} {
+        foreach inst $level {
+            set count 0
+            set mixed 0
+            foreach register [downstream_registers [[$inst findITerm Y] getNet]] {
+                if {[dict exists $own $register]} { incr count }
+                if {[dict exists $other $register]} { set mixed 1 }
+            }
+            if {!$mixed && $count > $most} {
+                set root $inst
+                set most $count
+            }
+        }
+        set level [concat {*}[lmap inst $level { buffers_below [[$inst findITerm Y] getNet] }]]
+    }
+    if {$root eq ""} { error "no clock buffer serves the $clock $label registers alone" }
+    set before [dict get [interface_offsets $port] "$clock $label"]
+    set swapped 0
+    set level [list $root]
+    while {[llength $level]} {
+        set score [interface_offset $port $clock $label]
+        set masters [lmap inst $level { [$inst getMaster] getName }]
+        swap_level $level SL
+        if {[interface_offset $port $clock $label] >= $score - 0.05} {
+            foreach inst $level master $masters { $inst swapMaster [[ord::get_db] findMaster $master] }
+            break
+        }
+        incr swapped [llength $level]
+        set level [concat {*}[lmap inst $level { buffers_below [[$inst findITerm Y] getNet] }]]
+    }
+    puts $file [format "%-10s %s %s subtree below %s (%d of its registers): %d buffers made SLVT, %.1f ps from its aim before, %.1f after" \
+        $port $clock $label [$root getName] $most $swapped $before [dict get [interface_offsets $port] "$clock $label"]]
     if {$swapped} { lappend added_cells swapped }
 }
 

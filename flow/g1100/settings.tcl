@@ -57,15 +57,18 @@ set eco_insertion_targets {
 }
 set eco_insertion_tolerance 10.0
 # Corrections to an interface's aim at SS (ps), by clock and interface.
-# core_clk's east registers arrive 2 to 5 ps later against d5's at FF than
-# at SS (runs g12 and g13: +9.1 and +5.3 ps at SS, +11.5 and +10.4 ps at
-# FF), so they aim 3 ps early. The test port's two registers at the test
-# pins (shift_reg[0] and [35]) arrive 10 ps after the port's others at FF
-# and with them at SS (run g14: 317.3 and 314.8 ps against 305 ps at FF),
-# and set the views' test_clk max rise 11.7 to 14.4 ps after d5's at FF,
-# so the port's shift_clk0 interface aims 5 ps early.
+# core_clk's east registers arrive 5 ps later against d5's at FF than at SS
+# (run g15: +5.0 ps at SS, +10.2 at FF), and SLVT buffers below their clock
+# gate take them about three times as far forward at SS as at FF (g15's
+# final layout with the gate's buffer and the level below it in SLVT:
+# -11.6 ps at SS, -3.6 at FF). Aimed 6 ps early at SS, they end about as
+# far inside the tolerance at both corners. The test port's two registers
+# at the test pins (shift_reg[0] and [35]) arrive 10 ps after the port's
+# others at FF and with them at SS (run g14: 317.3 and 314.8 ps against
+# 305 ps at FF), and set the views' test_clk max rise 11.7 to 14.4 ps
+# after d5's at FF, so the port's shift_clk0 interface aims 5 ps early.
 set eco_insertion_corrections {
-    {core_clk east}    -3.0
+    {core_clk east}    -6.0
     {shift_clk0 test}  -5.0
 }
 # Delay cells in each flavour, so that a step can end nearer its aim. With
@@ -93,6 +96,10 @@ set eco_insertion_held_ports {test_clk}
 # and +9.1 ps at SS, -9.3 and +11.5 ps at FF), which no port delay or SLVT
 # level can mend, so it takes a branch delay towards the other interfaces.
 set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test}
+# Interfaces whose registers hang below clock buffers of their own, which
+# may take SLVT level by level (port, clock, interface). core_clk's east
+# registers are the port bank's, behind its clock gate.
+set eco_insertion_subtrees  {core_clk core_clk east}
 # Macros whose clock buffer takes the SLVT flavour. The apply list's read
 # into u_apply.u_op4 (class c3) is the grade's worst path, and the apply
 # bank's clock comes 64 ps after that register's (run g12: +43.8 ps at
