@@ -799,47 +799,44 @@ derivative. The top level keeps 14 ps of hold margin on the scan inputs.
 
 The configuration ``sugarbird_axe_s6_eco1`` is the derivative with the
 expiring-TTL rule (interface, section 1.4), made in the metal and via
-layers of the derivative's layout. It has no layout at this release's
-commit. On run d9 its routing stage (run e6) leaves 3 violations beside
-the kept wiring of a tapped net, so the ECO is not signed off. The
-figures of this section are those of run e5, the ECO on run d8, which the
-ECO's scripts build at commit a75c6a6. Run e5 is not signed off either,
-because its sign-off run was stopped.
+layers of the derivative's layout. The figures of this section are those
+of run e8, the ECO on the derivative's run d9.
 
 For the chip the ECO is the derivative with new masks for the layers that
 the table lists and the views written again. The die, pins, pin order,
 keep-out, bump pattern, clock trees and every base layer are those of the
 derivative's layout beneath it, so the floorplan, pin and bump figures
-above hold for it. The table lists the masks of run e5 against those of
-run d8.
+above hold for it. The table lists the masks of run e8 against those of
+run d9.
 
 ====================  ===========  ==============================================
 Layers                Masks        Change
 ====================  ===========  ==============================================
 base layers, V0       unchanged    none
 M1, V1                new          pin vias of the rewired spares
-M2 to M5, V2 to V4    new          39 nets: 22 existing nets whose pins changed
+M2 to M5, V2 to V4    new          38 nets: 21 existing nets whose pins changed
                                    and 17 new ones
 V5 to M9              unchanged    none
 ====================  ===========  ==============================================
 
-Three of the existing nets (``_054107_``, ``_054267_`` and the scan
-enable branch ``net19355``) run on M6 in run d8. They keep that wiring
-whole, and the ECO joins one new pin of each to it on M2 to M5.
+Two of the existing nets (``_054044_`` and ``_054267_``) have wiring above
+M5 in run d9. They keep their wiring whole, and the ECO joins one new pin
+of each to it on M2 to M5.
 
 ``make views CONFIG=sugarbird_axe_s6_eco1`` writes the same set of files
 as the derivative into ``build/s6_eco1/final/views``, with the Liberty
-models, SPEF and SDC of the ECO's own layout, so at this commit the ECO
-has no views. In run e5 chain 10 of
-``shift_clk2`` holds 683 flip-flops, one more than in run d8, and its
-inversion parity is the opposite of d8's, as the scan DEF and protocol
-state. The spare-cell list adds a column ``eco_signal`` that names what
-each of the 17 spares used in run e5 carries, and the other 757 spares
-stay free for a later fix.
+models, SPEF and SDC of the ECO's own layout. Chain 11 of ``shift_clk2``
+holds 683 flip-flops, one more than in run d9, and its inversion parity
+is the opposite of d9's, as the scan DEF and protocol state. The
+spare-cell list adds a column ``eco_signal`` that names what each of the
+17 spares used carries, and the other 775 spares stay free for a later
+fix.
 
-At the flow's final timing run e5 has +60.2 ps of setup at SS and
-+16.8 ps of hold. The ECO has no sign-off figures at this release, so no
-sign-off timing, power, static drop or model check is given for it.
+Sign-off gave +65.6 ps of setup at SS and +12.5 ps of hold at FF, 88.89
+mW over the sustained traffic, and a static drop of 1.50% on VDD and
+2.04% on VSS, so the power and drop figures of sections 4.2 and 4.3
+hold for the ECO as for run d9. The model check passed 112 of 112 group
+comparisons within 5 ps or excepted.
 
 14. Speed grade at 1.1 GHz
 ==========================
@@ -850,7 +847,7 @@ Its outline, pins, pin order, keep-out, M9 straps and bump feed points
 are the derivative's, so the chip's floorplan, bumps and routing take it
 in the derivative's place. Below M9 its layout is new. The other clocks
 and the test modes are the derivative's, and MBIST runs at the grade's
-core clock. The figures below are those of run g15.
+core clock. The figures below are those of run g25.
 
 The table lists the drop-in items and what the chip must change.
 
@@ -862,10 +859,9 @@ Keep-out                    the derivative's                            none
 M9 straps, feed points      the derivative's (frozen M9, floorplan      none
                             check of the 152 feed points)
 Clock insertion             each interface within 10 ps of run d5's     the chip's tree allows
-                            at SS, and at FF all but ``core_clk``       for the differences
-                            east (+10.2 ps); of the Liberty clock       under Clocks below
-                            tree paths, 68 points more than 10 ps
-                            late
+                            at SS and FF; of the Liberty clock tree     for the differences
+                            paths, 68 points of ``test_clk`` more       under Clocks below
+                            than 10 ps late
 Port budgets                the derivative's in absolute time           none at the block's
                                                                         pins; the neighbours'
                                                                         cycle is 0.909 ns
@@ -879,36 +875,38 @@ Port timing. The budgets of section 6 hold in absolute time: 400 ps on
 the match side and 500 ps on the deparser side of a 0.909 ns cycle, so
 the block keeps 509 ps of a match cycle instead of 600. The raw resets
 and the crossings are bounded to one core period, 909 ps. Sign-off gave
-+60.0 ps of setup at SS and +13.3 ps of hold at FF.
++60.0 ps of setup at SS and +16.0 ps of hold at FF.
 
 Clocks. The trees are built from LVT buffers as the derivative's. The
 test clock's divider hangs on the root buffer of ``test_clk``, as in d5.
 A stage after routing gives the upper levels of a late tree, below the
 port's own buffer, SLVT buffers, delays an early port, and delays the
 test registers one by one, until the mean insertion at each interface
-lies nearest run d5's. Its delay cells are BUFx2 and BUFx4 of every
+lies nearest run d5's. ``core_clk``'s east registers hang below the port
+bank's clock gate, and that subtree's top two levels take SLVT buffers
+of their own, which brings the east interface 11.6 ps earlier at SS and
+3.6 ps at FF. Its delay cells are BUFx2 and BUFx4 of every
 flavour, and the clock buffer of the apply bank
 (``clock_hang_buffer_11``) is given an SLVT cell, which takes 8.3 ps off
 that bank's clock. ``test_clk`` takes no delay at its port, so that
 its divider keeps d5's arrival. The shift input of each clock
 multiplexer takes the delay that the shared trees lost, so that the
 groups in shift mode lie near d5's. The table gives the clock report of
-run g15 beside run d5's, in ps.
+run g25 beside run d5's, in ps.
 
 ============  ==========  ==========  ==========  ==========  ==========
-Clock         Interface   d5, SS      g15, SS     d5, FF      g15, FF
+Clock         Interface   d5, SS      g25, SS     d5, FF      g25, FF
 ============  ==========  ==========  ==========  ==========  ==========
 core_clk      west        299.2       297.7       182.0       182.1
-core_clk      east        294.1       299.1       180.9       191.1
-core_clk      test        300.2       302.1       182.9       181.4
+core_clk      east        294.1       287.5       180.9       187.5
+core_clk      test        300.2       302.1       182.9       181.3
 ahb_hclk      AHB         204.1       196.7       120.7       117.3
-test_clk      test        349.0       350.2       200.5       200.2
+test_clk      test        349.0       350.2       200.5       200.3
 shift_clk0    test        536.0       531.9       286.3       287.2
 ============  ==========  ==========  ==========  ==========  ==========
 
-At FF the mean of ``core_clk`` at the east interface lies 10.2 ps after
-d5's, over the 10 ps that the clock insertion check allows, and the
-check fails. Every other interface lies within 10 ps at both corners.
+Every interface lies within the 10 ps that the clock insertion check
+allows, at both corners, and the check passes.
 
 The Liberty models' clock tree paths, the earliest and latest register
 of each clock pin, are compared with the derivative's rebuild
@@ -927,13 +925,13 @@ A chip tree balanced to d5's paths therefore sees the latest
 ``test_clk`` registers of the grade later than d5's, on the rising edge
 too at FF, which every register uses.
 
-Supply. Sign-off power of run g15 is 97.24 mW against run d9's
+Supply. Sign-off power of run g25 is 97.24 mW against run d9's
 88.88 mW, 8.35 mW or 11.9 mA more at the typical 0.7 V. The grade's
 figure is taken over the bench's window of sustained traffic at its own
 clock, from 8,327 to 11,055 ns at 0.909 ns. The table gives its parts.
 
 =============  ==========  ==========
-Part           d9          g15
+Part           d9          g25
 =============  ==========  ==========
 Total          88.88 mW    97.24 mW
 Internal       72.60 mW    79.67 mW
@@ -957,9 +955,9 @@ drop to these bumps grows with the block's current by k = 1.094, to
 that meets the derivative's share takes the grade with no change to its
 supply.
 
-Views. The model check of run g15 passed 112 of 112 group comparisons,
-96 within 5 ps (largest 2.0 ps, setup of ``hnd`` in func and mbist at
-SS) and 16 excepted. The largest single-port differences are 14.0 ps in
-setup and 13.7 ps in hold at ``test_scan_in[14]`` in shift and capture
-at SS (d9: 10.5 and 8.9 ps), and 5.3 ps in setup and 5.6 ps in hold at
-``hit_hdr[361]`` in shift and capture at FF.
+Views. The model check of run g25 passed 112 of 112 group comparisons,
+96 within 5 ps (largest 2.0 ps, setup of ``hnd`` in func at SS) and 16
+excepted. The largest single-port differences are 14.0 ps in setup and
+13.7 ps in hold at ``test_scan_in[14]`` in shift and capture at SS (d9:
+10.5 and 8.9 ps). In func and mbist the largest is 4.6 ps in setup and
+in hold at ``hit_hdr[361]`` at FF.

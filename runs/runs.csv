@@ -203,3 +203,8 @@ g15,2026-12-25,13f36fb,global_route,27.5,0.0,9.8,4,,10176.0
 g15,2026-12-25,13f36fb,detail_route,35.4,0.0,8.9,,0,10176.0
 g15,2026-12-25,13f36fb,eco,54.7,0.0,16.5,,0,10367.4
 g15,2026-12-25,13f36fb,final,54.7,0.0,16.5,,0,10367.4
+e7,2026-12-26,22e9c5c,final,60.3,0.0,14.6,,0,10366.9
+e8,2026-12-26,22e9c5c,final,60.3,0.0,14.6,,0,10366.9
+g23,2026-12-26,b022aa8,final,52.3,0.0,16.5,,0,
+g24,2026-12-26,b022aa8,final,54.6,0.0,16.5,,0,10368.3
+g25,2026-12-26,b022aa8,final,54.6,0.0,16.5,4,0,10368.3

@@ -34,32 +34,32 @@ sugarbird_axe_s6,wire_length_um,913436
 sugarbird_axe_s6_eco1,bench_cycles,3000
 sugarbird_axe_s6_eco1,bench_hit_rate_pct,100
 sugarbird_axe_s6_eco1,bench_latency_cycles,8
-sugarbird_axe_s6_eco1,cell_area_um2,10420.2
+sugarbird_axe_s6_eco1,cell_area_um2,10366.9
 sugarbird_axe_s6_eco1,core_area_um2,44178.4
 sugarbird_axe_s6_eco1,die_area_um2,44648.4
-sugarbird_axe_s6_eco1,excepted_endpoints,5108
+sugarbird_axe_s6_eco1,excepted_endpoints,5112
 sugarbird_axe_s6_eco1,exceptions,22
-sugarbird_axe_s6_eco1,hold_slack_ns,0.015703
+sugarbird_axe_s6_eco1,hold_slack_ns,0.012486
 sugarbird_axe_s6_eco1,max_delays_ns,1
 sugarbird_axe_s6_eco1,period_ns,1
-sugarbird_axe_s6_eco1,power_mw,88.9274
-sugarbird_axe_s6_eco1,setup_slack_ns,0.056764
-sugarbird_axe_s6_eco1,synth_cells,59400
-sugarbird_axe_s6_eco1,timed_endpoints,97728
-sugarbird_axe_s6_eco1,wire_length_um,912520
+sugarbird_axe_s6_eco1,power_mw,88.8929
+sugarbird_axe_s6_eco1,setup_slack_ns,0.065567
+sugarbird_axe_s6_eco1,synth_cells,59482
+sugarbird_axe_s6_eco1,timed_endpoints,97776
+sugarbird_axe_s6_eco1,wire_length_um,913913
 sugarbird_axe_s6_g1100,bench_cycles,3000
 sugarbird_axe_s6_g1100,bench_hit_rate_pct,100
 sugarbird_axe_s6_g1100,bench_latency_cycles,8
-sugarbird_axe_s6_g1100,cell_area_um2,10367.4
+sugarbird_axe_s6_g1100,cell_area_um2,10368.3
 sugarbird_axe_s6_g1100,core_area_um2,44178.4
 sugarbird_axe_s6_g1100,die_area_um2,44648.4
 sugarbird_axe_s6_g1100,excepted_endpoints,5136
 sugarbird_axe_s6_g1100,exceptions,22
-sugarbird_axe_s6_g1100,hold_slack_ns,0.013283
+sugarbird_axe_s6_g1100,hold_slack_ns,0.015991
 sugarbird_axe_s6_g1100,max_delays_ns,0.909
 sugarbird_axe_s6_g1100,period_ns,0.909
-sugarbird_axe_s6_g1100,power_mw,97.2375
-sugarbird_axe_s6_g1100,setup_slack_ns,0.059952
+sugarbird_axe_s6_g1100,power_mw,97.2419
+sugarbird_axe_s6_g1100,setup_slack_ns,0.059987
 sugarbird_axe_s6_g1100,synth_cells,61524
 sugarbird_axe_s6_g1100,timed_endpoints,97776
-sugarbird_axe_s6_g1100,wire_length_um,907385
+sugarbird_axe_s6_g1100,wire_length_um,907402
