@@ -181,7 +181,7 @@ $(FP_DIR)/floorplan.def: $(FP_DIR)/inputs.sha
 	$(call stage_run,floorplan,$(FLOW_DIR)/floorplan.tcl)
 
 GRID_DIR := $(BUILD)/grid
-$(GRID_DIR)/inputs.sha: $(FP_DIR)/floorplan.def $(FLOW_DIR)/grid.tcl $(if $(GRADE),tools/grid_hook.tcl) $(STAGE_FILES) FORCE
+$(GRID_DIR)/inputs.sha: $(FP_DIR)/floorplan.def $(FLOW_DIR)/grid.tcl tools/grid_hook.tcl $(STAGE_FILES) FORCE
 	$(call stamp,Power grid)
 $(GRID_DIR)/grid.def: $(GRID_DIR)/inputs.sha
 	$(call stage_run,grid,$(FLOW_DIR)/grid.tcl,$(FP_DIR)/floorplan.odb)

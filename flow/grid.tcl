@@ -109,7 +109,12 @@ foreach inst [$block getInsts] {
     lappend channel_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] \
         $x1 [$box yMin] $x2 [$box yMax]]
 }
-pdngen
+# Rails that run on past their last M5 strap, as they do in the channels
+# beside the macros, get short straps of their own. Without them, cells at
+# a row's end beside a bank hung on up to 4 um of rail, and both rails
+# peaked there.
+source tools/grid_hook.tcl
+generate_grid
 foreach obstruction $channel_obstructions { odb::dbObstruction_destroy $obstruction }
 
 # M5 and M7 straps clear of the macro pin edges
