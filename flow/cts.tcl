@@ -292,6 +292,36 @@ foreach leaf $register_leaves {
     dict set sinks [$leaf_net getName] [expr {[llength [$leaf_net getITerms]] - 1}]
 }
 
+# Nor does a leaf's net grow beyond the largest that the tree builder gave
+# its root, by the half perimeter of its pins. The estimate reads a long
+# leaf net far below its routed slew (run r17's leaf: 64.7 ps at TT routed,
+# with 31 registers moved onto it from 30 to 53 um away), so the bound is
+# set by the net's size.
+proc pin_box {net} {
+    set box {}
+    foreach pin [$net getITerms] {
+        lassign [[$pin getInst] getLocation] x y
+        if {$box eq ""} { set box [list $x $y $x $y]; continue }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    return $box
+}
+proc box_size {box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x1 - $x0 + $y1 - $y0}
+}
+set boxes [dict create]
+set largest [dict create]
+foreach leaf $register_leaves {
+    lassign $leaf root x y leaf_net
+    set box [pin_box $leaf_net]
+    dict set boxes [$leaf_net getName] $box
+    if {![dict exists $largest $root] || [box_size $box] > [dict get $largest $root]} {
+        dict set largest $root [box_size $box]
+    }
+}
+
 set moved {}
 set reach [expr {round($cts_port_reach * $dbu)}]
 dict for {name port} $port_registers {
@@ -312,6 +342,9 @@ dict for {name port} $port_registers {
         if {$leaf_root ne $root || [dict get $sinks [$leaf_net getName]] >= $cts_port_leaf_sinks} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance > $reach} continue
+        lassign [dict get $boxes [$leaf_net getName]] x0 y0 x1 y1
+        set grown [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        if {[box_size $grown] > [dict get $largest $root]} continue
         set off [expr {abs($arrival - $mean)}]
         if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $leaf_net] }
     }
@@ -319,10 +352,37 @@ dict for {name port} $port_registers {
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
     dict incr sinks [[lindex $best 1] getName]
-    lappend moved [list $name $port $mean $before [[lindex $best 1] getName]]
+    dict set boxes [[lindex $best 1] getName] [pin_box [lindex $best 1]]
+    lappend moved [list $name $port $mean $before [[lindex $best 1] getName] $net]
 }
 
 estimate_parasitics -placement
+
+# Moves that did not bring a register nearer the mean go back
+# A leaf's arrival is read before its new load. In run r17 a leaf 30 to
+# 53 um from its new registers took 31 of them, which then arrived about
+# 20 ps later than on their own leaves.
+for {set pass 0} {$pass < 2} {incr pass} {
+    set kept {}
+    set returned 0
+    foreach entry $moved {
+        lassign $entry name port mean before leaf old_net
+        set after [late_arrival "$name/CLK"]
+        if {abs($after - $mean) < abs($before - $mean)} {
+            lappend kept $entry
+            continue
+        }
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        incr returned
+    }
+    set moved $kept
+    puts "cts: $returned moved registers returned to their leaves"
+    if {$returned == 0} break
+    estimate_parasitics -placement
+}
+
 set file [open $stage_dir/port_registers.txt w]
 puts $file "[dict size $port_registers] port registers, [llength $moved] moved"
 foreach entry $moved {
