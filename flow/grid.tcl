@@ -57,6 +57,47 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pg_cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pg_cut_pitch_m8_m9
 
+# Added M7 pairs
+# Full-height M7 pairs, with the first strap centred at each x of
+# pg_m7_added, carry current from the bump rows to the context banks'
+# supply pins where a rail peaks. Each keeps out of every pin channel
+# (the halo on a macro's pin side) and pg_m7_pin_clearance beyond it, and
+# keeps the core pairs' spacing from them.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set edge [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+        break
+    }
+    set box [$inst getBBox]
+    if {$edge - [$box xMin] / double($dbu) < [$box xMax] / double($dbu) - $edge} {
+        lappend keep_out [list [expr {$edge - $fp_halo - $pg_m7_pin_clearance}] [expr {$edge + $pg_m7_pin_clearance}] [$inst getName]]
+    } else {
+        lappend keep_out [list [expr {$edge - $pg_m7_pin_clearance}] [expr {$edge + $fp_halo + $pg_m7_pin_clearance}] [$inst getName]]
+    }
+}
+set m7_width   [dict get $pg_m7 width]
+set m7_spacing [dict get $pg_m7 spacing]
+set m7_pitch   [dict get $pg_m7 pitch]
+set m7_offset  [dict get $pg_m7 offset]
+set m7_pair    [expr {2 * $m7_width + $m7_spacing}]
+foreach centre $pg_m7_added {
+    set left  [expr {$centre - $m7_width / 2}]
+    set right [expr {$left + $m7_pair}]
+    set core_left [expr {$m7_offset + floor(($centre - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_width / 2}]
+    if {$left < $core_left + $m7_pair + $m7_spacing || $right > $core_left + $m7_pitch - $m7_spacing} {
+        error "added M7 pair at x $left to $right um comes within $m7_spacing um of a core pair"
+    }
+    foreach zone $keep_out {
+        lassign $zone low high name
+        if {$right > $low && $left < $high} { error "added M7 pair at x $left to $right um enters the pin channel of $name" }
+    }
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+        -offset [expr {$centre - $core_origin}] -number_of_straps 1
+}
+
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------

@@ -29,6 +29,8 @@ set spare_fill_reach     40.0
 # ----------------------------------------------------------------------------
 # Four M5 strap pairs over each context bank instead of one or two
 set pg_ctx_m5            {width 0.12 spacing 0.072 pitch 2.16 offset 1.2}
+# No added M7 pairs
+set pg_m7_added          {}
 
 # ----------------------------------------------------------------------------
 # Global route
