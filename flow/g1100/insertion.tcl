@@ -113,6 +113,35 @@ proc take_out {buffer} {
     odb::dbNet_destroy $output
 }
 
+# The buffers that serve the given registers alone, from the one that drives
+# their clock pins up to the last whose output net has no other load. Empty
+# where the registers hang on more than one net.
+proc private_chain {registers} {
+    set block [ord::get_db_block]
+    set net ""
+    foreach register $registers {
+        set this [[[$block findInst $register] findITerm CLK] getNet]
+        if {$net ne "" && [$this getName] ne [$net getName]} { return {} }
+        set net $this
+    }
+    set owned [lmap register $registers { [$block findInst $register] getName }]
+    set chain {}
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            } elseif {[[$pin getInst] getName] ni $owned} {
+                return $chain
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $chain }
+        lappend chain $driver
+        set owned [list [$driver getName]]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Score of a port's interfaces: the larger offset from the aims
 proc port_score {port {skip {}}} {
     lassign [insertion_offsets $port $skip] low high
@@ -156,9 +185,10 @@ proc put_delay {where cell name} {
     return $buffers
 }
 
-proc delay_step {where score_command name} {
+proc delay_step {where score_command name {cells {}}} {
+    if {![llength $cells]} { set cells $::eco_insertion_cells }
     set best [list [{*}$score_command] ""]
-    foreach cell $::eco_insertion_cells {
+    foreach cell $cells {
         set buffers [put_delay $where $cell ${name}_trial]
         set score [{*}$score_command]
         foreach buffer $buffers { take_out $buffer }
@@ -173,6 +203,7 @@ proc delay_step {where score_command name} {
 set file [open $stage_dir/insertion.txt w]
 set index 0
 set added_cells {}
+set held_delays {}
 
 # ----------------------------------------------------------------------------
 # Shift clocks above the clock multiplexers
@@ -210,10 +241,26 @@ proc group_pins {mux} {
     return $pins
 }
 
-proc group_score {pins aim} {
+# The latest falling arrival at a clock pin less its latest rising one. The
+# falling edge's own time is in both the lag and the lag it is compared with,
+# so it cancels.
+proc fall_lag {pin} {
+    expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}
+}
+
+proc mean_lag {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { fall_lag $pin }]] / [llength $pins]}
+}
+
+# Delays on the test clocks are scored on both edges: the distance of the
+# rising arrival from its aim, and as much again for each picosecond that
+# the fall lags the rise by more than before the first step. Chains of
+# BUFx4 lengthen the fall about a fifth more than the rise at SS, and the
+# views' latest clock tree paths are the falling ones.
+proc group_score {pins aim lag} {
     set times [lmap pin $pins {
         expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2} }]
-    expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $aim)}
+    expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $aim) + abs([mean_lag $pins] - $lag)}
 }
 
 proc mean_offset {pins aim} {
@@ -222,10 +269,13 @@ proc mean_offset {pins aim} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times] - $aim}
 }
 
-# Distance of a register's arrival from a goal
-proc goal_score {pin goal} {
-    set object [get_pins $pin]
-    expr {abs(([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2 - $goal)}
+# Distance of registers' mean arrival from a goal, with the growth of their
+# fall lag
+proc goal_score {pins goal lag} {
+    set objects [get_pins $pins]
+    set times [lmap object $objects {
+        expr {([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2} }]
+    expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $goal) + abs([mean_lag $objects] - $lag)}
 }
 
 # Clock buffers of a port's tree by depth, from the port down, counting
@@ -283,16 +333,19 @@ foreach {mux aim} $eco_shift_targets {
     }
     if {$input eq ""} { error "no shift clock at an input of $mux" }
     set before [mean_offset $pins $aim]
+    set lag [mean_lag $pins]
     set cells {}
     while {[llength $cells] < $eco_insertion_buffers} {
-        set cell [delay_step [list pins [list $input]] [list group_score $pins $aim] clock_shift_buffer_$index]
+        set cell [delay_step [list pins [list $input]] [list group_score $pins $aim $lag] clock_shift_buffer_$index \
+            $eco_balanced_cells]
         if {$cell eq ""} break
         lappend cells $cell
         incr index
     }
     lappend added_cells {*}$cells
-    puts $file [format "%-36s shift input: %s, %d registers %.1f ps from d5's mean before, %.1f after, unrouted" \
-        $mux [expr {[llength $cells] ? $cells : "none"}] [llength $pins] $before [mean_offset $pins $aim]]
+    puts $file [format "%-36s shift input: %s, %d registers %.1f ps from d5's mean before, %.1f after, fall lag %+.1f ps, unrouted" \
+        $mux [expr {[llength $cells] ? $cells : "none"}] [llength $pins] $before [mean_offset $pins $aim] \
+        [expr {[mean_lag $pins] - $lag}]]
 }
 
 switch_mode func
@@ -348,9 +401,36 @@ foreach {port clock label} $eco_insertion_branches {
         }
         set goal [expr {([llength $entries] * $aim - [tcl::mathop::+ 0.0 {*}$fixed]) / [llength $free]}]
         set pins [lmap register $free { string cat $register /CLK }]
+        foreach {chain_port chain_clock chain_label cut} $eco_held_chains {
+            if {"$chain_port $chain_clock $chain_label" ne "$port $clock $label"} continue
+            set chain [private_chain $free]
+            if {[llength $chain] <= $cut} { error "$clock $label registers have [llength $chain] buffers of their own" }
+            set lag [mean_lag [get_pins $pins]]
+            swap_level $chain SL
+            remove_buffers [get_cells [lmap buffer [lrange $chain 0 [expr {$cut - 1}]] { $buffer getName }]]
+            lappend added_cells swapped
+            set lag_chain [mean_lag [get_pins $pins]]
+            set shared {}
+            set buffers {}
+            while {[llength $shared] < $eco_insertion_buffers} {
+                set cell [delay_step [list pins $pins] [list goal_score $pins $goal $lag_chain] clock_branch_buffer_$index \
+                    $eco_balanced_cells]
+                if {$cell eq ""} break
+                lappend shared $cell
+                lappend buffers [[inserted clock_branch_buffer_${index}_0] getName]
+                incr index
+            }
+            lappend held_delays $pins $goal $buffers
+            lappend cells {*}$shared
+            puts $file [format "%-10s %s %s chain of %d buffers made SLVT, lowest %d taken out, shared delay %s, fall lag %+.1f ps, unrouted" \
+                $port $clock $label [llength $chain] $cut [expr {[llength $shared] ? $shared : "none"}] \
+                [expr {[mean_lag [get_pins $pins]] - $lag}]]
+        }
         foreach pin $pins {
+            set lag [fall_lag [get_pins $pin]]
             for {set step 0} {$step < $eco_insertion_buffers} {incr step} {
-                set cell [delay_step [list pins [list $pin]] [list goal_score $pin $goal] clock_branch_buffer_$index]
+                set cell [delay_step [list pins [list $pin]] [list goal_score [list $pin] $goal $lag] clock_branch_buffer_$index \
+                    $eco_balanced_cells]
                 if {$cell eq ""} break
                 lappend cells $cell
                 incr index
@@ -537,17 +617,48 @@ foreach port [dict keys $eco_insertion_targets] {
         $port [expr {[llength $cells] ? $cells : "none"}] $low $high {*}[insertion_offsets $port]]
 }
 
-if {[llength $added_cells]} {
+proc route_delays {} {
     remove_fillers
     global_route -start_incremental
-    detailed_placement -max_displacement $dp_max_displacement
+    detailed_placement -max_displacement $::dp_max_displacement
     global_route -end_incremental
-    filler_placement $dr_fill_cells
+    filler_placement $::dr_fill_cells
     global_connect
-    route_detailed $stage_dir/route_drc_insertion.rpt
-    check_placement -report_file_name $stage_dir/placement_faults.rpt
-    if {[file exists $stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
+    route_detailed $::stage_dir/route_drc_insertion.rpt
+    check_placement -report_file_name $::stage_dir/placement_faults.rpt
+    if {[file exists $::stage_dir/placement_faults.rpt]} { error "placement is not legal after the clock delays" }
     extract inserted
+}
+
+if {[llength $added_cells]} {
+    route_delays
+
+    # Shared delays aimed again on extracted wires
+    # A chain of trial cells is timed on unrouted nets, and routed it comes
+    # later: the reset registers' eight HB1xp67 came 29 ps after their goal
+    # in run g26. The cells nearest the registers are taken out
+    # while each brings them nearer their goal.
+    set trimmed {}
+    foreach {pins goal buffers} $held_delays {
+        set objects [get_pins $pins]
+        set offset [expr {[tcl::mathop::+ {*}[lmap object $objects {
+            expr {([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2} }]] \
+            / [llength $objects] - $goal}]
+        set out 0
+        foreach buffer [lreverse $buffers] {
+            set step [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+            if {$offset <= $step / 2} break
+            lappend trimmed $buffer
+            incr out
+            set offset [expr {$offset - $step}]
+        }
+        puts $file [format "held delay: %d of %d cells taken out after routing, %.1f ps from the goal" \
+            $out [llength $buffers] $offset]
+    }
+    if {[llength $trimmed]} {
+        remove_buffers [get_cells $trimmed]
+        route_delays
+    }
     write_summary inserted
 }
 foreach port [dict keys $eco_insertion_targets] {

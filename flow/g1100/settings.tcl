@@ -66,10 +66,21 @@ set eco_insertion_tolerance 10.0
 # at the test pins (shift_reg[0] and [35]) arrive 10 ps after the port's
 # others at FF and with them at SS (run g14: 317.3 and 314.8 ps against
 # 305 ps at FF), and set the views' test_clk max rise 11.7 to 14.4 ps
-# after d5's at FF, so the port's shift_clk0 interface aims 5 ps early.
+# after d5's at FF, so the port's shift_clk0 interface aimed 5 ps early.
+# With balanced delays its latest register's fall came 8.3 ps after the
+# views' d5 figure at SS (569.1 ps against 560.8 in run g26), and
+# the root buffer adds 4.5 ps more at the largest input transition, so the
+# interface aims 8 ps early.
+# The test port's four reset registers carry test_clk's latest falling edge,
+# which must lie within 566.9 ps at SS and 296.4 ps at FF for the views to
+# stay within run g9's offsets from d5's. With their chain in SLVT they end
+# nearest both at 498 ps of rising arrival at SS (views' figures, trial on
+# run g25's routed database: 561 and 292 ps), 6 ps before the 504 ps that
+# meets the test_clk aim, so that interface aims 4 ps early.
 set eco_insertion_corrections {
     {core_clk east}    -6.0
-    {shift_clk0 test}  -5.0
+    {shift_clk0 test}  -8.0
+    {test_clk test}    -4.0
 }
 # Delay cells in each flavour, so that a step can end nearer its aim. With
 # LVT cells alone the test port's shift_clk0 registers ended 7 ps before and
@@ -79,6 +90,11 @@ set eco_insertion_cells     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t
                              BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_insertion_buffers   8
+# Delay cells of the test clocks, whose fall lags their rise least: at SS
+# HB1xp67 adds about as much to either edge and BUFx2 a tenth more to the
+# fall, where the BUFx4 that the rising edge alone chose added a fifth more.
+set eco_balanced_cells      {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+                             BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # Upper tree levels that may take SLVT buffers where a port arrives late,
 # from the first below the port's own buffer
 set eco_insertion_levels    12
@@ -96,6 +112,15 @@ set eco_insertion_held_ports {test_clk}
 # and +9.1 ps at SS, -9.3 and +11.5 ps at FF), which no port delay or SLVT
 # level can mend, so it takes a branch delay towards the other interfaces.
 set eco_insertion_branches  {test_clk test_clk test test_clk shift_clk0 test core_clk core_clk test}
+# Held registers on a chain of buffers of their own (port, clock, interface,
+# buffers taken out at its foot). The tree builder balanced test_clk's
+# four reset registers against the shift clocks with 17 BUFx4 of LVT in a
+# row, whose fall lags the rise by 79 ps at SS (run g25: the views' latest
+# fall 597.2 ps against d5's 560.8, rise 505.4). The chain takes SLVT, whose
+# fall lags least, and its lowest 4 buffers give way to a delay of balanced
+# cells, which keeps the ratio of FF to SS delay near the chain's own: with
+# SLVT alone the fall met d5's at SS but lay 8 ps late at FF.
+set eco_held_chains         {test_clk test_clk test 4}
 # Interfaces whose registers hang below clock buffers of their own, which
 # may take SLVT level by level (port, clock, interface). core_clk's east
 # registers are the port bank's, behind its clock gate.
