@@ -16,8 +16,9 @@ set eco1_sink_cost_um    5.0
 
 # Drivers too weak to take a tap's load and wire. Run e5 tapped ~ttl[4] on
 # a net of an INVxp33, which then took 97 ps on the c6 header path and left
-# +28.0 ps of setup.
-set eco1_weak_drivers    {*xp33_ASAP7_*}
+# +28.0 ps of setup, and run e9 tapped ~ttl[6] on a net of an INVxp67,
+# which took 72 ps on the same path and left +44.3 ps.
+set eco1_weak_drivers    {*xp33_ASAP7_* *xp67_ASAP7_*}
 
 # The patched RTL clocks the expiry flag from this group, which must be the
 # group of the spare flip-flop that carries it.
