@@ -111,12 +111,12 @@ set pg_cut_pitch_m6_m7   {0.078 0.078}
 set pg_cut_pitch_m8_m9   {0.114 0.114}
 set pg_macro_halo        2.0
 set pg_ctx_m5            {}
-# Added M7 pairs, by the centre of the first strap (um). Release 1.0's
-# rails peak at the supply pins of context bank 0 (VSS) and bank 3 (VDD),
-# each crossed by one core pair (run r17: 2.25% and 1.68%). Bank 0's pair
-# stands over its east half, and bank 3's just east of the bank, since the
-# write bank's pin channel lies below the bank's east half.
-set pg_m7_added          {33.716 99.3}
+# Added M7 pairs, by the centre of the first strap (um). Release 1.0's VSS
+# peaks at the supply pin of context bank 0, which one core pair crosses
+# (run r17: 2.25%), and the added pair stands over the bank's east half,
+# clear of the pin channels. A pair just east of bank 3, for its VDD pin,
+# left that pin's drop as it was (run r18).
+set pg_m7_added          {33.716}
 
 # ----------------------------------------------------------------------------
 # Scan
