@@ -22,11 +22,12 @@ is given beside release 1.0's. A third configuration,
 metal layers, and section 13 gives what differs for it.
 
 Figures measured on a layout or in a run name that run. Release 1.0's
-come from run r16 and the derivative's from run d9, and each of the two
-layouts passed the whole sign-off and every project check. Runs r16 and
-d9 keep the outline, pins, macros, keep-out and grid of runs r14 and d5,
-so the figures of sections 1 to 4.1 are those measured on r14 and d5 and
-name those runs.
+come from run r19 and the derivative's from run d12, and each of the two
+layouts passed the whole sign-off. Runs r19 and d12 keep the outline,
+pins, macros, keep-out, M8 and M9 of runs r14 and d5, so the figures of
+sections 1 to 4.1 are those measured on r14 and d5 and name those runs.
+The model check's single-port figures of section 12 were read on runs
+r16 and d9 and were not read again.
 
 1. Outline and placement
 ========================
@@ -343,7 +344,13 @@ two pairs of the core's 5.4 um pitch that cross each bank in release 1.0.
 Release 1.0's drop peaks at the context banks (section 4.3), and the
 seventh bank adds about 5.5 mW there. The straps are set in the
 derivative's own layout settings (``flow/settings_s6.tcl``) and change
-nothing that the top level sees.
+nothing that the top level sees. Release 1.0 instead takes one added M7
+pair, beside the core pairs, over the east half of context bank 0 (first
+strap centred at x 33.716 um), where its VSS peaked.
+
+In both configurations, rails that run on past their last M5 strap, as
+they do where a row ends at a macro's halo, get short M5 straps of their
+own, so that no cell hangs on a rail fed from one side.
 
 The clock buffer of each SRAM macro stands on a core M5 strap pair, the
 nearest beyond its macro's pin channel. These are ``clock_hang_buffer_0``
@@ -369,15 +376,15 @@ both. The functional figure uses the kit's Liberty power of the macros,
 which is above the specification's estimate (section 11), and the shift
 figure uses the specification's estimate of 0.1 mW per macro. The power
 of a memory BIST run was not measured. The table gives both workloads in
-each configuration (runs r16 and d9).
+each configuration (runs r19 and d12).
 
 ======================  ====  ===============  ==============  =========  ===============  =========
 Workload                Run   Analysis         Corner, supply  Cells      SRAMs, estimate  Total
 ======================  ====  ===============  ==============  =========  ===============  =========
-Functional traffic      r16   sign-off power   TT, 0.70 V      30.96 mW   50.65 mW         81.61 mW
-Functional traffic      d9    sign-off power   TT, 0.70 V      32.66 mW   56.22 mW         88.88 mW
-Scan shift              r16   shift IR run     SS, 0.63 V      4.92 mW    1.20 mW          6.12 mW
-Scan shift              d9    shift IR run     SS, 0.63 V      5.46 mW    1.30 mW          6.76 mW
+Functional traffic      r19   sign-off power   TT, 0.70 V      31.17 mW   50.66 mW         81.82 mW
+Functional traffic      d12   sign-off power   TT, 0.70 V      32.64 mW   56.22 mW         88.86 mW
+Scan shift              r19   shift IR run     SS, 0.63 V      4.91 mW    1.20 mW          6.11 mW
+Scan shift              d12   shift IR run     SS, 0.63 V      5.42 mW    1.30 mW          6.72 mW
 ======================  ====  ===============  ==============  =========  ===============  =========
 
 4.3 Static IR drop
@@ -393,50 +400,45 @@ simulated power nothing would be left for the chip, and the chip's budget
 comes from the measured drop instead.
 
 The table gives the drop of the block, its share at 1.25 times the power
-and what is left for the chip on each rail (runs r16 and d9). Percentages
+and what is left for the chip on each rail (runs r19 and d12). Percentages
 are of the supply of each analysis.
 
 ==========================  ====  ====  ==========  =========  =============  =============
 Workload                    Run   Rail  Drop        Of supply  At 1.25 times  Left for chip
 ==========================  ====  ====  ==========  =========  =============  =============
-Functional, sign-off        r16   VDD   13.3 mV     1.90%      2.37%          0.63%
-Functional, sign-off        r16   VSS   15.7 mV     2.25%      2.81%          0.19%
-Functional, sign-off        d9    VDD   10.5 mV     1.50%      1.88%          1.12%
-Functional, sign-off        d9    VSS   14.2 mV     2.04%      2.55%          0.45%
-Shift, shift IR run         r16   VDD   1.25 mV     0.20%      0.25%          2.75%
-Shift, shift IR run         r16   VSS   1.14 mV     0.18%      0.23%          2.77%
-Shift, shift IR run         d9    VDD   1.05 mV     0.17%      0.21%          2.79%
-Shift, shift IR run         d9    VSS   1.24 mV     0.20%      0.25%          2.75%
+Functional, sign-off        r19   VDD   11.7 mV     1.68%      2.10%          0.90%
+Functional, sign-off        r19   VSS   13.3 mV     1.90%      2.38%          0.62%
+Functional, sign-off        d12   VDD   9.3 mV      1.33%      1.66%          1.34%
+Functional, sign-off        d12   VSS   13.3 mV     1.90%      2.38%          0.62%
+Shift, shift IR run         r19   VDD   1.05 mV     0.17%      0.21%          2.79%
+Shift, shift IR run         r19   VSS   1.22 mV     0.19%      0.24%          2.76%
+Shift, shift IR run         d12   VDD   1.02 mV     0.16%      0.20%          2.80%
+Shift, shift IR run         d12   VSS   1.10 mV     0.17%      0.21%          2.79%
 ==========================  ====  ====  ==========  =========  =============  =============
 
-Release 1.0 leaves the chip 0.63% on VDD and 0.19% on VSS (run r16),
-and the derivative 1.12% and 0.45% (run d9). Release 1.1 left 1.07% and
+Release 1.0 leaves the chip 0.90% on VDD and 0.62% on VSS (run r19),
+and the derivative 1.34% and 0.62% (run d12). Release 1.1 left 1.07% and
 0.55% with release 1.0's configuration, and 1.35% and 1.23% with the
-derivative. Neither configuration leaves the chip release 1.1's share
-on either rail. Release 1.1's figures were taken over the whole workload
-run, at lower power, so the top level checks its budget against the
-figures above.
+derivative, and release 1.5 left 0.90% and 0.20%, and 1.27% and 0.36%.
+Release 1.1's figures were taken over the whole workload run, at lower
+power, so the top level checks its budget against the figures above.
 
-Release 1.0's functional drop peaks on VDD at the clock buffer
-``clkbuf_0__011432_`` in the context row, between context banks 2 and 3
-at (85.8, 113.1) um, and on VSS at the supply pin of context bank 0, at
-(31.6, 126.7) um (run r16). Bank 0 is one of the three banks (0, 3 and
-4) that only one core M5 strap pair crosses, and the supply pin of bank 3
-reaches 11.7 mV on VDD. The derivative's context banks carry the denser
-M5 straps of section 4.1, and their supply pins reach 8.5 mV on VDD
-(bank 3) and 11.2 mV on VSS (bank 0). The derivative peaks elsewhere
-(run d9). On VDD the peak is at the clock buffer
-``clkbuf_leaf_0__012225_`` in the context row, between context banks 2
-and 3 at (68.6, 131.0) um, 9 um from the VSS bump at (75, 125) um and
-44 um from the nearest VDD bump. On VSS it is at the input register
-``u_input.q[204]$_DFF_P_`` beside the west pins, at (1.4, 133.9) um,
-west of the first M5 strap and 47 um from the nearest VSS bump. Every
-SRAM clock buffer stands on a strap pair (section 4.1), and the largest
-drop at one of them is 8.4 mV on VDD and 8.6 mV on VSS in run r16, and
-7.0 mV and 9.6 mV in run d9.
+Release 1.0's functional drop peaks at the supply pins of its context
+banks: on VDD at bank 3 (11.7 mV) and on VSS at bank 0 (13.3 mV) in run
+r19. Banks 0, 3 and 4 are each crossed by one core M5 strap pair, and
+bank 0 by the added M7 pair of section 4.1. The derivative's context
+banks carry the denser M5 straps of section 4.1, and their supply pins
+reach 8.4 mV on VDD (bank 3) and 11.2 mV on VSS (bank 0). The derivative
+peaks beside the west pins (run d12), on VDD at ``hold13918`` at
+(0.9, 78.0) um and on VSS at ``u_input.q[170]$_DFF_P_`` at (1.3, 131.8) um,
+53 um and 49 um from the nearest bump of each net, among the hit's input
+registers and their buffers. Every SRAM
+clock buffer stands on a strap pair (section 4.1), and the largest drop
+at one of them is 7.2 mV on VDD and 8.1 mV on VSS in run r19, and
+6.8 mV and 9.6 mV in run d12.
 
 The derivative's drop is lower than release 1.0's on both rails,
-although its functional power is 7.3 mW higher. The top level keeps its
+although its functional power is 7.0 mW higher. The top level keeps its
 drop to the block's bumps, at 1.25 times the workload power, within the
 last column for the configuration it uses, which is tightest for
 functional traffic on VSS in both.
@@ -470,19 +472,19 @@ The clock report gives the insertion delay from each clock port to the
 registers behind each interface's pins, in the functional mode at SS.
 The Liberty models carry the insertion of each mode and corner in their
 arcs. The mean insertion of the two configurations differs by up to
-29.3 ps (``shift_clk0``), so the top level takes the figures of the
+36.0 ps (``core_clk`` east), so the top level takes the figures of the
 configuration it uses. The table gives the insertion in ps of both (runs
-r16 and d9). Where the register counts differ, r16's comes first.
+r19 and d12). Where the register counts differ, r19's comes first.
 
 ==============  ===========  =========  =========  ===============  =========  ===============
-Clock           Interface    Registers  Mean, r16  Range, r16       Mean, d9   Range, d9
+Clock           Interface    Registers  Mean, r19  Range, r19       Mean, d12  Range, d12
 ==============  ===========  =========  =========  ===============  =========  ===============
-``core_clk``    west         1,365      309.2      302.0 to 328.1   327.8      312.3 to 347.0
-``core_clk``    east         621        305.0      301.1 to 312.6   318.2      313.5 to 321.5
-``core_clk``    test         2          306.1      305.4 to 306.8   310.7      310.7
-``ahb_hclk``    AHB          332, 331   192.4      177.2 to 194.8   183.0      179.0 to 184.7
-``shift_clk0``  test         7          481.6      468.7 to 486.8   510.9      491.3 to 518.9
-``test_clk``    test         6          314.2      52.0 to 441.2    330.2      50.8 to 469.9
+``core_clk``    west         1,365      304.6      293.8 to 335.9   335.5      317.5 to 365.2
+``core_clk``    east         621        305.7      301.2 to 312.9   341.7      337.5 to 348.2
+``core_clk``    test         2          308.2      308.1 to 308.2   326.9      326.8 to 326.9
+``ahb_hclk``    AHB          332, 331   186.6      180.3 to 191.5   193.7      189.8 to 195.9
+``shift_clk0``  test         7          484.2      464.8 to 491.9   501.8      488.8 to 507.1
+``test_clk``    test         6          313.7      50.9 to 441.0    327.4      48.1 to 460.8
 ==============  ===========  =========  =========  ===============  =========  ===============
 
 6. Port timing
@@ -607,11 +609,11 @@ constant in the functional modes. The chains of each build, with their
 lengths and inversion parity, are listed in the scan DEF and the scan
 protocol file (section 12), and the tester takes them from the views of
 the configuration in the chip. The spare registers, 43 in release 1.0's
-configuration and 44 in the derivative, are left out of the chains and of
-these counts. The table gives the chain figures (runs r16 and d9).
+configuration and 45 in the derivative, are left out of the chains and of
+these counts. The table gives the chain figures (runs r19 and d12).
 
 ========================  ==============  ==============
-Figure                    r16             d9
+Figure                    r19             d12
 ========================  ==============  ==============
 Scan flip-flops           10,012          10,738
 Chain length              614 to 642      654 to 683
@@ -661,10 +663,10 @@ destroys. Their handles start new table-0 packets. A run goes as follows:
 
 The netlist BIST simulation of each run measured the cycle count and
 signature with START from AHB and from the test pins, read back both
-ways. The table gives the figures (runs r16 and d9).
+ways. The table gives the figures (runs r19 and d12).
 
 ========================  ==============  ==============
-Figure                    r16             d9
+Figure                    r19             d12
 ========================  ==============  ==============
 Macros in the march       12              13
 START to DONE             2,577 cycles    2,577 cycles
@@ -711,11 +713,11 @@ configuration. The abstract's size tells the two apart (164.052 by
 its checksums.
 
 Release 1.0's configuration carries 43 clusters of spare cells, 774
-cells in all, and the derivative 44 clusters, 792 cells in all, for later
+cells in all, and the derivative 45 clusters, 810 cells in all, for later
 fixes that need new metal and via masks only (the specification, section
-10.5). The derivative's extra cluster keeps every register within the
-specification's 45 um of a cluster, and in run d9 the farthest register
-lies 39.4 um from one. Each cluster holds two ``INVx2``, one each
+10.5). The derivative's extra clusters keep every register within the
+specification's 45 um of a cluster. The farthest register lies 43.0 um
+from one in run r19 and 35.8 um in run d12. Each cluster holds two ``INVx2``, one each
 of ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
 ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``,
 ``SDFHx1``, ``TIEHIx1`` and ``TIELOx1``, and three tie cells that hold
@@ -800,43 +802,39 @@ derivative. The top level keeps 14 ps of hold margin on the scan inputs.
 The configuration ``sugarbird_axe_s6_eco1`` is the derivative with the
 expiring-TTL rule (interface, section 1.4), made in the metal and via
 layers of the derivative's layout. The figures of this section are those
-of run e8, the ECO on the derivative's run d9.
+of run e9, the ECO on the derivative's run d12, as the ECO stage and the
+flow measured them. Run e9's whole sign-off was not run, so its masks
+were not compared with d12's by GDS.
 
 For the chip the ECO is the derivative with new masks for the layers that
-the table lists and the views written again. The die, pins, pin order,
+the ECO rewires and the views written again. The die, pins, pin order,
 keep-out, bump pattern, clock trees and every base layer are those of the
 derivative's layout beneath it, so the floorplan, pin and bump figures
-above hold for it. The table lists the masks of run e8 against those of
-run d9.
+above hold for it. The ECO stage compares its rebuilt start with the
+committed digest of d12's placement and base layers, routes only its 38
+nets (21 existing nets whose pins changed and 17 new ones) on M2 to M5,
+and compares every other net's wiring with d12's, the 1,063 clock nets
+among them. The rewired spares' pins take new V1 vias, so the layers it
+changes are M1 to M5 and V1 to V4, as in run e8, whose GDS comparison
+with d9 listed exactly these.
 
-====================  ===========  ==============================================
-Layers                Masks        Change
-====================  ===========  ==============================================
-base layers, V0       unchanged    none
-M1, V1                new          pin vias of the rewired spares
-M2 to M5, V2 to V4    new          38 nets: 21 existing nets whose pins changed
-                                   and 17 new ones
-V5 to M9              unchanged    none
-====================  ===========  ==============================================
-
-Two of the existing nets (``_054044_`` and ``_054267_``) have wiring above
-M5 in run d9. They keep their wiring whole, and the ECO joins one new pin
-of each to it on M2 to M5.
+One of the existing nets (``_054107_``) has wiring above M5 in run d12.
+It keeps its wiring whole, and the ECO joins one new pin to it on M2 to
+M5.
 
 ``make views CONFIG=sugarbird_axe_s6_eco1`` writes the same set of files
 as the derivative into ``build/s6_eco1/final/views``, with the Liberty
-models, SPEF and SDC of the ECO's own layout. Chain 11 of ``shift_clk2``
-holds 683 flip-flops, one more than in run d9, and its inversion parity
-is the opposite of d9's, as the scan DEF and protocol state. The
-spare-cell list adds a column ``eco_signal`` that names what each of the
-17 spares used carries, and the other 775 spares stay free for a later
-fix.
+models, SPEF and SDC of the ECO's own layout. The used spare flip-flop
+joins chain 11 of ``shift_clk2`` beside ``u_exit.tag_hot[3]``, as the
+scan DEF and protocol state. The spare-cell list adds a column
+``eco_signal`` that names what each of the 17 spares used carries, and
+the other 793 spares stay free for a later fix.
 
-Sign-off gave +65.6 ps of setup at SS and +12.5 ps of hold at FF, 88.89
-mW over the sustained traffic, and a static drop of 1.50% on VDD and
-2.04% on VSS, so the power and drop figures of sections 4.2 and 4.3
-hold for the ECO as for run d9. The model check passed 112 of 112 group
-comparisons within 5 ps or excepted.
+The flow's timer gives +48.7 ps of setup at SS, on the path from
+``u_exit.u_plan6.q[25]`` into ``u_exit.u_header7.q[428]``, and +14.6 ps
+of hold at FF. A partial run of the sign-off's frozen, slack and DRC
+checks on e9 passed, with +62.2 ps of setup at SS and +14.0 ps of hold
+at FF, which are d12's own worst paths, and no DRC violation.
 
 14. Speed grade at 1.1 GHz
 ==========================
@@ -847,7 +845,10 @@ Its outline, pins, pin order, keep-out, M9 straps and bump feed points
 are the derivative's, so the chip's floorplan, bumps and routing take it
 in the derivative's place. Below M9 its layout is new. The other clocks
 and the test modes are the derivative's, and MBIST runs at the grade's
-core clock. The figures below are those of run g25.
+core clock. Run g28 is the grade's layout at this commit. It keeps run
+g25's placement and routes and changes the clock insertion stage, and
+its sign-off was not run. The clock figures below are g28's, and the
+timing, power and view figures are g25's sign-off.
 
 The table lists the drop-in items and what the chip must change.
 
@@ -860,15 +861,15 @@ M9 straps, feed points      the derivative's (frozen M9, floorplan      none
                             check of the 152 feed points)
 Clock insertion             each interface within 10 ps of run d5's     the chip's tree allows
                             at SS and FF; of the Liberty clock tree     for the differences
-                            paths, 68 points of ``test_clk`` more       under Clocks below
+                            paths, 16 points of ``test_clk`` more       under Clocks below
                             than 10 ps late
 Port budgets                the derivative's in absolute time           none at the block's
                                                                         pins; the neighbours'
                                                                         cycle is 0.909 ns
-Supply                      more current through the same bumps,        none
-                            within 3% on both rails with the
-                            derivative's chip share (2.96% VDD,
-                            2.75% VSS)
+Supply                      more current through the same bumps;        the chip's VDD drop
+                            with the chip share of run d12 the rails    to the bumps within
+                            sum to 3.19% on VDD, over 3%, and 2.95%     1.17%, under Supply
+                            on VSS                                      below
 ==========================  ==========================================  ======================
 
 Port timing. The budgets of section 6 hold in absolute time: 400 ps on
@@ -882,27 +883,31 @@ test clock's divider hangs on the root buffer of ``test_clk``, as in d5.
 A stage after routing gives the upper levels of a late tree, below the
 port's own buffer, SLVT buffers, delays an early port, and delays the
 test registers one by one, until the mean insertion at each interface
-lies nearest run d5's. ``core_clk``'s east registers hang below the port
+lies nearest run d5's. The test clock delays are judged on both edges
+and built from HB1xp67 and BUFx2 cells, whose fall lags their rise
+least, and the 17-buffer chain that the tree builder gave
+``test_clk``'s four reset registers takes SLVT, with a shared delay at
+its foot that is aimed again after routing. ``core_clk``'s east registers hang below the port
 bank's clock gate, and that subtree's top two levels take SLVT buffers
 of their own, which brings the east interface 11.6 ps earlier at SS and
-3.6 ps at FF. Its delay cells are BUFx2 and BUFx4 of every
+3.6 ps at FF. Its other delay cells are BUFx2 and BUFx4 of every
 flavour, and the clock buffer of the apply bank
 (``clock_hang_buffer_11``) is given an SLVT cell, which takes 8.3 ps off
 that bank's clock. ``test_clk`` takes no delay at its port, so that
 its divider keeps d5's arrival. The shift input of each clock
 multiplexer takes the delay that the shared trees lost, so that the
 groups in shift mode lie near d5's. The table gives the clock report of
-run g25 beside run d5's, in ps.
+run g28 beside run d5's, in ps.
 
 ============  ==========  ==========  ==========  ==========  ==========
-Clock         Interface   d5, SS      g25, SS     d5, FF      g25, FF
+Clock         Interface   d5, SS      g28, SS     d5, FF      g28, FF
 ============  ==========  ==========  ==========  ==========  ==========
-core_clk      west        299.2       297.7       182.0       182.1
-core_clk      east        294.1       287.5       180.9       187.5
-core_clk      test        300.2       302.1       182.9       181.3
+core_clk      west        299.2       297.9       182.0       182.2
+core_clk      east        294.1       287.7       180.9       187.6
+core_clk      test        300.2       302.3       182.9       181.5
 ahb_hclk      AHB         204.1       196.7       120.7       117.3
-test_clk      test        349.0       350.2       200.5       200.3
-shift_clk0    test        536.0       531.9       286.3       287.2
+test_clk      test        349.0       347.0       200.5       197.3
+shift_clk0    test        536.0       530.9       286.3       282.7
 ============  ==========  ==========  ==========  ==========  ==========
 
 Every interface lies within the 10 ps that the clock insertion check
@@ -911,22 +916,18 @@ allows, at both corners, and the check passes.
 The Liberty models' clock tree paths, the earliest and latest register
 of each clock pin, are compared with the derivative's rebuild
 (``runs/d5_liberty_insertion.txt``) at each of their 8 input
-transitions. The min paths of every pin, mode and corner and all paths
-of ``core_clk`` (at most +7.1 ps) and ``ahb_hclk`` (at most 8.9 ps
-early) lie within 10 ps. The check fails on 68 points of ``test_clk``,
-all later than d5's:
+transitions. The min paths of every pin, mode and corner, all paths of
+``core_clk`` (at most +7.1 ps) and ``ahb_hclk`` (at most 8.9 ps early),
+and ``test_clk`` in func and mbist (at most +8.6 ps) lie within 10 ps
+(run g28). The check fails on 16 points, ``test_clk``'s max fall in
+shift and capture at SS, +24.4 to +26.3 ps later than d5's, set by a
+``shift_clk1`` register behind its multiplexer's shift input. A chip tree
+balanced to d5's paths therefore sees the latest ``test_clk`` registers
+of the grade up to 26 ps later on the falling edge in the test modes at
+SS, which no register uses.
 
-- func and mbist: max fall +36.1 to +40.8 ps at SS, and max fall +10.1
-  to +14.5 ps and max rise +10.4 ps at FF.
-- shift and capture: max fall +44.6 to +46.6 ps at SS, and max fall
-  +12.8 to +14.9 ps and max rise +10.0 ps at FF.
-
-A chip tree balanced to d5's paths therefore sees the latest
-``test_clk`` registers of the grade later than d5's, on the rising edge
-too at FF, which every register uses.
-
-Supply. Sign-off power of run g25 is 97.24 mW against run d9's
-88.88 mW, 8.35 mW or 11.9 mA more at the typical 0.7 V. The grade's
+Supply. Sign-off power of run g25 is 97.24 mW against run d12's
+88.86 mW, 8.37 mW or 12.0 mA more at the typical 0.7 V. The grade's
 figure is taken over the bench's window of sustained traffic at its own
 clock, from 8,327 to 11,055 ns at 0.909 ns. The table gives its parts.
 
@@ -947,13 +948,17 @@ switching power at the faster clock. Leakage is 0.04 mW higher, with
 SLVT at 7.2% of the cells against 4.0%.
 
 The grade's grid below M8 is strengthened over the context row and its
-peaks, and its static drop is 1.38% on VDD and 1.81% on VSS, which
-leaves the chip 1.28% and 0.74% at 1.25 times the power. The chip's own
-drop to these bumps grows with the block's current by k = 1.094, to
-1.23% and 0.49% from d9's 1.12% and 0.45%. The rails therefore sum to
-2.96% on VDD and 2.75% on VSS, within the specification's 3%, so a chip
-that meets the derivative's share takes the grade with no change to its
-supply.
+peaks, and its static drop is 1.38% on VDD and 1.81% on VSS (run g25),
+which leaves the chip 1.28% and 0.74% at 1.25 times the power. The
+chip's own drop to these bumps grows with the block's current by k =
+1.094. With run d12's chip share of 1.34% and 0.62%, grown to 1.46% and
+0.68%, the rails sum to 3.19% on VDD, over the specification's 3%,
+and 2.95% on VSS. A chip that takes the derivative's full VDD share
+therefore cannot take the grade unchanged: its VDD drop to the bumps
+must stay within 1.17% of the supply at the derivative's current.
+The derivative's share grew with release 1.7's grid, and the grade's grid
+has not yet been strengthened to match (run g25's sum with run d9's
+share was 2.96% and 2.75%).
 
 Views. The model check of run g25 passed 112 of 112 group comparisons,
 96 within 5 ps (largest 2.0 ps, setup of ``hnd`` in func at SS) and 16

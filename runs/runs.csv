@@ -208,3 +208,46 @@ e8,2026-12-26,22e9c5c,final,60.3,0.0,14.6,,0,10366.9
 g23,2026-12-26,b022aa8,final,52.3,0.0,16.5,,0,
 g24,2026-12-26,b022aa8,final,54.6,0.0,16.5,,0,10368.3
 g25,2026-12-26,b022aa8,final,54.6,0.0,16.5,4,0,10368.3
+r17,2026-12-26,2556d71,place,47.8,0.0,-8.0,,,8602.1
+r17,2026-12-26,2556d71,cts,34.0,0.0,10.0,,,8999.1
+r17,2026-12-26,2556d71,global_route,30.9,0.0,7.3,0,,9121.2
+r17,2026-12-26,2556d71,detail_route,52.5,0.0,7.1,,0,9121.2
+r17,2026-12-26,2556d71,eco,60.6,0.0,16.8,,0,9415.8
+r17,2026-12-26,2556d71,final,60.6,0.0,16.8,,0,9415.8
+d10,2026-12-26,2556d71,place,45.6,0.0,-8.0,,,9541.6
+d10,2026-12-26,2556d71,cts,59.6,0.0,10.0,,,9969.9
+d10,2026-12-26,2556d71,global_route,38.0,0.0,0.1,1,,10174.9
+d10,2026-12-26,2556d71,detail_route,51.1,0.0,7.6,,0,10174.9
+d10,2026-12-26,2556d71,eco,64.6,0.0,15.1,,0,10459.4
+d10,2026-12-26,2556d71,final,64.6,0.0,15.1,,0,10459.4
+r18,2026-12-26,e6c230e,place,60.2,0.0,-8.0,,,8614.1
+r18,2026-12-26,e6c230e,cts,13.2,0.0,10.0,,,9082.1
+r18,2026-12-26,e6c230e,global_route,21.7,0.0,5.5,0,,9225.2
+r18,2026-12-26,e6c230e,detail_route,44.9,0.0,5.3,,0,9225.2
+r18,2026-12-26,e6c230e,eco,60.3,0.0,14.2,,0,9385.2
+r18,2026-12-26,e6c230e,final,60.3,0.0,14.2,,0,9385.2
+d12,2026-12-26,e6c230e,place,45.6,0.0,-8.0,,,9541.6
+d12,2026-12-26,e6c230e,cts,22.0,0.0,10.0,,,9973.1
+d12,2026-12-26,e6c230e,global_route,9.7,0.0,7.3,0,,10207.1
+d12,2026-12-26,e6c230e,detail_route,9.6,0.0,8.5,,0,10207.1
+d12,2026-12-26,e6c230e,eco,58.0,0.0,14.6,,0,10510.2
+d12,2026-12-26,e6c230e,final,58.0,0.0,14.6,,0,10510.2
+r19,2026-12-26,2bf4931,place,40.4,0.0,-8.0,,,8631.0
+r19,2026-12-26,2bf4931,cts,76.7,0.0,9.2,,,9003.1
+r19,2026-12-26,2bf4931,global_route,28.1,0.0,-1.9,0,,9160.4
+r19,2026-12-26,2bf4931,detail_route,51.3,0.0,6.4,,0,9160.4
+r19,2026-12-26,2bf4931,eco,59.5,0.0,16.3,,0,9416.4
+r19,2026-12-26,2bf4931,final,59.5,0.0,16.3,,0,9416.4
+r20,2026-12-26,b7d126a-dirty,place,47.8,0.0,-8.0,,,8602.1
+r20,2026-12-26,b7d126a-dirty,cts,48.9,0.0,9.8,,,9022.7
+r20,2026-12-26,b7d126a-dirty,global_route,-18.6,-114.9,-3.3,1,,9219.3
+r20,2026-12-26,b7d126a-dirty,detail_route,-1.5,-2.9,-1.0,,0,9219.3
+r20,2026-12-26,b7d126a-dirty,eco,59.5,0.0,14.0,,0,9474.4
+r20,2026-12-26,b7d126a-dirty,final,59.5,0.0,14.0,,0,9474.4
+e9,2026-12-26,1ab5d9e,final,48.7,0.0,14.6,,29,10510.2
+g28,2026-12-26,2bf4931,place,15.0,0.0,-8.0,,,9676.6
+g28,2026-12-26,2bf4931,cts,25.8,0.0,8.4,,,10052.4
+g28,2026-12-26,2bf4931,global_route,27.5,0.0,9.8,4,,10176.0
+g28,2026-12-26,2bf4931,detail_route,35.4,0.0,8.9,,0,10176.0
+g28,2026-12-26,2bf4931,eco,54.9,0.0,16.5,,0,10369.1
+g28,2026-12-26,2bf4931,final,54.9,0.0,16.5,,0,10369.1
