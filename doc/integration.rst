@@ -834,7 +834,10 @@ The flow's timer gives +48.7 ps of setup at SS, on the path from
 ``u_exit.u_plan6.q[25]`` into ``u_exit.u_header7.q[428]``, and +14.6 ps
 of hold at FF. A partial run of the sign-off's frozen, slack and DRC
 checks on e9 passed, with +62.2 ps of setup at SS and +14.0 ps of hold
-at FF, which are d12's own worst paths, and no DRC violation.
+at FF, which are d12's own worst paths, and no DRC violation. Partial
+runs of the power and IR checks read 88.87 mW over the sustained traffic
+and a static drop of 1.33% on VDD and 1.90% on VSS, so the power and
+drop figures of sections 4.2 and 4.3 hold for the ECO as for run d12.
 
 14. Speed grade at 1.1 GHz
 ==========================

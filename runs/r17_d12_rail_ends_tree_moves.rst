@@ -235,7 +235,11 @@ e9 and the grade's run g28 were not signed off in this round. A partial
 run of the ECO configuration's checks on e9 (``signoff run --only
 frozen,slack,drc``, beside the whole runs and not a sign-off) passed
 frozen (15 of 15), slack (72 of 72, +62.2 ps of setup at SS and +14.0 ps
-of hold at FF, which are d12's own worst paths) and DRC (no violation).
+of hold at FF, which are d12's own worst paths) and DRC (no violation),
+and a second one (``--only power,ir``) read 88.87 mW and a drop of 1.33%
+VDD and 1.90% VSS, which leave the chip 1.34% and 0.62%. A first try of
+the power and IR checks stopped because the ECO's patched bench had not
+been copied into that build folder (``make eco-sources`` writes it).
 
 The table gives the sign-off figures against release 1.6's runs. The
 chip's share is 3% less 1.25 times the drop.
